@@ -1,0 +1,107 @@
+{
+  "top": "quendar_spe",
+  "files": [
+    "rtl/spe_pkg.sv",
+    "rtl/quendar_spe.sv",
+    "rtl/spe_clock_gate.sv",
+    "rtl/spe_decay.sv",
+    "rtl/spe_lane.sv",
+    "rtl/spe_load_port.sv",
+    "rtl/spe_mbist.sv",
+    "rtl/spe_mesh_link.sv",
+    "rtl/spe_post_unit.sv",
+    "rtl/spe_pre_unit.sv",
+    "rtl/spe_reg_port.sv",
+    "rtl/spe_regs.sv",
+    "rtl/spe_reset_sync.sv",
+    "rtl/spe_sram_256x128.sv",
+    "rtl/spe_sram_256x32.sv",
+    "rtl/spe_sram_256x64.sv",
+    "rtl/spe_sram_64x256.sv",
+    "rtl/spe_sweep_seq.sv",
+    "rtl/spe_syn_array.sv",
+    "rtl/spe_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "mesh_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "mesh_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "quendar_spe_tb",
+    "files": [
+      "tb/quendar_spe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=reset_core",
+      "+test=reset_mesh",
+      "+test=reset_reg",
+      "+test=bist",
+      "+test=load",
+      "+test=hazards",
+      "+test=queue",
+      "+test=epoch"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spe_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/quendar_spe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

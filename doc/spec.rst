@@ -1,0 +1,831 @@
+================================
+Quendar-SPE design specification
+================================
+
+Quendar-SPE is the synaptic plasticity engine that sits beside one neuron
+array of the processor, and the chip carries 128 identical copies of it.
+After every integration epoch it sweeps the 16,384 synapses of its array,
+eight per cycle, and applies a programmable, activity-gated learning rule to
+each of them. Between and during sweeps it keeps the pre- and post-synaptic
+traces current from the neuron core's spikes. It also carries the mesh
+router's east-west link across its area. The block is one flat ASAP7 level,
+``quendar_spe``, of about 50,000 cells and twelve SRAM macros, with a core
+clock of 1.1 GHz. Its ports, registers and load-port map are given in the
+Quendar-SPE interface specification, which this document cites as the
+interface specification.
+
+
+1 Overview
+==========
+
+The neuron core sends pre-synaptic spikes, post-synaptic spikes, a signed
+reward and the end of each epoch over valid/ready links on the north edge.
+Post-synaptic spikes enter the post-trace unit and pre-synaptic spikes the
+pre-trace unit, each through its own queue, and each unit updates its trace
+memory by read-modify-write in cycles that the sweep leaves free.
+
+An epoch handshake starts a sweep. The sweep sequencer walks the row table in
+axon order, skips empty rows with the help of a non-empty mask, fetches each
+row's entry and pre-synaptic trace, and issues one synapse word per cycle. The
+synapse array reads the word from one of eight banks. The post-trace banks
+deliver the traces of the word's eight target neurons one cycle earlier. The
+eight learning lanes each take one synapse of the word, decay and select
+their operands, form the rule, round stochastically, saturate, and write the
+word back into the same bank seven cycles after its read. When the sweep
+ends, the trace units scrub one quarter of the trace memory.
+
+The load port, also on the north edge, writes and reads every memory word
+for the host. The register port on the south edge runs on its own slow clock
+and crosses into the core clock. It gives access to the rule coefficients,
+the decay tables, the lane seeds, status, and the memory BIST. The mesh link
+is independent of the rest. It consists of two 144-bit pipelines, west to
+east and east to west, each of two flops on the mesh clock.
+
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has three clock domains, all mutually asynchronous. The clock
+names in the constraints equal the port names, and the domains are listed
+below.
+
+=============  ====  ================  ==================================================
+Clock          Edge  Period            Logic clocked
+=============  ====  ================  ==================================================
+``core_clk``   N     909 ps (1.1 GHz)  sweep, lanes, trace units, load port, registers,
+                                       BIST, all twelve macros
+``mesh_clk``   W     1.0 ns            the two link pipelines only
+``reg_clk``    S     10 ns             register-port front end only
+=============  ====  ================  ==================================================
+
+The only crossing between domains is the register port. A level request
+passes from ``reg_clk`` to ``core_clk`` and a level acknowledge passes back,
+each through a two-flop synchronizer (``spe_sync``). The command and read
+data buses are held stable while their level is asserted, so they cross as
+qualified buses without synchronizers. The resets cross through their own
+synchronizers. Every path between domains is bounded by one core period
+(909 ps) as a maximum delay, because each is either a synchronizer input or
+a qualified bus that is sampled at least two cycles after it settles.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset input (``core_rst_n``,
+``mesh_rst_n``, ``reg_rst_n``), asynchronous at the pin. Each passes through
+``spe_reset_sync`` in its own domain, which has two plain synchronizing
+flops and then a third flop that holds the registered active-high reset bit
+(``core_rst``, ``mesh_rst``, ``reg_rst``). All logic of the domain uses this
+bit as a synchronous reset. No flop in the design has an asynchronous reset,
+because no ASAP7 scan flop has one and because a reset that acts between
+clock edges would let a port accept a transfer at an edge after which the
+reset drops it.
+
+Every clock-gate enable is ORed with the reset bit, so gated logic sees
+clock edges during reset and reaches its reset state. The timing of the
+reset at the pins, its minimum length and the gating of the ready outputs
+are given in the interface specification, section 3.2.
+
+The table below gives the internal effect of each reset alone. The outcome
+seen at the ports, including an access in the first cycle after each reset,
+is specified in the interface specification, section 11.
+
+===============  ============================================================
+Reset            Internal effect
+===============  ============================================================
+``core_rst``     Aborts any sweep, scrub, BIST, load and spike update.
+                 Empties the spike queues and discards accepted load reads.
+                 Registers, the epoch counter and the lane LFSRs return to
+                 their reset values. When the bit falls, the post-reset
+                 clear of section 6.5 runs.
+``mesh_rst``     Clears both stages of both link pipelines to zero.
+``reg_rst``      Returns the register-port front end to idle and abandons an
+                 open handshake. Core registers keep their values.
+===============  ============================================================
+
+2.3 Modes
+---------
+
+The block has two modes, listed below.
+
+=========  ================================================================
+Mode       Conditions
+=========  ================================================================
+``func``   All three clocks run at their rated periods.
+``shift``  All three clocks run at 10 ns (100 MHz), ``scan_en`` is 1 and
+           the three resets are held inactive.
+=========  ================================================================
+
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+Twelve macros hold all state except the registers, the queues and the mask.
+Each sits behind one wrapper module per kind, which also holds its BIST
+collar. The macros are listed below.
+
+=====================  ===================  ===============  ==================
+Instance               Macro                Size (um)        Wrapper
+=====================  ===================  ===============  ==================
+``u_syn_bank[0..7]``   ``fakeram_256x128``  16.72 x 84.00    ``spe_sram_256x128``
+``u_post_bank[0..1]``  ``fakeram7_64x256``  33.25 x 46.80    ``spe_sram_64x256``
+``u_pre_trace``        ``fakeram7_256x32``  8.36 x 42.00     ``spe_sram_256x32``
+``u_row_table``        ``fakeram_256x64``   16.72 x 42.00    ``spe_sram_256x64``
+=====================  ===================  ===============  ==================
+
+Every macro is single-ported with the pins ``clk``, ``ce_in``, ``we_in``,
+``addr_in``, ``wd_in`` and ``rd_out`` on its west side on M4. A macro has no
+write mask, so any partial update is a read-modify-write. Read data appears
+on ``rd_out`` after the rising edge at which ``ce_in`` is 1 and is valid for
+the following cycle only. The design registers it in that cycle and never
+relies on it later.
+
+The kit's behavioural models OR new data into the old word, and the
+``fakeram7_64x256`` model is only a stub. The project therefore carries a
+plain-overwrite simulation model for each of the four kinds, named as the
+macro. At an edge with ``ce_in`` at 1 the model writes ``wd_in`` when
+``we_in`` is 1 and puts the word read before the write on ``rd_out``. At an
+edge with ``ce_in`` at 0 it drives ``rd_out`` to X. The models contain no
+system tasks.
+
+3.2 Data formats
+----------------
+
+Every synapse and every trace is 16 bits wide. The field layouts are given
+below.
+
+=================  ========  ====================================================
+Item               Bits      Field
+=================  ========  ====================================================
+Synapse            [7:0]     weight, signed
+Synapse            [11:8]    delay, unsigned, never changed by the rule
+Synapse            [15:12]   eligibility tag, unsigned
+Trace              [7:0]     value, unsigned
+Trace              [11:8]    activity level, unsigned
+Trace              [15:12]   stamp, the epoch of the last spike update
+Row entry          [10:0]    first, the synapse word address of word 0
+Row entry          [11]      reserved
+Row entry          [15:12]   length in words, 0 to 8 (9 to 15 count as 8)
+Row entry          [23:16]   base, the target group of word 0
+Row entry          [31:24]   reserved
+=================  ========  ====================================================
+
+Reserved bits are stored and read back but never used.
+
+3.3 Address mapping
+-------------------
+
+The memories are addressed as follows. A neuron ``n`` belongs to group
+``g = n[10:3]`` at position ``i = n[2:0]``.
+
+==============  ================================  ==============================================
+Memory          Word selected                     Position of an item in the word
+==============  ================================  ==============================================
+Synapse banks   word ``a[10:0]`` in bank          synapse ``i`` at ``[16i+15:16i]``, targeting
+                ``a[2:0]``, row ``a[10:3]``       neuron ``8g+i`` of the word's group ``g``
+Post banks      group ``g`` in bank ``g[1]``,     group half ``h = g[0]`` at ``[128h+127:128h]``,
+                row ``g[7:2]``                    neuron ``8g+i`` at ``[128h+16i+15:128h+16i]``
+Pre trace       axon ``x`` in word ``x[8:1]``     axon at ``[16x[0]+15:16x[0]]``
+Row table       row ``r`` in word ``w = r[8:1]``  row ``2w`` at ``[31:0]``, row ``2w+1`` at
+                                                  ``[63:32]``
+==============  ================================  ==============================================
+
+Word ``k`` of row ``r`` (``0 <= k < length``) is synapse word
+``(first + k) mod 2048`` and targets group ``(base + k) mod 256``. The
+low-order bank interleave places up to eight consecutive words in eight
+different banks.
+
+3.4 Non-empty mask
+------------------
+
+A 256-bit mask in flops holds one bit per row-table word. Bit ``w`` is 1 when
+row ``2w`` or row ``2w+1`` has a non-zero length. Every row-table load write
+updates its bit. A core reset sets the mask to all ones and the post-reset
+clear then rebuilds it from the table (section 6.5). BIST clears it, since
+the table reads all zero afterwards. The sequencer uses the mask to skip a
+run of empty row-table words without reading them.
+
+
+4 Units and sweep pipeline
+==========================
+
+4.1 Units
+---------
+
+Each unit is one module in its own file. The sizing parameter
+``RULE_TERMS`` gives the number of product terms per rule. It is planned at
+3 and may be set from 2 to 4 once trial synthesis gives the area. The units
+are listed below.
+
+========================  ==========================================================
+Module                    Function
+========================  ==========================================================
+``quendar_spe``           top level, reset synchronizers, clock gates
+``spe_sweep_seq``         mask search, row and pre-trace prefetch, word issue, bubbles
+``spe_lane`` (x 8)        post decay, operand select, products, gating, rounding,
+                          saturation, own LFSR
+``spe_syn_array``         eight synapse-bank wrappers, read select, write-back
+``spe_post_unit``         post spike queue, pending-write buffer, scrub, clear, loads
+``spe_pre_unit``          the same for pre-synaptic spikes
+``spe_decay``             age-indexed factor lookup and 8 x 8 scaling
+``spe_regs``              registers, write deferral
+``spe_reg_port``          ``reg_clk`` handshake and crossing into ``core_clk``
+``spe_load_port``         load decode, in-order readback
+``spe_mbist``             March C- controller shared by the twelve collars
+``spe_mesh_link``         two 144-bit pipelines of two flops
+``spe_sram_*``            macro wrappers with BIST collar (four kinds)
+``spe_clock_gate``        wrapper of ``ICGx1_ASAP7_75t_R``
+``spe_sync``              two-flop synchronizer without reset
+``spe_reset_sync``        reset synchronizer with registered reset bit
+========================  ==========================================================
+
+4.2 Sweep order
+---------------
+
+Let ``E`` be the epoch counter after the handshake that starts a sweep. The
+sweep visits axons ``r = 0`` to ``511`` in order and, within a row, words
+``k = 0`` to ``length - 1``. Empty rows cost no issue cycle. Every trace that
+the sweep reads is decayed against ``E``. The pre operand of every lane is the
+decayed pre-trace value of axon ``r``. The post operands of lane ``i`` are the
+decayed value and activity of neuron ``8((base + k) mod 256) + i``. The
+reward operand is the value latched at the handshake (interface
+specification, section 4.3).
+
+4.3 Pipeline
+------------
+
+A synapse word whose read address is registered at its bank in cycle ``t``
+passes through the stages below. The post read for the same word is issued
+one cycle earlier, outside the read-to-writeback window, because its
+address follows from the prefetched row entry.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+t-1    post read address registered at the post bank
+t      post word held, age and decay factor looked up, synapse read address
+       registered at the synapse bank
+t+1    synapse word selected and registered beside the lanes, post value and
+       activity scaled
+t+2    threshold compare and operand select
+t+3    operand product ``A * B``
+t+4    coefficient scaling, first half
+t+5    coefficient scaling, second half
+t+6    sums of terms, rounding, saturation, write data registered
+t+7    write-back into the same bank and row
+=====  =====================================================================
+
+The read-to-writeback window of a synapse word is therefore eight cycles,
+from ``t`` to ``t+7`` inclusive, and it never grows. Hazards are resolved
+before issue by bubbles (section 7.4), never by stalling a word inside the
+window.
+
+4.4 Post-trace reads
+--------------------
+
+Each post bank holds its last word read, all 256 bits, in flops, and the
+sweep reuses it for the next group that falls in the same word. An
+eight-word row therefore needs four or five post reads instead of eight. The
+hold is cleared at sweep start and on every write that the post unit makes to
+that word, so a lane's post operand always equals the stored word at the time
+of its read. Sweep reads have
+priority on the post banks. The sweep makes at most one post read per cycle,
+so in every cycle at least one post bank is free for the post unit.
+
+
+5 Learning rule
+===============
+
+5.1 Operands
+------------
+
+Each term of the rule multiplies two operands, each chosen by a 3-bit select
+code. The codes are listed below.
+
+====  ==========================  ==========  =========
+Code  Operand                     Format      Range
+====  ==========================  ==========  =========
+0     decayed pre-trace value     unsigned    0 to 255
+1     decayed post-trace value    unsigned    0 to 255
+2     sweep reward                signed      -128 to 127
+3     weight                      signed      -128 to 127
+4     tag                         unsigned    0 to 15
+5-7   zero                        none        0
+====  ==========================  ==========  =========
+
+5.2 Terms and sums
+------------------
+
+Term ``k`` (``0 <= k < RULE_TERMS``) has a signed 8-bit coefficient, two
+select codes, a destination bit and an activity window ``[act_lo, act_hi]``
+of 4-bit bounds. With ``P`` the decayed post-trace activity (0 to 15), the
+term is::
+
+    term_k = coef_k * A_k * B_k    if act_lo_k <= P <= act_hi_k
+    term_k = 0                     otherwise
+
+A window with ``act_lo > act_hi`` never counts. The weight sum ``S_w`` adds
+the terms whose destination bit is 0, and the tag sum ``S_t`` adds those
+whose bit is 1. The largest term magnitude is 128 x 255 x 255, just below
+2^23, so four terms plus the rounding offset stay within a 28-bit signed sum.
+
+5.3 Rounding and saturation
+---------------------------
+
+The rounding point is 2^16. Each sum receives nine random bits ``r`` (0 to
+511) placed directly below the rounding point and is then shifted right
+arithmetically::
+
+    delta_w = (S_w + 128 * r_w) >>> 16
+    delta_t = (S_t + 128 * r_t) >>> 16
+    weight' = clamp(weight + delta_w, -128, 127)
+    tag'    = clamp(tag + delta_t, 0, 15)
+
+The delay field is written back unchanged. A sum whose fraction below 2^16
+is ``f`` therefore rounds up with probability ``f / 2^16`` to a resolution of
+1/512. Nine random bits per rounding follow the stochastic update of the
+MorphIC paper, section II.B, where a 9-bit LFSR-based generator gives the
+transition probabilities within one cycle.
+
+5.4 Random bits
+---------------
+
+Each lane has its own 31-bit Fibonacci LFSR with the polynomial
+x^31 + x^28 + 1. One step is::
+
+    s = {s[29:0], s[30] ^ s[27]}
+
+For each synapse word that the lane evaluates, it uses ``r_w = s[8:0]`` and
+``r_t = s[17:9]`` of its current state, and the state then advances by 18
+steps, so no bit is used twice. The LFSR advances only on evaluated words.
+Bubbles and idle cycles leave it unchanged, and a sweep never reseeds it.
+Only a write of the lane's LFSR register loads a new seed. A zero seed loads
+1. The reset seed of lane ``i`` is ``i + 1``.
+
+The generator is 31 bits long because a short one aliases with the table.
+A 9-bit generator stepped once per word has a period of 511 words, so in a
+table of 511 evaluated words every synapse would receive the same random
+bits in every sweep and round the same way each time. The period of
+2^31 - 1 is prime, so the 18-step stride keeps the full period. A synapse in
+a table of any length up to 2,048 words meets the same generator state again
+only after 2^31 - 1 sweeps.
+
+Note that the reset seeds are not independent. Seeds 1, 2, 4 and 8 (lanes 0,
+1, 3 and 7) lie one, two and three steps apart on one sequence, and seeds 3
+and 6 (lanes 2 and 5) one step apart. Their random bits are correlated until
+the host writes its own seeds, which it should do before learning starts.
+
+
+6 Traces
+========
+
+6.1 Lazy decay
+--------------
+
+Pre and post traces decay lazily, each kind with its own table of twelve
+8-bit factors ``F[0..11]``. A trace is stored with the epoch of its last
+spike update, and every reader scales it by the factor for the epochs that
+have passed since. For an 8-bit value or a 4-bit activity ``x`` and a stamp
+``s`` read against epoch ``R``::
+
+    age = (R - s) mod 16
+    decay(x, age) = (x * (F[age] + 1)) >> 8     for age 0 to 11
+    decay(x, age) = 0                           for age 12 to 15
+
+A factor of 0xFF keeps ``x`` exactly, and 0xFF is the reset value of every
+factor. The value and the activity of a trace use the same factor.
+
+6.2 Spike update
+----------------
+
+A spike on neuron ``n`` (or axon ``x``) accepted while the epoch counter
+holds ``Q`` updates the stored trace ``(v, a, s)`` as follows, with the
+increment ``inc`` taken from the post or pre field of the spike increment
+register::
+
+    age = (Q - s) mod 16
+    v'  = min(255, decay(v, age) + inc)
+    a'  = min(15,  decay(a, age) + 1)
+    s'  = Q
+
+6.3 Stamping at acceptance
+--------------------------
+
+A spike is stamped with the epoch counter of the cycle in which it is
+accepted, and the queue entry carries that epoch until the write. A spike
+that is accepted one cycle before the handshake but written after the
+counter steps is therefore still stamped with the old epoch. The rules for
+spikes at the handshake edge are given in the interface specification,
+section 4.2. A post spike accepted during a sweep is stamped ``E``, so the
+trace it writes reads age 0 for the rest of the sweep.
+
+6.4 Scrub
+---------
+
+After each sweep, before the epoch port becomes ready again, the trace units
+scrub one quarter of their words, the quarter ``q = E mod 4``. The post unit
+scrubs the words whose row satisfies ``row[1:0] = q`` in both banks (16 rows
+in each bank). The pre unit scrubs the words whose index satisfies
+``index[1:0] = q`` (64 words). Every trace in those words that reads age 12
+or more against ``E`` is zeroed in all three fields. Younger traces and their
+stamps are left untouched.
+
+Every quarter comes round once in four epochs. A trace that reaches age 12 is
+therefore zeroed by age 15 at the latest, its stored age never wraps past 15,
+and every read is exact against the lazy rule. The scrub takes about 130
+cycles, set by the 64 reads and 64 writes of the pre-trace macro.
+
+6.5 Post-reset clear
+--------------------
+
+When the core reset bit falls, the trace units write every pre and post trace
+word to zero, and the sequencer reads the 256 row-table words and rebuilds
+the mask from them. The clear is needed because the epoch counter restarts at
+0 while old stamps would otherwise read false ages. Its length is set by the
+256 row-table reads. The length and the ports that stay not ready during the
+clear are given in the interface specification, section 3.2.
+
+
+7 Queues, sweep budget and hazards
+==================================
+
+7.1 Post queue
+--------------
+
+The rated post-spike rate is one spike every four cycles, sustained during a
+sweep without stalling the port. A post spike costs one read and one write of
+a 256-bit word, and each may take any free cycle of its bank. A pending-write
+buffer forwards the new word to any later read of the same word, so
+overlapping updates never lose a spike.
+
+The queue must cover the longest stretch in which the sweep occupies one post
+bank in every cycle. That stretch arises when the table holds as many
+one-word rows as possible, stored one after another, each targeting a word of
+one post bank other than the word of the row before, and every spike goes to
+that bank. A full table has 2,048 words in at most
+512 rows of at most eight words, so with ``m`` one-word rows the remaining
+``512 - m`` rows must hold ``2,048 - m`` words:
+
+* ``m = 292`` fits, because 292 + 8 x 220 = 2,052, which is at least 2,048.
+* ``m = 293`` does not fit, because 293 + 8 x 219 = 2,045.
+
+The 292 one-word rows keep the bank busy for 292 consecutive cycles, during
+which 292 / 4 = 73 spikes arrive and none can be served. The queue therefore
+needs 73 entries, and it has 80, a margin of seven. The eight-word rows of
+the same table use the bank in at most three cycles of eight, leaving five free
+cycles for 2.5 spike updates while two spikes arrive, so the queue drains.
+The second worst table, 512 four-word rows at base ``8r + 3`` with every spike
+to a neuron ``32j + 16``, keeps one bank exactly fully busy. Its queue stays
+bounded but depends on forwarding between overlapping updates.
+
+Each entry holds the neuron number and the acceptance epoch (15 bits). If the
+queue is ever full, the sequencer yields one issue cycle to the post unit,
+which keeps ``nc_post_ready`` high at the rated rate in every case.
+
+7.2 Pre queue
+-------------
+
+Pre spikes are held off during sweeps and scrubs, and outside them the
+pre-trace macro is otherwise idle, so four entries suffice. The pre unit
+uses the same pending-write forwarding as the post unit.
+
+7.3 Sweep cycle budget
+----------------------
+
+The sweep of a full table with rated post traffic must end within 2,080
+cycles, counted as the cycles in which ``nc_sweep_busy`` is 1 (interface
+specification, section 4.4). The issue of 2,048 words takes 2,048 cycles,
+which leaves 32 cycles for the fill and the drain. The budget below is the
+allowance that the design must meet. The workload run measures the total.
+
+=====================================================  ======
+Item                                                   Cycles
+=====================================================  ======
+handshake edge to sweep start                          1
+write of spikes accepted up to the handshake (two)     4
+mask search, row-table read, first post read           3
+issue of 2,048 words                                   2,048
+last write-back after last issue                       7
+busy flag falling                                      1
+margin for bubbles and queue-full yields               16
+**Total**                                              2,080
+=====================================================  ======
+
+The budget holds for every full table stored back to back in axon order
+(``first[r+1] = first[r] + length[r]``), including tables with runs of empty
+rows at the start, middle or end. The sequencer must search the mask and
+prefetch row entries ahead of issue so that a run of empty rows costs no
+issue cycle. The budget assumes that the handshake finds the post queue
+holding only the spikes of the rated stream, at most two. A handshake that
+arrives while the queue still drains the backlog of a worst-case sweep adds
+the drain time to the count.
+
+7.4 Hazard rules
+----------------
+
+The sequencer inserts a bubble in two cases, which are the only hazards of
+the synapse read-modify-write:
+
+* The next read would address the bank that is written back in that cycle,
+  that is, the bank of the read issued seven cycles earlier.
+* The next read would address a word whose own update is still in flight. A
+  word read in cycle ``t`` may be read again in cycle ``t+8`` at the earliest.
+
+Within a row the words lie in different banks, so neither case occurs. On a
+table stored back to back, consecutive reads address consecutive words, and
+neither case occurs across rows either. Other layouts cost one bubble per
+hazard. The post banks need no bubble, because the pending-write buffer
+forwards every pending write and the hold is cleared on every post-unit
+write.
+
+
+8 Floorplan
+===========
+
+8.1 Core size
+-------------
+
+The die is a rectangle of width to height 1.6 to 1, and the cells and macros
+fill 52% of the core. The core is inset from the die edge by a narrow margin
+that holds only the pins. The macro area is fixed, and the cell area comes
+from synthesis. The planning figures are below, with the values that come
+from synthesis and placement marked.
+
+=================================  ====================  =================
+Quantity                           Plan                  Measured
+=================================  ====================  =================
+``RULE_TERMS``                     3                     to be measured
+Cell count after synthesis         about 50,000          to be measured
+Cell area after scan and repair    about 7,500 um2       to be measured
+Macro area                         15,401 um2            15,401 um2
+Core area at 52%                   about 44,040 um2      to be measured
+Core width x height                about 265 x 166 um    to be measured
+Die width x height                 core plus pin margin  to be measured
+=================================  ====================  =================
+
+The macro area is 8 x 1,404.5 + 2 x 1,556.1 + 351.1 + 702.2 = 15,401 um2.
+With 7,500 um2 of cells the core is (7,500 + 15,401) / 0.52 = 44,040 um2,
+and at 1.6 to 1 that is about 265 um by 166 um. The outline is fixed from
+the first synthesis.
+
+The floorplan below needs a width of about 248 um for the bank row and the
+two link columns (section 8.2). At 1.6 to 1 and 52% this holds for any cell
+area above about 4,600 um2. A smaller cell area would have to lower the
+utilization or narrow the channels.
+
+8.2 Macro placement
+-------------------
+
+The placement follows the sweep's data flow. Read data runs from the
+synapse banks down to the lanes, write data runs back up, and the post
+banks feed the lanes from the sides.
+
+* The eight synapse banks form one row under the north edge, in R0, spread
+  across the die width at a pitch of 16.72 + 13 = 29.72 um, so the row is
+  about 238 um wide. A channel of about 13 um lies on the west side of each
+  bank, where its pins are. The channel holds the bank-side registers, hold
+  buffers and the BIST collar.
+* A strip of standard cells about 12 um deep lies between the bank row and
+  the north edge. It holds the port registers of the neuron-core and load
+  ports.
+* The lanes sit in the middle of the south half, directly below the bank
+  row.
+* The two post banks flank the lanes with their pins towards them. The
+  east bank is placed in R0 and the west bank in MY.
+* The row table, the pre-trace macro and the sequencer sit west of the
+  west post bank. The sequencer lies between the two macros, the row table
+  in MY and the pre-trace macro in R0, so that both pin sides face it.
+* The registers, the BIST controller and the register front end sit along
+  the south edge, which holds the register and scan pins.
+* Each mesh direction has its first flop in a column beside its input edge
+  and its second flop in a column beside its output edge. Each column holds
+  288 flops, one stage of each direction, and is about 5 um wide. The wires
+  between the columns cross the die on M6 over the bank row.
+
+Every macro has a keep-out of 2.16 um (eight rows) on each side, in which
+no standard cell is placed.
+Macros block M1 to M4, and the bank buses route on M2 to M5. A bank bus
+may rise to M5 over its own bank.
+
+8.3 Channel width
+-----------------
+
+The channel width follows from the vertical tracks that the bank pins need.
+Each synapse bank has 267 signal pins (128 ``rd_out``, 128 ``wd_in``, eight
+address bits, ``clk``, ``ce_in`` and ``we_in``) on its west side, and all of
+them turn south in the channel. The collar's broadcast bus and fail flag add
+about 17 nets. The vertical layers in the channel are M3 (36 nm pitch, 27.8
+tracks per um) and M5 (48 nm pitch, 20.8 tracks per um), 48.6 tracks per um
+together, of which about 75% are usable after the rails, the pin access of
+the cells and the vias, that is 36.5 tracks per um.
+
+A 6 um channel gives about 218 usable tracks, fewer than the 267 pins alone.
+A channel that also holds cells should not run its global route above about
+60% of the usable tracks, so the 284 nets need 284 / 0.6 = 473 usable
+tracks, or 473 / 36.5 = 13.0 um. The channel is therefore about 13 um wide.
+The cell area in a channel (about 270 flops, 140 multiplexers and 90 hold
+buffers per bank, under 120 um2) is small against its 1,090 um2 and does not
+set the width.
+
+8.4 Bank row power density
+--------------------------
+
+The bank row is spread across the die to keep its power density near
+1.6 W/mm2. At full load the eight banks draw 8 x 4 mW = 32 mW. The densities
+of a packed row with 6 um channels and of the spread row are compared below.
+
+======================  ================  =========  ====================
+Row                     Area (um2)        Full load  1.25 times full load
+======================  ================  =========  ====================
+packed, 6 um channels   8 x 22.72 x 84    2.1 W/mm2  2.6 W/mm2
+                        = 15,268
+spread, 13 um channels  8 x 29.72 x 84    1.6 W/mm2  2.0 W/mm2
+                        = 19,972
+======================  ================  =========  ====================
+
+With one feed point per bump, the packed row gave about 4.4% of static drop
+at 1.25 times full load. Scaled by density alone, the spread row would still
+give about 3.4%, so the drop analysis also feeds each bump at points across
+its pad (section 10).
+
+8.5 Pins
+--------
+
+The pins sit on the edges that the requirements assign, grouped by
+interface in the order of the interface specification's port table. Pins on
+the north and south edges are on M5 and pins on the west and east edges are
+on M6, the layer of the link. The counts per edge follow from the port list
+and are given below.
+
+=====  =====  ============================================  ===========  ==========
+Edge   Pins   Ports                                         Mean pitch   Track use
+=====  =====  ============================================  ===========  ==========
+North  313    ``nc_pre_`` 11, ``nc_post_`` 13, ``nc_rwd_``  0.85 um      5.7% of M5
+              10, ``nc_epoch_`` and ``nc_sweep_busy`` 3,
+              ``ld_req_`` 144, ``ld_rsp_`` 130,
+              ``core_clk``, ``core_rst_n``
+West   290    ``mesh_w_in`` 144, ``mesh_w_out`` 144,        0.57 um      11.2% of M6
+              ``mesh_clk``, ``mesh_rst_n``
+East   288    ``mesh_e_in`` 144, ``mesh_e_out`` 144         0.58 um      11.1% of M6
+South  114    ``reg_`` 79, ``reg_clk``, ``reg_rst_n``,      2.33 um      2.1% of M5
+              ``scan_`` 33
+=====  =====  ============================================  ===========  ==========
+
+The pitches are taken on the planned core of 265 um by 166 um. Every edge has
+ample room, and the north edge can hold its pins above the 238 um of the
+bank row.
+
+
+9 Clocking
+==========
+
+9.1 Clock trees
+---------------
+
+The flow builds one tree per clock. The core tree carries the core flops, the
+clock gates and the ``clk`` pins of all twelve macros, which hang on the
+ungated part of the tree. The macros are not gated, because each is used by
+several units and an idle macro draws little with ``ce_in`` at 0. The mesh
+tree feeds the two link columns at the west and east edges and is not gated,
+since the link words carry no valid bit that the block may interpret. The
+register tree is small and sits along the south edge. Sink counts come from
+synthesis.
+
+9.2 Clock gates
+---------------
+
+Clock gates near the root of the core tree stop the idle units, for the idle
+and partial-load power budgets. Each gate is an ``spe_clock_gate`` wrapping
+``ICGx1_ASAP7_75t_R``. Its enable comes straight from a flop placed beside the
+gate, so the wide enable does not load a 909 ps path. The enable is ORed with
+the core reset bit, so every gate is open during reset, and the test enable
+is ``scan_en``. The gates and their enables are listed below.
+
+==================  ==============================================================
+Gated group         Enable flop set while
+==================  ==============================================================
+sweep and lanes     a sweep is running, from one cycle before its first read to
+                    its last write-back
+post unit           the post queue holds a spike, a post spike is being
+                    accepted, or a sweep, scrub, clear or post-trace load runs
+pre unit            the pre queue holds a spike, a pre spike is being accepted,
+                    or a scrub, clear or pre-trace load runs
+load datapath       a load request is accepted or a read response is pending
+BIST                BIST runs
+==================  ==============================================================
+
+The port registers, the queue write side, the epoch logic and the register
+block stay on the ungated clock, so that an input is captured in the cycle it
+arrives and the enable flop can open the gate for the next one.
+
+9.3 Port budgets
+----------------
+
+Every port is timed against its neighbour's external delay, and the block
+keeps the remainder. Each port is registered close to its pin, and each
+ready output is one AND gate after its flop. The budgets are below, with the
+setup uncertainty at 3% of each period.
+
+===============================  ======  ========  ===========  =========
+Ports                            Period  External  Uncertainty  Internal
+===============================  ======  ========  ===========  =========
+``nc_*``, ``ld_*``, all others   909 ps  360 ps    27 ps        522 ps
+``mesh_*``                       1.0 ns  500 ps    30 ps        470 ps
+``reg_*``                        10 ns   4.0 ns    300 ps       5.7 ns
+all ports in ``shift``           10 ns   4.0 ns    300 ps       5.7 ns
+===============================  ======  ========  ===========  =========
+
+The middle stage of the link crosses the die from column to column. By
+estimate its wire takes about 400 ps of the 1.0 ns period. The global route
+after the clock tree and the sign-off setup check measure it.
+
+
+10 Power grid
+=============
+
+The grid uses the M1 and M2 rails of the standard-cell rows, via stacks, and
+straps on M8 (horizontal) and M9 (vertical). The straps are fed from the
+chip's VDD and VSS bumps over the block. Each net's bumps and straps lie on
+a 50 um pitch, with VSS offset by 25 um in both directions. The core of
+265 um by 166 um therefore sees 15 to 24 bumps of each net, depending on
+where the chip's array falls on the block. Each M9 strap drops a via stack to
+every rail of its net that it crosses, so no point of a rail lies more than
+25 um from a feed. M3 to M7 carry no grid outside the macros, so the signals
+keep them.
+
+Over a macro the grid drops from the M9 straps to the macro's M4 supply pins.
+The via stacks are spaced so that at least two thirds of the M5, M6 and M7
+tracks across each strap stay free. The bank row is 84 um high and has about
+1,310 M6 tracks across it, of which the link needs 288.
+
+The static drop must stay within 3% per rail at 1.25 times full-load power.
+Static drop is linear in current, so the limit at full-load power is
+3 / 1.25 = 2.4%. The block is a single level, so the whole budget is spent
+between the bump pads and the cell rails. Full load is the sustained sweep
+with rated spike traffic and a full mesh link, with all twelve macros
+enabled. For the analysis each enabled synapse bank counts 4 mW, each other
+enabled macro 3 mW and each disabled macro 0.1 mW. The macros thus draw
+8 x 4 + 4 x 3 = 44 mW at full load. The standard-cell power at full load
+comes from the workload run and is to be measured. The drop analysis runs
+on the first placed floorplan, before routing, and feeds each bump at
+points across its pad on the M9 straps.
+
+
+11 Test
+=======
+
+The block has full scan in 16 chains, stitched by location after global
+placement so that no chain crosses a clock domain. The chains are listed
+below. Chain lengths come from synthesis.
+
+=======  ==========  =========================================  ===============
+Chains   Clock       Contents                                   Length
+=======  ==========  =========================================  ===============
+0-12     core_clk    all core flops, balanced                   to be measured
+13-14    mesh_clk    one link column each (288 flops)           288
+15       reg_clk     register front end                         to be measured
+=======  ==========  =========================================  ===============
+
+The flops of ``spe_sync`` and ``spe_reset_sync`` stay off the chains, so a
+shift never disturbs a synchronizer or a reset bit. The resets are held
+inactive during shift. The RTL ties ``scan_out`` to 0, and the flow connects
+the chains. ``scan_en`` is the test enable of every clock gate, so every gate
+passes the clock during shift.
+
+The flow's own shift constraints leave ``scan_en`` free. With ``scan_en`` set
+to 1, the timer passes no clock edge through the gates, and the flops behind
+them (about 3,900 by estimate) would receive no hold repair on their shift
+paths. The sign-off shift mode holds ``scan_en`` at 1, as the test itself
+does.
+
+
+12 Targets and margins
+======================
+
+The targets of the block and the margins that this plan derives are
+collected below. Measured figures come from the runs and are entered when
+they exist.
+
+================================================  ======================  ===============
+Item                                              Target or plan          Measured
+================================================  ======================  ===============
+Setup at SS 0.63 V 100 C, 5% OCV                  no violation            to be measured
+Hold at SS and FF, 8 ps uncertainty               no violation            to be measured
+Synthesized cells                                 about 50,000            to be measured
+Sweep of a full table, rated post spikes          at most 2,080 cycles    to be measured
+Post queue depth                                  80 (73 needed)          by design
+Read-to-writeback window                          8 cycles                by design
+SLVT share of cells                               at most 32%             to be measured
+Idle standard-cell power                          at most 15% of full     to be measured
+Partial-load standard-cell power                  at most 35% of full     to be measured
+Static IR drop at full load, per rail             at most 2.4%            to be measured
+Utilization and aspect ratio                      52%, 1.6 to 1           to be measured
+Channel width                                     about 13 um             to be measured
+Pins north, west, east, south                     313, 290, 288, 114      to be measured
+Scan chains                                       16 (13, 2, 1)           to be measured
+================================================  ======================  ===============

@@ -1,0 +1,313 @@
+// ---------------------------------------------------------------------------
+// spe_lane.sv  Learning lane: rule evaluation and rounding
+// ---------------------------------------------------------------------------
+
+module spe_lane #(
+  parameter int          RULE_TERMS = 3,
+  parameter logic [30:0] LFSR_RESET = 31'd1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  logic [15:0]              post_trace,
+  input  logic [3:0]               epoch,
+  input  logic [95:0]              post_factors,
+
+  input  logic                     synapse_valid,
+  input  logic [15:0]              synapse,
+  input  logic [7:0]               pre_value,
+  input  logic [7:0]               reward,
+  input  logic [RULE_TERMS*32-1:0] term_cfg,
+
+  input  logic                     lfsr_load,
+  input  logic [30:0]              lfsr_seed,
+  output logic [30:0]              lfsr_state,
+
+  output logic [15:0]              synapse_next
+);
+
+  localparam int TERMS_MAX = 4;
+  localparam int OPERANDS  = 2 * TERMS_MAX + 1;
+
+  // ---------------------------------------------------------------------------
+  // Post trace decay (stages 0 and 1)
+  // ---------------------------------------------------------------------------
+
+  logic [7:0] post_value_decayed;
+  logic [3:0] post_activity_decayed;
+  logic [7:0] post_value_s1;
+  logic [3:0] post_activity_s1;
+
+  spe_decay u_post_decay (
+    .clk      (clk),
+    .trace    (post_trace),
+    .epoch    (epoch),
+    .factors  (post_factors),
+    .value    (post_value_decayed),
+    .activity (post_activity_decayed)
+  );
+
+  always_ff @(posedge clk) begin
+    post_value_s1    <= post_value_decayed;
+    post_activity_s1 <= post_activity_decayed;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: threshold compare and operand select
+  // ---------------------------------------------------------------------------
+
+  logic signed [7:0]  weight;
+  logic        [3:0]  tag;
+
+  assign weight = synapse[7:0];
+  assign tag    = synapse[15:12];
+
+  function automatic logic signed [8:0] select_operand(
+    input logic [2:0]  code,
+    input logic [7:0]  pre,
+    input logic [7:0]  post,
+    input logic [7:0]  reward_value,
+    input logic [7:0]  weight_value,
+    input logic [3:0]  tag_value
+  );
+    case (code)
+      3'd0:    select_operand = {1'b0, pre};
+      3'd1:    select_operand = {1'b0, post};
+      3'd2:    select_operand = {reward_value[7], reward_value};
+      3'd3:    select_operand = {weight_value[7], weight_value};
+      3'd4:    select_operand = {5'd0, tag_value};
+      default: select_operand = 9'sd0;
+    endcase
+  endfunction
+
+  logic                     valid_s2;
+  logic signed [8:0]        operand_a_s2 [RULE_TERMS];
+  logic signed [8:0]        operand_b_s2 [RULE_TERMS];
+  logic signed [7:0]        coef_s2      [RULE_TERMS];
+  logic        [RULE_TERMS-1:0] dest_s2;
+  logic        [15:0]       synapse_s2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s2 <= 1'b0;
+    end else begin
+      valid_s2 <= synapse_valid;
+    end
+  end
+
+  // A term outside its activity window gets a zero coefficient
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      operand_a_s2[k] <= select_operand(term_cfg[32*k+8 +: 3], pre_value, post_value_s1, reward, weight, tag);
+      operand_b_s2[k] <= select_operand(term_cfg[32*k+12 +: 3], pre_value, post_value_s1, reward, weight, tag);
+      if ((post_activity_s1 >= term_cfg[32*k+24 +: 4]) && (post_activity_s1 <= term_cfg[32*k+28 +: 4])) begin
+        coef_s2[k] <= term_cfg[32*k +: 8];
+      end else begin
+        coef_s2[k] <= 8'sd0;
+      end
+      dest_s2[k] <= term_cfg[32*k+16];
+    end
+    synapse_s2 <= synapse;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: operand product
+  // ---------------------------------------------------------------------------
+
+  logic                     valid_s3;
+  logic signed [17:0]       product_s3 [RULE_TERMS];
+  logic signed [7:0]        coef_s3    [RULE_TERMS];
+  logic        [RULE_TERMS-1:0] dest_s3;
+  logic        [15:0]       synapse_s3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s3 <= 1'b0;
+    end else begin
+      valid_s3 <= valid_s2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      product_s3[k] <= operand_a_s2[k] * operand_b_s2[k];
+      coef_s3[k]    <= coef_s2[k];
+    end
+    dest_s3    <= dest_s2;
+    synapse_s3 <= synapse_s2;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: coefficient scaling, split at bit 9 of the product
+  // ---------------------------------------------------------------------------
+
+  logic                     valid_s4;
+  logic signed [16:0]       partial_high_s4 [RULE_TERMS];
+  logic signed [17:0]       partial_low_s4  [RULE_TERMS];
+  logic        [RULE_TERMS-1:0] dest_s4;
+  logic        [15:0]       synapse_s4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s4 <= 1'b0;
+    end else begin
+      valid_s4 <= valid_s3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      partial_high_s4[k] <= coef_s3[k] * $signed(product_s3[k][17:9]);
+      partial_low_s4[k]  <= coef_s3[k] * $signed({1'b0, product_s3[k][8:0]});
+    end
+    dest_s4    <= dest_s3;
+    synapse_s4 <= synapse_s3;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: carry-save sums with rounding bits and old value
+  // ---------------------------------------------------------------------------
+
+  logic [8:0]  random_weight;
+  logic [8:0]  random_tag;
+
+  assign random_weight = lfsr_state[8:0];
+  assign random_tag    = lfsr_state[17:9];
+
+  // The old weight and tag enter at bit 16 beside the rounding bits, so the
+  // upper bits of the final sum are already the updated field.
+  logic [29:0] weight_operands [OPERANDS];
+  logic [29:0] tag_operands    [OPERANDS];
+
+  always_comb begin
+    for (int j = 0; j < OPERANDS; j++) begin
+      weight_operands[j] = 30'd0;
+      tag_operands[j]    = 30'd0;
+    end
+
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      if (!dest_s4[k]) begin
+        weight_operands[2*k]   = {{4{partial_high_s4[k][16]}}, partial_high_s4[k], 9'd0};
+        weight_operands[2*k+1] = {{12{partial_low_s4[k][17]}}, partial_low_s4[k]};
+      end else begin
+        tag_operands[2*k]      = {{4{partial_high_s4[k][16]}}, partial_high_s4[k], 9'd0};
+        tag_operands[2*k+1]    = {{12{partial_low_s4[k][17]}}, partial_low_s4[k]};
+      end
+    end
+
+    weight_operands[OPERANDS-1] = {{6{synapse_s4[7]}}, synapse_s4[7:0], random_weight, 7'd0};
+    tag_operands[OPERANDS-1]    = {10'd0, synapse_s4[15:12], random_tag, 7'd0};
+  end
+
+  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    logic [29:0] sum;
+    logic [29:0] carry;
+    sum   = a ^ b ^ c;
+    carry = {((a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0])), 1'b0};
+    compress = {carry, sum};
+  endfunction
+
+  // Nine operands to two in four levels of 3:2 compressors
+  function automatic logic [59:0] reduce(input logic [29:0] operands [OPERANDS]);
+    logic [59:0] l1a;
+    logic [59:0] l1b;
+    logic [59:0] l1c;
+    logic [59:0] l2a;
+    logic [59:0] l2b;
+    logic [59:0] l3;
+    l1a = compress(operands[0], operands[1], operands[2]);
+    l1b = compress(operands[3], operands[4], operands[5]);
+    l1c = compress(operands[6], operands[7], operands[8]);
+    l2a = compress(l1a[29:0], l1a[59:30], l1b[29:0]);
+    l2b = compress(l1b[59:30], l1c[29:0], l1c[59:30]);
+    l3  = compress(l2a[29:0], l2a[59:30], l2b[29:0]);
+    reduce = compress(l3[29:0], l3[59:30], l2b[59:30]);
+  endfunction
+
+  logic [59:0] weight_reduced;
+  logic [59:0] tag_reduced;
+
+  assign weight_reduced = reduce(weight_operands);
+  assign tag_reduced    = reduce(tag_operands);
+
+  // The low half is added here, so only its carry goes on to stage 6
+  logic weight_low_carry;
+  logic tag_low_carry;
+
+  assign weight_low_carry = 1'(({1'b0, weight_reduced[15:0]} + {1'b0, weight_reduced[45:30]}) >> 16);
+  assign tag_low_carry    = 1'(({1'b0, tag_reduced[15:0]} + {1'b0, tag_reduced[45:30]}) >> 16);
+
+  logic [13:0] weight_sum_s5;
+  logic [13:0] weight_carry_s5;
+  logic        weight_carry_in_s5;
+  logic [13:0] tag_sum_s5;
+  logic [13:0] tag_carry_s5;
+  logic        tag_carry_in_s5;
+  logic [3:0]  delay_s5;
+
+  always_ff @(posedge clk) begin
+    weight_sum_s5      <= weight_reduced[29:16];
+    weight_carry_s5    <= weight_reduced[59:46];
+    weight_carry_in_s5 <= weight_low_carry;
+    tag_sum_s5         <= tag_reduced[29:16];
+    tag_carry_s5       <= tag_reduced[59:46];
+    tag_carry_in_s5    <= tag_low_carry;
+    delay_s5           <= synapse_s4[11:8];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane LFSR: x^31 + x^28 + 1, 18 steps per evaluated word
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [30:0] lfsr_advance(input logic [30:0] state);
+    logic [30:0] next;
+    next = state;
+    for (int s = 0; s < 18; s++) begin
+      next = {next[29:0], next[30] ^ next[27]};
+    end
+    lfsr_advance = next;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lfsr_state <= LFSR_RESET;
+    end else if (lfsr_load) begin
+      lfsr_state <= lfsr_seed;
+    end else if (valid_s4) begin
+      lfsr_state <= lfsr_advance(lfsr_state);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: final add and saturation
+  // ---------------------------------------------------------------------------
+
+  logic signed [13:0] weight_updated;
+  logic signed [13:0] tag_updated;
+  logic [7:0]         weight_saturated;
+  logic [3:0]         tag_saturated;
+
+  assign weight_updated = weight_sum_s5 + weight_carry_s5 + 14'(weight_carry_in_s5);
+  assign tag_updated    = tag_sum_s5 + tag_carry_s5 + 14'(tag_carry_in_s5);
+
+  always_comb begin
+    if (weight_updated > 14'sd127) begin
+      weight_saturated = 8'h7F;
+    end else if (weight_updated < -14'sd128) begin
+      weight_saturated = 8'h80;
+    end else begin
+      weight_saturated = weight_updated[7:0];
+    end
+
+    if (tag_updated < 14'sd0) begin
+      tag_saturated = 4'd0;
+    end else if (tag_updated > 14'sd15) begin
+      tag_saturated = 4'd15;
+    end else begin
+      tag_saturated = tag_updated[3:0];
+    end
+  end
+
+  assign synapse_next = {tag_saturated, delay_s5, weight_saturated};
+
+endmodule

@@ -1,0 +1,627 @@
+// ---------------------------------------------------------------------------
+// spe_pre_unit.sv  Pre-trace bank, spike queue and updates
+// ---------------------------------------------------------------------------
+
+module spe_pre_unit
+  import spe_pkg::*;
+(
+  input  logic          clk,
+  input  logic          gclk,
+  input  logic          rst,
+
+  input  logic          spike_accept,
+  input  logic [8:0]    spike_axon,
+  input  logic [3:0]    epoch,
+  input  logic [7:0]    increment,
+  input  logic [95:0]   factors,
+  output logic          queue_space,
+
+  input  logic          sweep_read_valid,
+  input  logic [7:0]    sweep_read_word,
+  output logic [31:0]   sweep_read_data,
+
+  input  logic          scrub_start,
+  input  logic [1:0]    scrub_quarter,
+  output logic          scrub_busy,
+
+  input  logic          clear_active,
+  input  logic [8:0]    clear_index,
+
+  input  logic          load_start,
+  input  logic          load_write,
+  input  logic [7:0]    load_word,
+  input  logic [31:0]   load_wdata,
+  input  logic [3:0]    load_epoch,
+  output logic          load_done,
+  output logic [31:0]   load_rdata,
+
+  output logic          old_pending,
+  output logic          idle,
+
+  input  bist_bus_t     bist,
+  output logic          bist_fail
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int ENTRIES     = 4;
+
+  localparam logic [1:0] OP_SPIKE = 2'd0;
+  localparam logic [1:0] OP_SCRUB = 2'd1;
+  localparam logic [1:0] OP_READ  = 2'd2;
+  localparam logic [1:0] OP_WRITE = 2'd3;
+
+  // ---------------------------------------------------------------------------
+  // Spike capture and occupancy (free-running clock)
+  // ---------------------------------------------------------------------------
+
+  logic       staging_valid;
+  logic [8:0] staging_axon;
+  logic [3:0] staging_epoch;
+  logic [2:0] spike_count;
+  logic [2:0] spike_count_next;
+  logic       head_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staging_valid <= 1'b0;
+    end else begin
+      staging_valid <= spike_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spike_accept) begin
+      staging_axon  <= spike_axon;
+      staging_epoch <= epoch;
+    end
+  end
+
+  logic [2:0] spike_count_kept;
+  logic [2:0] spike_count_added;
+
+  assign spike_count_kept  = spike_count - 3'(head_take);
+  assign spike_count_added = spike_count + 3'd1 - 3'(head_take);
+  assign spike_count_next  = spike_accept ? spike_count_added : spike_count_kept;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spike_count <= 3'd0;
+      queue_space <= 1'b0;
+    end else begin
+      spike_count <= spike_count_next;
+      queue_space <= spike_accept ? (spike_count_added < 3'(QUEUE_DEPTH)) : (spike_count_kept < 3'(QUEUE_DEPTH));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Spike queue and head register
+  // ---------------------------------------------------------------------------
+
+  logic [8:0] queue_axon  [QUEUE_DEPTH];
+  logic [3:0] queue_epoch [QUEUE_DEPTH];
+  logic [1:0] queue_write_ptr;
+  logic [1:0] queue_read_ptr;
+  logic [2:0] queue_count;
+  logic       queue_pop;
+  logic       queue_bypass;
+  logic       queue_push;
+
+  logic       head_valid;
+  logic [8:0] head_axon;
+  logic [3:0] head_epoch;
+
+  assign queue_pop = (queue_count != 3'd0) && (!head_valid || head_take);
+
+  // An empty queue passes the captured spike straight to the head register
+  assign queue_bypass = staging_valid && (queue_count == 3'd0) && (!head_valid || head_take);
+  assign queue_push   = staging_valid && !queue_bypass;
+
+  always_ff @(posedge gclk) begin
+    if (queue_push) begin
+      queue_axon[queue_write_ptr]  <= staging_axon;
+      queue_epoch[queue_write_ptr] <= staging_epoch;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      queue_write_ptr <= 2'd0;
+      queue_read_ptr  <= 2'd0;
+      queue_count     <= 3'd0;
+      head_valid      <= 1'b0;
+    end else begin
+      queue_write_ptr <= queue_write_ptr + 2'(queue_push);
+      queue_read_ptr  <= queue_read_ptr + 2'(queue_pop);
+      queue_count     <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (queue_pop || queue_bypass) begin
+        head_valid <= 1'b1;
+      end else if (head_take) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (queue_pop) begin
+      head_axon  <= queue_axon[queue_read_ptr];
+      head_epoch <= queue_epoch[queue_read_ptr];
+    end else if (queue_bypass) begin
+      head_axon  <= staging_axon;
+      head_epoch <= staging_epoch;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operation sources: scrub, then trace load, then spikes
+  // ---------------------------------------------------------------------------
+
+  logic       scrub_active;
+  logic [6:0] scrub_next;
+  logic [1:0] scrub_quarter_q;
+  logic       scrub_in_flight;
+  logic       load_pending;
+
+  logic       candidate_valid;
+  logic [1:0] candidate_type;
+  logic [7:0] candidate_word;
+  logic       candidate_slot;
+  logic [3:0] candidate_epoch;
+  logic       scrub_candidate;
+  logic       load_candidate;
+  logic       s0_load;
+
+  assign scrub_candidate = scrub_active && !scrub_next[6];
+  assign load_candidate  = load_pending && !staging_valid && (queue_count == 3'd0) && !head_valid;
+
+  always_comb begin
+    if (scrub_candidate) begin
+      candidate_valid = 1'b1;
+      candidate_type  = OP_SCRUB;
+      candidate_word  = {scrub_next[5:0], scrub_quarter_q};
+      candidate_slot  = 1'b0;
+      candidate_epoch = epoch;
+    end else if (load_candidate) begin
+      candidate_valid = 1'b1;
+      candidate_type  = load_write ? OP_WRITE : OP_READ;
+      candidate_word  = load_word;
+      candidate_slot  = 1'b0;
+      candidate_epoch = load_epoch;
+    end else begin
+      candidate_valid = head_valid;
+      candidate_type  = OP_SPIKE;
+      candidate_word  = head_axon[8:1];
+      candidate_slot  = head_axon[0];
+      candidate_epoch = head_epoch;
+    end
+  end
+
+  assign head_take = s0_load && !scrub_candidate && !load_candidate;
+
+  // ---------------------------------------------------------------------------
+  // Pending-write entries: one per word, forwarded to every later operation
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_dirty;
+  logic [7:0]         entry_word  [ENTRIES];
+  logic [3:0]         entry_epoch [ENTRIES];
+  logic [31:0]        entry_data  [ENTRIES];
+
+  logic               candidate_hit;
+  logic [1:0]         candidate_hit_entry;
+  logic               free_found;
+  logic [1:0]         free_entry;
+  logic [1:0]         s0_entry_next;
+
+  always_comb begin
+    candidate_hit       = 1'b0;
+    candidate_hit_entry = 2'd0;
+    free_found          = 1'b0;
+    free_entry          = 2'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_valid[e] && (entry_word[e] == candidate_word)) begin
+        candidate_hit       = 1'b1;
+        candidate_hit_entry = 2'(e);
+      end
+      if (!entry_valid[e]) begin
+        free_found = 1'b1;
+        free_entry = 2'(e);
+      end
+    end
+  end
+
+  assign s0_entry_next = candidate_hit ? candidate_hit_entry : free_entry;
+
+  // ---------------------------------------------------------------------------
+  // Operation pipeline, as in the post unit
+  // ---------------------------------------------------------------------------
+
+  logic       s0_valid;
+  logic [1:0] s0_type;
+  logic [7:0] s0_word;
+  logic       s0_slot;
+  logic [3:0] s0_epoch;
+  logic       s0_hit;
+  logic [1:0] s0_entry;
+
+  logic       s1_valid;
+  logic [1:0] s1_type;
+  logic       s1_slot;
+  logic [3:0] s1_epoch;
+  logic       s1_miss;
+  logic [1:0] s1_entry;
+
+  logic       s2_valid;
+  logic [1:0] s2_type;
+  logic       s2_slot;
+  logic [3:0] s2_epoch;
+  logic [1:0] s2_entry;
+
+  logic       s3_valid;
+  logic [1:0] s3_type;
+  logic       s3_slot;
+  logic [3:0] s3_epoch;
+  logic [1:0] s3_entry;
+
+  logic       s4_valid;
+  logic [1:0] s4_type;
+  logic       s4_slot;
+  logic [3:0] s4_epoch;
+  logic [1:0] s4_entry;
+
+  logic       clear_write;
+  logic       s0_read;
+  logic       s0_advance;
+  logic       s0_blocked;
+  logic       candidate_busy;
+
+  assign clear_write = clear_active && !clear_index[8];
+  assign s0_read     = s0_valid && !s0_hit;
+  assign s0_advance  = s0_valid && (s0_hit || !sweep_read_valid);
+  assign s0_blocked  = s0_valid && !s0_advance;
+  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry));
+  assign s0_load     = candidate_valid && !s0_blocked
+                       && (candidate_hit ? !candidate_busy : free_found);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      if (s0_load) begin
+        s0_valid <= 1'b1;
+      end else if (s0_advance) begin
+        s0_valid <= 1'b0;
+      end
+      s1_valid <= s0_advance;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s0_load) begin
+      s0_type  <= candidate_type;
+      s0_word  <= candidate_word;
+      s0_slot  <= candidate_slot;
+      s0_epoch <= candidate_epoch;
+      s0_hit   <= candidate_hit;
+      s0_entry <= s0_entry_next;
+    end
+    s1_type  <= s0_type;
+    s1_slot  <= s0_slot;
+    s1_epoch <= s0_epoch;
+    s1_miss  <= !s0_hit;
+    s1_entry <= s0_entry;
+    s2_type  <= s1_type;
+    s2_slot  <= s1_slot;
+    s2_epoch <= s1_epoch;
+    s2_entry <= s1_entry;
+    s3_type  <= s2_type;
+    s3_slot  <= s2_slot;
+    s3_epoch <= s2_epoch;
+    s3_entry <= s2_entry;
+    s4_type  <= s3_type;
+    s4_slot  <= s3_slot;
+    s4_epoch <= s3_epoch;
+    s4_entry <= s3_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scrub and load bookkeeping
+  // ---------------------------------------------------------------------------
+
+  assign scrub_in_flight = (s0_valid && (s0_type == OP_SCRUB)) || (s1_valid && (s1_type == OP_SCRUB))
+                           || (s2_valid && (s2_type == OP_SCRUB)) || (s3_valid && (s3_type == OP_SCRUB))
+                           || (s4_valid && (s4_type == OP_SCRUB));
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      scrub_active <= 1'b0;
+      scrub_next   <= 7'd0;
+    end else if (scrub_start) begin
+      scrub_active <= 1'b1;
+      scrub_next   <= 7'd0;
+    end else begin
+      if (s0_load && scrub_candidate) begin
+        scrub_next <= scrub_next + 7'd1;
+      end
+      if (scrub_next[6] && !scrub_in_flight) begin
+        scrub_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (scrub_start) begin
+      scrub_quarter_q <= scrub_quarter;
+    end
+  end
+
+  assign scrub_busy = scrub_active;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_pending <= 1'b0;
+    end else if (load_start) begin
+      load_pending <= 1'b1;
+    end else if (s0_load && load_candidate && !scrub_candidate) begin
+      load_pending <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank access: sweep reads first, then the clear, the s0 read, entry writes
+  // ---------------------------------------------------------------------------
+
+  logic        s0_read_use;
+  logic        write_found;
+  logic [1:0]  write_entry;
+  logic        write_grant;
+  logic        bank_ce;
+  logic        bank_we;
+  logic [7:0]  bank_addr;
+  logic [31:0] bank_wdata;
+  logic [31:0] bank_rdata;
+
+  always_comb begin
+    s0_read_use = s0_read && !sweep_read_valid;
+    write_found = 1'b0;
+    write_entry = 2'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_valid[e] && entry_dirty[e]) begin
+        write_found = 1'b1;
+        write_entry = 2'(e);
+      end
+    end
+    write_grant = write_found && !sweep_read_valid && !clear_write && !s0_read_use;
+
+    bank_ce = sweep_read_valid || clear_write || s0_read_use || write_grant;
+    bank_we = !sweep_read_valid && (clear_write || write_grant);
+
+    if (sweep_read_valid) begin
+      bank_addr = sweep_read_word;
+    end else if (clear_write) begin
+      bank_addr = clear_index[7:0];
+    end else if (s0_read_use) begin
+      bank_addr = s0_word;
+    end else begin
+      bank_addr = entry_word[write_entry];
+    end
+
+    bank_wdata = clear_write ? 32'd0 : entry_data[write_entry];
+  end
+
+  spe_sram_256x32 u_pre_trace (
+    .clk        (gclk),
+    .ce         (bank_ce),
+    .we         (bank_we),
+    .addr       (bank_addr),
+    .wdata      (bank_wdata),
+    .rdata      (bank_rdata),
+    .bist_run   (bist.run),
+    .bist_clear (bist.clear),
+    .bist_ce    (bist.ce),
+    .bist_we    (bist.we),
+    .bist_addr  (bist.addr),
+    .bist_wbit  (bist.wbit),
+    .bist_check (bist.check),
+    .bist_rbit  (bist.rbit),
+    .bist_fail  (bist_fail)
+  );
+
+  assign sweep_read_data = bank_rdata;
+
+  // ---------------------------------------------------------------------------
+  // Trace update
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] s2_trace;
+  logic [7:0]  decayed_value;
+  logic [3:0]  decayed_activity;
+  logic [8:0]  value_sum;
+  logic [4:0]  activity_sum;
+  logic [15:0] spiked_trace;
+
+  assign s2_trace = entry_data[s2_entry][16*s2_slot +: 16];
+
+  spe_decay u_decay (
+    .clk      (gclk),
+    .trace    (s2_trace),
+    .epoch    (s2_epoch),
+    .factors  (factors),
+    .value    (decayed_value),
+    .activity (decayed_activity)
+  );
+
+  logic [7:0]  decayed_value_s4;
+  logic [3:0]  decayed_activity_s4;
+
+  always_ff @(posedge gclk) begin
+    decayed_value_s4    <= decayed_value;
+    decayed_activity_s4 <= decayed_activity;
+  end
+
+  assign value_sum    = {1'b0, decayed_value_s4} + {1'b0, increment};
+  assign activity_sum = {1'b0, decayed_activity_s4} + 5'd1;
+  assign spiked_trace = {s4_epoch,
+                         activity_sum[4] ? 4'd15 : activity_sum[3:0],
+                         value_sum[8] ? 8'd255 : value_sum[7:0]};
+
+  function automatic logic [15:0] expire(input logic [15:0] trace, input logic [3:0] reference);
+    logic [3:0] age;
+    age    = reference - trace[15:12];
+    expire = (age >= 4'd12) ? 16'd0 : trace;
+  endfunction
+
+  logic [31:0] s4_word;
+  logic [31:0] s4_word_next;
+
+  assign s4_word = entry_data[s4_entry];
+
+  always_comb begin
+    s4_word_next = s4_word;
+    case (s4_type)
+      OP_SPIKE: begin
+        s4_word_next[16*s4_slot +: 16] = spiked_trace;
+      end
+      OP_SCRUB: begin
+        for (int i = 0; i < 2; i++) begin
+          s4_word_next[16*i +: 16] = expire(s4_word[16*i +: 16], s4_epoch);
+        end
+      end
+      OP_WRITE: begin
+        for (int i = 0; i < 2; i++) begin
+          s4_word_next[16*i +: 16] = expire(load_wdata[16*i +: 16], s4_epoch);
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_done <= 1'b0;
+    end else begin
+      load_done <= s4_valid && ((s4_type == OP_READ) || (s4_type == OP_WRITE));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (s4_valid && (s4_type == OP_READ)) begin
+      load_rdata <= s4_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry state
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] entry_allocate;
+  logic [ENTRIES-1:0] entry_land;
+  logic [ENTRIES-1:0] entry_written;
+  logic [ENTRIES-1:0] entry_referenced;
+  logic [ENTRIES-1:0] entry_dirty_next;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_allocate[e]   = s0_load && !candidate_hit && (free_entry == 2'(e));
+      entry_land[e]       = s4_valid && (s4_entry == 2'(e)) && (s4_type != OP_READ);
+      entry_written[e]    = write_grant && (write_entry == 2'(e));
+      entry_referenced[e] = (s0_load && (s0_entry_next == 2'(e)))
+                            || (s0_valid && (s0_entry == 2'(e)))
+                            || (s1_valid && (s1_entry == 2'(e)))
+                            || (s2_valid && (s2_entry == 2'(e)))
+                            || (s3_valid && (s3_entry == 2'(e)));
+      entry_dirty_next[e] = entry_land[e] || (entry_dirty[e] && !entry_written[e]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_dirty <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_valid[e] <= entry_allocate[e] || (entry_valid[e] && (entry_dirty_next[e] || entry_referenced[e]));
+        entry_dirty[e] <= !entry_allocate[e] && entry_dirty_next[e];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_allocate[e]) begin
+        entry_word[e] <= candidate_word;
+      end
+      if (entry_land[e] && (!entry_dirty[e] || entry_written[e])) begin
+        entry_epoch[e] <= s4_epoch;
+      end
+      if (s1_valid && s1_miss && (s1_entry == 2'(e))) begin
+        entry_data[e] <= bank_rdata;
+      end else if (entry_land[e]) begin
+        entry_data[e] <= s4_word_next;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  logic old_in_pipeline;
+  logic old_in_entries;
+
+  always_comb begin
+    old_in_pipeline = (s0_valid && (s0_type != OP_READ) && (s0_epoch != epoch))
+                      || (s1_valid && (s1_type != OP_READ) && (s1_epoch != epoch))
+                      || (s2_valid && (s2_type != OP_READ) && (s2_epoch != epoch))
+                      || (s3_valid && (s3_type != OP_READ) && (s3_epoch != epoch))
+                      || (s4_valid && (s4_type != OP_READ) && (s4_epoch != epoch));
+    old_in_entries = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid[e] && entry_dirty[e] && (entry_epoch[e] != epoch)) begin
+        old_in_entries = 1'b1;
+      end
+    end
+  end
+
+  assign old_pending = (staging_valid && (staging_epoch != epoch))
+                       || (head_valid && (head_epoch != epoch))
+                       || (!head_valid && (queue_count != 3'd0))
+                       || old_in_pipeline || old_in_entries;
+
+  assign idle = !staging_valid && (queue_count == 3'd0) && !head_valid && !s0_valid && !s1_valid
+                && !s2_valid && !s3_valid && !s4_valid && (entry_valid == '0) && !scrub_active && !load_pending;
+
+  // ---------------------------------------------------------------------------
+  // Design assertions
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] s0_other_match;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      s0_other_match[e] = entry_valid[e] && (2'(e) != s0_entry) && (entry_word[e] == s0_word);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst) begin
+      if (s0_read_use) begin
+        assert (s0_other_match == '0);
+        assert (!entry_dirty[s0_entry]);
+      end
+      if (s4_valid && (s4_type == OP_SPIKE)) begin
+        assert (s4_word_next[16*s4_slot+12 +: 4] == s4_epoch);
+        assert ((s4_epoch == epoch) || (s4_epoch == (epoch - 4'd1)));
+      end
+    end
+  end
+
+endmodule

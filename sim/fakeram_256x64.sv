@@ -1,0 +1,29 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv  Plain-overwrite simulation model of the 256x64 macro
+// ---------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output logic [63:0]    rd_out,
+  input  logic [7:0]     addr_in,
+  input  logic           we_in,
+  input  logic [63:0]    wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  // A write overwrites the word, and rd_out returns the word before the write.
+  // Without ce_in the output goes unknown, as on the macro.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
