@@ -5,7 +5,7 @@
 module quendar_spe
   import spe_pkg::*;
 #(
-  parameter int RULE_TERMS = 3
+  parameter int RULE_TERMS = 2
 ) (
   input  logic          core_clk,
   input  logic          mesh_clk,
@@ -210,6 +210,17 @@ module quendar_spe
     .lfsr_load    (lfsr_load),
     .lfsr_seed    (lfsr_seed)
   );
+
+  // Decay tables as factor + 1 in Booth digits, shared by every decay unit
+  logic [179:0] post_scale_digits;
+  logic [179:0] pre_scale_digits;
+
+  always_comb begin
+    for (int a = 0; a < 12; a++) begin
+      post_scale_digits[15*a +: 15] = booth_recode({1'b0, {1'b0, post_decay[8*a +: 8]} + 9'd1});
+      pre_scale_digits[15*a +: 15]  = booth_recode({1'b0, {1'b0, pre_decay[8*a +: 8]} + 9'd1});
+    end
+  end
 
   // Seed loads are delayed one cycle so that the lane clock gate opens first
   always_ff @(posedge core_clk) begin
@@ -552,7 +563,7 @@ module quendar_spe
     .sweep_start       (sweep_start),
     .sweep_done        (sweep_done),
     .epoch             (epoch),
-    .pre_factors       (pre_decay),
+    .pre_scale_digits  (pre_scale_digits),
     .yield             (post_yield),
     .issue_hold        (post_wait),
     .pre_read_valid    (pre_read_valid),
@@ -616,7 +627,7 @@ module quendar_spe
       .rst           (core_rst),
       .post_trace    (post_select_data[16*i +: 16]),
       .epoch         (epoch),
-      .post_factors  (post_decay),
+      .post_scale_digits (post_scale_digits),
       .synapse_valid (syn_word_valid),
       .synapse       (syn_word[16*i +: 16]),
       .pre_value     (pre_value),
@@ -641,7 +652,7 @@ module quendar_spe
     .spike_neuron      (nc_post_neuron),
     .epoch             (epoch),
     .increment         (post_inc),
-    .factors           (post_decay),
+    .scale_digits      (post_scale_digits),
     .queue_space       (post_queue_space),
     .yield             (post_yield),
     .sweep_start       (sweep_start),
@@ -680,7 +691,7 @@ module quendar_spe
     .spike_axon        (nc_pre_axon),
     .epoch             (epoch),
     .increment         (pre_inc),
-    .factors           (pre_decay),
+    .scale_digits      (pre_scale_digits),
     .queue_space       (pre_queue_space),
     .sweep_read_valid  (pre_read_valid),
     .sweep_read_word   (pre_read_word),

@@ -2,7 +2,9 @@
 // spe_lane.sv  Learning lane: rule evaluation and rounding
 // ---------------------------------------------------------------------------
 
-module spe_lane #(
+module spe_lane
+  import spe_pkg::*;
+#(
   parameter int          RULE_TERMS = 3,
   parameter logic [30:0] LFSR_RESET = 31'd1
 ) (
@@ -11,7 +13,7 @@ module spe_lane #(
 
   input  logic [15:0]              post_trace,
   input  logic [3:0]               epoch,
-  input  logic [95:0]              post_factors,
+  input  logic [179:0]             post_scale_digits,
 
   input  logic                     synapse_valid,
   input  logic [15:0]              synapse,
@@ -42,7 +44,7 @@ module spe_lane #(
     .clk      (clk),
     .trace    (post_trace),
     .epoch    (epoch),
-    .factors  (post_factors),
+    .scale_digits (post_scale_digits),
     .value    (post_value_decayed),
     .activity (post_activity_decayed)
   );
@@ -82,7 +84,7 @@ module spe_lane #(
 
   logic                     valid_s2;
   logic signed [8:0]        operand_a_s2 [RULE_TERMS];
-  logic signed [8:0]        operand_b_s2 [RULE_TERMS];
+  logic        [14:0]       operand_b_s2 [RULE_TERMS];
   logic signed [7:0]        coef_s2      [RULE_TERMS];
   logic        [RULE_TERMS-1:0] dest_s2;
   logic        [15:0]       synapse_s2;
@@ -95,11 +97,20 @@ module spe_lane #(
     end
   end
 
+  // The second operand is registered already recoded for the Booth product
+  logic signed [8:0] operand_b [RULE_TERMS];
+
+  always_comb begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      operand_b[k] = select_operand(term_cfg[32*k+12 +: 3], pre_value, post_value_s1, reward, weight, tag);
+    end
+  end
+
   // A term outside its activity window gets a zero coefficient
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
       operand_a_s2[k] <= select_operand(term_cfg[32*k+8 +: 3], pre_value, post_value_s1, reward, weight, tag);
-      operand_b_s2[k] <= select_operand(term_cfg[32*k+12 +: 3], pre_value, post_value_s1, reward, weight, tag);
+      operand_b_s2[k] <= booth_recode({operand_b[k][8], operand_b[k]});
       if ((post_activity_s1 >= term_cfg[32*k+24 +: 4]) && (post_activity_s1 <= term_cfg[32*k+28 +: 4])) begin
         coef_s2[k] <= term_cfg[32*k +: 8];
       end else begin
@@ -128,9 +139,17 @@ module spe_lane #(
     end
   end
 
+  logic [19:0] product_full [RULE_TERMS];
+
+  always_comb begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      product_full[k] = booth_multiply(operand_a_s2[k], operand_b_s2[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
-      product_s3[k] <= operand_a_s2[k] * operand_b_s2[k];
+      product_s3[k] <= product_full[k][17:0];
       coef_s3[k]    <= coef_s2[k];
     end
     dest_s3    <= dest_s2;
@@ -138,14 +157,73 @@ module spe_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: coefficient scaling, split at bit 9 of the product
+  // Stage 4: coefficient scaling, registered as a carry-save pair per term
   // ---------------------------------------------------------------------------
 
+  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    logic [29:0] sum;
+    logic [29:0] carry;
+    sum   = a ^ b ^ c;
+    carry = {((a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0])), 1'b0};
+    compress = {carry, sum};
+  endfunction
+
+  // Radix-4 Booth rows on the coefficient. The +1 of each negative row sits
+  // in a fifth row, at a bit that no other row of the term uses.
+  function automatic logic [59:0] scale_term(input logic [7:0] coef, input logic [17:0] product);
+    logic [29:0] multiplicand;
+    logic [29:0] magnitude;
+    logic [29:0] rows [5];
+    logic [2:0]  digit;
+    logic        negative;
+    logic [59:0] level1;
+    logic [59:0] level2;
+    multiplicand = {{12{product[17]}}, product};
+    rows[4] = 30'd0;
+    for (int j = 0; j < 4; j++) begin
+      digit = {coef[2*j+1], coef[2*j], (j == 0) ? 1'b0 : coef[2*j-1]};
+      case (digit)
+        3'b001, 3'b010: begin
+          magnitude = multiplicand;
+          negative  = 1'b0;
+        end
+        3'b011: begin
+          magnitude = {multiplicand[28:0], 1'b0};
+          negative  = 1'b0;
+        end
+        3'b100: begin
+          magnitude = {multiplicand[28:0], 1'b0};
+          negative  = 1'b1;
+        end
+        3'b101, 3'b110: begin
+          magnitude = multiplicand;
+          negative  = 1'b1;
+        end
+        default: begin
+          magnitude = 30'd0;
+          negative  = 1'b0;
+        end
+      endcase
+      rows[j]      = (negative ? ~magnitude : magnitude) << (2 * j);
+      rows[4][2*j] = negative;
+    end
+    level1     = compress(rows[0], rows[1], rows[2]);
+    level2     = compress(rows[3], rows[4], level1[29:0]);
+    scale_term = compress(level1[59:30], level2[29:0], level2[59:30]);
+  endfunction
+
   logic                     valid_s4;
-  logic signed [16:0]       partial_high_s4 [RULE_TERMS];
-  logic signed [17:0]       partial_low_s4  [RULE_TERMS];
-  logic        [RULE_TERMS-1:0] dest_s4;
-  logic        [15:0]       synapse_s4;
+  logic [29:0]              term_sum_s4   [RULE_TERMS];
+  logic [29:0]              term_carry_s4 [RULE_TERMS];
+  logic [RULE_TERMS-1:0]    dest_s4;
+  logic [15:0]              synapse_s4;
+  logic [59:0]              term_scaled   [RULE_TERMS];
+
+  always_comb begin
+    for (int k = 0; k < RULE_TERMS; k++) begin
+      term_scaled[k] = scale_term(coef_s3[k], product_s3[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,8 +235,8 @@ module spe_lane #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
-      partial_high_s4[k] <= coef_s3[k] * $signed(product_s3[k][17:9]);
-      partial_low_s4[k]  <= coef_s3[k] * $signed({1'b0, product_s3[k][8:0]});
+      term_sum_s4[k]   <= term_scaled[k][29:0];
+      term_carry_s4[k] <= term_scaled[k][59:30];
     end
     dest_s4    <= dest_s3;
     synapse_s4 <= synapse_s3;
@@ -187,25 +265,17 @@ module spe_lane #(
 
     for (int k = 0; k < RULE_TERMS; k++) begin
       if (!dest_s4[k]) begin
-        weight_operands[2*k]   = {{4{partial_high_s4[k][16]}}, partial_high_s4[k], 9'd0};
-        weight_operands[2*k+1] = {{12{partial_low_s4[k][17]}}, partial_low_s4[k]};
+        weight_operands[2*k]   = term_sum_s4[k];
+        weight_operands[2*k+1] = term_carry_s4[k];
       end else begin
-        tag_operands[2*k]      = {{4{partial_high_s4[k][16]}}, partial_high_s4[k], 9'd0};
-        tag_operands[2*k+1]    = {{12{partial_low_s4[k][17]}}, partial_low_s4[k]};
+        tag_operands[2*k]      = term_sum_s4[k];
+        tag_operands[2*k+1]    = term_carry_s4[k];
       end
     end
 
     weight_operands[OPERANDS-1] = {{6{synapse_s4[7]}}, synapse_s4[7:0], random_weight, 7'd0};
     tag_operands[OPERANDS-1]    = {10'd0, synapse_s4[15:12], random_tag, 7'd0};
   end
-
-  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
-    logic [29:0] sum;
-    logic [29:0] carry;
-    sum   = a ^ b ^ c;
-    carry = {((a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0])), 1'b0};
-    compress = {carry, sum};
-  endfunction
 
   // Nine operands to two in four levels of 3:2 compressors
   function automatic logic [59:0] reduce(input logic [29:0] operands [OPERANDS]);
@@ -287,21 +357,24 @@ module spe_lane #(
   logic [7:0]         weight_saturated;
   logic [3:0]         tag_saturated;
 
-  assign weight_updated = weight_sum_s5 + weight_carry_s5 + 14'(weight_carry_in_s5);
-  assign tag_updated    = tag_sum_s5 + tag_carry_s5 + 14'(tag_carry_in_s5);
+  // The carry from the low half rides in an extra bit below both operands,
+  // so a single adder takes all three inputs
+  assign weight_updated = 14'(({weight_sum_s5, weight_carry_in_s5} + {weight_carry_s5, weight_carry_in_s5}) >> 1);
+  assign tag_updated    = 14'(({tag_sum_s5, tag_carry_in_s5} + {tag_carry_s5, tag_carry_in_s5}) >> 1);
 
+  // In range when the bits above the field all repeat its sign
   always_comb begin
-    if (weight_updated > 14'sd127) begin
+    if (!weight_updated[13] && (weight_updated[12:7] != 6'd0)) begin
       weight_saturated = 8'h7F;
-    end else if (weight_updated < -14'sd128) begin
+    end else if (weight_updated[13] && (weight_updated[12:7] != 6'h3F)) begin
       weight_saturated = 8'h80;
     end else begin
       weight_saturated = weight_updated[7:0];
     end
 
-    if (tag_updated < 14'sd0) begin
+    if (tag_updated[13]) begin
       tag_saturated = 4'd0;
-    end else if (tag_updated > 14'sd15) begin
+    end else if (tag_updated[12:4] != 9'd0) begin
       tag_saturated = 4'd15;
     end else begin
       tag_saturated = tag_updated[3:0];

@@ -13,7 +13,7 @@ module spe_post_unit
   input  logic [10:0]   spike_neuron,
   input  logic [3:0]    epoch,
   input  logic [7:0]    increment,
-  input  logic [95:0]   factors,
+  input  logic [179:0]  scale_digits,
   output logic          queue_space,
   output logic          yield,
 
@@ -69,6 +69,7 @@ module spe_post_unit
   logic [6:0]  spike_count;
   logic [6:0]  spike_count_next;
   logic        head_take;
+  logic        head_take_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,9 +91,19 @@ module spe_post_unit
   logic [6:0] spike_count_added;
 
   // Both outcomes are prepared ahead, so the port handshake only selects
-  assign spike_count_kept  = spike_count - 7'(head_take);
-  assign spike_count_added = spike_count + 7'd1 - 7'(head_take);
+  assign spike_count_kept  = spike_count - 7'(head_take_q);
+  assign spike_count_added = spike_count + 7'd1 - 7'(head_take_q);
   assign spike_count_next  = spike_accept ? spike_count_added : spike_count_kept;
+
+  // A taken spike leaves the count one cycle late, which only delays the
+  // ready by a cycle when the queue is exactly full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_take_q <= 1'b0;
+    end else begin
+      head_take_q <= head_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -107,7 +118,7 @@ module spe_post_unit
   end
 
   // ---------------------------------------------------------------------------
-  // Spike queue and head register
+  // Spike queue
   // ---------------------------------------------------------------------------
 
   logic [10:0] queue_neuron [QUEUE_DEPTH];
@@ -119,15 +130,34 @@ module spe_post_unit
   logic        queue_bypass;
   logic        queue_push;
 
-  logic        head_valid;
-  logic [10:0] head_neuron;
-  logic [3:0]  head_epoch;
+  // ---------------------------------------------------------------------------
+  // Head register: the next operation, from the scrub, a trace load or a spike
+  // ---------------------------------------------------------------------------
 
-  assign queue_pop = (queue_count != 7'd0) && (!head_valid || head_take);
+  logic       head_valid;
+  logic [1:0] head_type;
+  logic       head_bank;
+  logic [5:0] head_row;
+  logic [3:0] head_slot;
+  logic [3:0] head_epoch;
 
-  // An empty queue passes the captured spike straight to the head register
-  assign queue_bypass = staging_valid && (queue_count == 7'd0) && (!head_valid || head_take);
+  logic       scrub_active;
+  logic [5:0] scrub_next;
+  logic [1:0] scrub_quarter_q;
+  logic       scrub_in_flight;
+  logic       load_pending;
+  logic       scrub_fill;
+  logic       load_fill;
+  logic       s0_load;
+
+  // The head refills only while empty, which keeps the operation issue
+  // logic off the queue pointers
+  assign scrub_fill   = !head_valid && scrub_active && !scrub_next[5];
+  assign load_fill    = !head_valid && !scrub_fill && load_pending && !staging_valid && (queue_count == 7'd0);
+  assign queue_pop    = !head_valid && !scrub_fill && (queue_count != 7'd0);
+  assign queue_bypass = !head_valid && !scrub_fill && staging_valid && (queue_count == 7'd0);
   assign queue_push   = staging_valid && !queue_bypass;
+  assign head_take    = s0_load && (head_type == OP_SPIKE);
 
   always_ff @(posedge gclk) begin
     if (queue_push) begin
@@ -150,33 +180,41 @@ module spe_post_unit
         queue_read_ptr <= (queue_read_ptr == 7'(QUEUE_DEPTH - 1)) ? 7'd0 : queue_read_ptr + 7'd1;
       end
       queue_count <= queue_count + 7'(queue_push) - 7'(queue_pop);
-      if (queue_pop || queue_bypass) begin
+      if (scrub_fill || load_fill || queue_pop || queue_bypass) begin
         head_valid <= 1'b1;
-      end else if (head_take) begin
+      end else if (s0_load) begin
         head_valid <= 1'b0;
       end
     end
   end
 
+  logic [10:0] fill_neuron;
+  logic [3:0]  fill_epoch;
+
+  assign fill_neuron = queue_pop ? queue_neuron[queue_read_ptr] : staging_neuron;
+  assign fill_epoch  = queue_pop ? queue_epoch[queue_read_ptr] : staging_epoch;
+
   always_ff @(posedge gclk) begin
-    if (queue_pop) begin
-      head_neuron <= queue_neuron[queue_read_ptr];
-      head_epoch  <= queue_epoch[queue_read_ptr];
-    end else if (queue_bypass) begin
-      head_neuron <= staging_neuron;
-      head_epoch  <= staging_epoch;
+    if (scrub_fill) begin
+      head_type  <= OP_SCRUB;
+      head_bank  <= scrub_next[0];
+      head_row   <= {scrub_next[4:1], scrub_quarter_q};
+      head_slot  <= 4'd0;
+      head_epoch <= epoch;
+    end else if (load_fill) begin
+      head_type  <= load_write ? OP_WRITE : OP_READ;
+      head_bank  <= load_group[1];
+      head_row   <= load_group[7:2];
+      head_slot  <= {load_group[0], 3'd0};
+      head_epoch <= load_epoch;
+    end else if (queue_pop || queue_bypass) begin
+      head_type  <= OP_SPIKE;
+      head_bank  <= fill_neuron[4];
+      head_row   <= fill_neuron[10:5];
+      head_slot  <= fill_neuron[3:0];
+      head_epoch <= fill_epoch;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Operation sources: scrub, then trace load, then spikes
-  // ---------------------------------------------------------------------------
-
-  logic       scrub_active;
-  logic [5:0] scrub_next;
-  logic [1:0] scrub_quarter_q;
-  logic       scrub_in_flight;
-  logic       load_pending;
 
   logic       candidate_valid;
   logic [1:0] candidate_type;
@@ -184,39 +222,13 @@ module spe_post_unit
   logic [5:0] candidate_row;
   logic [3:0] candidate_slot;
   logic [3:0] candidate_epoch;
-  logic       scrub_candidate;
-  logic       load_candidate;
-  logic       s0_load;
 
-  assign scrub_candidate = scrub_active && !scrub_next[5];
-  assign load_candidate  = load_pending && !staging_valid && (queue_count == 7'd0) && !head_valid;
-
-  always_comb begin
-    if (scrub_candidate) begin
-      candidate_valid = 1'b1;
-      candidate_type  = OP_SCRUB;
-      candidate_bank  = scrub_next[0];
-      candidate_row   = {scrub_next[4:1], scrub_quarter_q};
-      candidate_slot  = 4'd0;
-      candidate_epoch = epoch;
-    end else if (load_candidate) begin
-      candidate_valid = 1'b1;
-      candidate_type  = load_write ? OP_WRITE : OP_READ;
-      candidate_bank  = load_group[1];
-      candidate_row   = load_group[7:2];
-      candidate_slot  = {load_group[0], 3'd0};
-      candidate_epoch = load_epoch;
-    end else begin
-      candidate_valid = head_valid;
-      candidate_type  = OP_SPIKE;
-      candidate_bank  = head_neuron[4];
-      candidate_row   = head_neuron[10:5];
-      candidate_slot  = {head_neuron[3], head_neuron[2:0]};
-      candidate_epoch = head_epoch;
-    end
-  end
-
-  assign head_take = s0_load && !scrub_candidate && !load_candidate;
+  assign candidate_valid = head_valid;
+  assign candidate_type  = head_type;
+  assign candidate_bank  = head_bank;
+  assign candidate_row   = head_row;
+  assign candidate_slot  = head_slot;
+  assign candidate_epoch = head_epoch;
 
   // ---------------------------------------------------------------------------
   // Pending-write entries: one per word, forwarded to every later operation
@@ -259,8 +271,8 @@ module spe_post_unit
   // ---------------------------------------------------------------------------
   // Operation pipeline
   //   s0: bank read on a miss
-  //   s1: read data into the entry
-  //   s2: trace select and decay lookup
+  //   s1: read data into the entry, trace select
+  //   s2: decay lookup
   //   s3: decay scaling
   //   s4: update lands in the entry
   // ---------------------------------------------------------------------------
@@ -317,9 +329,10 @@ module spe_post_unit
   assign s0_read     = s0_valid && !s0_hit;
   assign s0_advance  = s0_valid && (s0_hit || !sweep_use[s0_bank]);
 
-  // A hit must trail an operation on the same entry by three cycles, so that
+  // A hit must trail an operation on the same entry by four cycles, so that
   // its trace select runs after the earlier update has landed.
-  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry));
+  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry))
+                          || (s2_valid && (s2_entry == candidate_hit_entry));
   assign s0_blocked     = s0_valid && !s0_advance;
   assign s0_load    = candidate_valid && !s0_blocked
                       && (candidate_hit ? !candidate_busy : free_found);
@@ -379,7 +392,7 @@ module spe_post_unit
   // Scrub and load bookkeeping
   // ---------------------------------------------------------------------------
 
-  assign scrub_in_flight = (s0_valid && (s0_type == OP_SCRUB)) || (s1_valid && (s1_type == OP_SCRUB))
+  assign scrub_in_flight = (head_valid && (head_type == OP_SCRUB)) || (s0_valid && (s0_type == OP_SCRUB)) || (s1_valid && (s1_type == OP_SCRUB))
                            || (s2_valid && (s2_type == OP_SCRUB)) || (s3_valid && (s3_type == OP_SCRUB))
                            || (s4_valid && (s4_type == OP_SCRUB));
 
@@ -391,7 +404,7 @@ module spe_post_unit
       scrub_active <= 1'b1;
       scrub_next   <= 6'd0;
     end else begin
-      if (s0_load && scrub_candidate) begin
+      if (scrub_fill) begin
         scrub_next <= scrub_next + 6'd1;
       end
       if (scrub_next[5] && !scrub_in_flight) begin
@@ -413,7 +426,7 @@ module spe_post_unit
       load_pending <= 1'b0;
     end else if (load_start) begin
       load_pending <= 1'b1;
-    end else if (s0_load && load_candidate && !scrub_candidate) begin
+    end else if (load_fill) begin
       load_pending <= 1'b0;
     end
   end
@@ -493,13 +506,20 @@ module spe_post_unit
   logic [4:0]  activity_sum;
   logic [15:0] spiked_trace;
 
-  assign s2_trace = entry_data[s2_entry][16*s2_slot +: 16];
+  // The trace is picked in s1, straight from the bank on a miss
+  logic [15:0] s1_trace;
+
+  assign s1_trace = s1_miss ? bank_rdata[s1_bank][16*s1_slot +: 16] : entry_data[s1_entry][16*s1_slot +: 16];
+
+  always_ff @(posedge gclk) begin
+    s2_trace <= s1_trace;
+  end
 
   spe_decay u_decay (
     .clk      (gclk),
     .trace    (s2_trace),
     .epoch    (s2_epoch),
-    .factors  (factors),
+    .scale_digits (scale_digits),
     .value    (decayed_value),
     .activity (decayed_activity)
   );
@@ -696,10 +716,10 @@ module spe_post_unit
     end
   end
 
-  // Queue order follows acceptance, so the head stands for the whole queue
+  // Queue order follows acceptance, so the oldest spike stands for the queue
   assign old_pending = (staging_valid && (staging_epoch != epoch))
-                       || (head_valid && (head_epoch != epoch))
-                       || (!head_valid && (queue_count != 7'd0))
+                       || (head_valid && (head_type != OP_READ) && (head_epoch != epoch))
+                       || (!head_valid && (queue_count != 7'd0) && (queue_epoch[queue_read_ptr] != epoch))
                        || old_in_pipeline || old_in_entries;
 
   assign idle = !staging_valid && (queue_count == 7'd0) && !head_valid && !s0_valid && !s1_valid

@@ -13,7 +13,7 @@ module spe_pre_unit
   input  logic [8:0]    spike_axon,
   input  logic [3:0]    epoch,
   input  logic [7:0]    increment,
-  input  logic [95:0]   factors,
+  input  logic [179:0]  scale_digits,
   output logic          queue_space,
 
   input  logic          sweep_read_valid,
@@ -60,6 +60,7 @@ module spe_pre_unit
   logic [2:0] spike_count;
   logic [2:0] spike_count_next;
   logic       head_take;
+  logic       head_take_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,9 +80,19 @@ module spe_pre_unit
   logic [2:0] spike_count_kept;
   logic [2:0] spike_count_added;
 
-  assign spike_count_kept  = spike_count - 3'(head_take);
-  assign spike_count_added = spike_count + 3'd1 - 3'(head_take);
+  assign spike_count_kept  = spike_count - 3'(head_take_q);
+  assign spike_count_added = spike_count + 3'd1 - 3'(head_take_q);
   assign spike_count_next  = spike_accept ? spike_count_added : spike_count_kept;
+
+  // A taken spike leaves the count one cycle late, which only delays the
+  // ready by a cycle when the queue is exactly full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_take_q <= 1'b0;
+    end else begin
+      head_take_q <= head_take;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +105,7 @@ module spe_pre_unit
   end
 
   // ---------------------------------------------------------------------------
-  // Spike queue and head register
+  // Spike queue
   // ---------------------------------------------------------------------------
 
   logic [8:0] queue_axon  [QUEUE_DEPTH];
@@ -106,15 +117,31 @@ module spe_pre_unit
   logic       queue_bypass;
   logic       queue_push;
 
+  // ---------------------------------------------------------------------------
+  // Head register: the next operation, from the scrub, a trace load or a spike
+  // ---------------------------------------------------------------------------
+
   logic       head_valid;
-  logic [8:0] head_axon;
+  logic [1:0] head_type;
+  logic [7:0] head_word;
+  logic       head_slot;
   logic [3:0] head_epoch;
 
-  assign queue_pop = (queue_count != 3'd0) && (!head_valid || head_take);
+  logic       scrub_active;
+  logic [6:0] scrub_next;
+  logic [1:0] scrub_quarter_q;
+  logic       scrub_in_flight;
+  logic       load_pending;
+  logic       scrub_fill;
+  logic       load_fill;
+  logic       s0_load;
 
-  // An empty queue passes the captured spike straight to the head register
-  assign queue_bypass = staging_valid && (queue_count == 3'd0) && (!head_valid || head_take);
+  assign scrub_fill   = !head_valid && scrub_active && !scrub_next[6];
+  assign load_fill    = !head_valid && !scrub_fill && load_pending && !staging_valid && (queue_count == 3'd0);
+  assign queue_pop    = !head_valid && !scrub_fill && (queue_count != 3'd0);
+  assign queue_bypass = !head_valid && !scrub_fill && staging_valid && (queue_count == 3'd0);
   assign queue_push   = staging_valid && !queue_bypass;
+  assign head_take    = s0_load && (head_type == OP_SPIKE);
 
   always_ff @(posedge gclk) begin
     if (queue_push) begin
@@ -133,69 +160,50 @@ module spe_pre_unit
       queue_write_ptr <= queue_write_ptr + 2'(queue_push);
       queue_read_ptr  <= queue_read_ptr + 2'(queue_pop);
       queue_count     <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      if (queue_pop || queue_bypass) begin
+      if (scrub_fill || load_fill || queue_pop || queue_bypass) begin
         head_valid <= 1'b1;
-      end else if (head_take) begin
+      end else if (s0_load) begin
         head_valid <= 1'b0;
       end
     end
   end
 
+  logic [8:0] fill_axon;
+  logic [3:0] fill_epoch;
+
+  assign fill_axon  = queue_pop ? queue_axon[queue_read_ptr] : staging_axon;
+  assign fill_epoch = queue_pop ? queue_epoch[queue_read_ptr] : staging_epoch;
+
   always_ff @(posedge gclk) begin
-    if (queue_pop) begin
-      head_axon  <= queue_axon[queue_read_ptr];
-      head_epoch <= queue_epoch[queue_read_ptr];
-    end else if (queue_bypass) begin
-      head_axon  <= staging_axon;
-      head_epoch <= staging_epoch;
+    if (scrub_fill) begin
+      head_type  <= OP_SCRUB;
+      head_word  <= {scrub_next[5:0], scrub_quarter_q};
+      head_slot  <= 1'b0;
+      head_epoch <= epoch;
+    end else if (load_fill) begin
+      head_type  <= load_write ? OP_WRITE : OP_READ;
+      head_word  <= load_word;
+      head_slot  <= 1'b0;
+      head_epoch <= load_epoch;
+    end else if (queue_pop || queue_bypass) begin
+      head_type  <= OP_SPIKE;
+      head_word  <= fill_axon[8:1];
+      head_slot  <= fill_axon[0];
+      head_epoch <= fill_epoch;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Operation sources: scrub, then trace load, then spikes
-  // ---------------------------------------------------------------------------
-
-  logic       scrub_active;
-  logic [6:0] scrub_next;
-  logic [1:0] scrub_quarter_q;
-  logic       scrub_in_flight;
-  logic       load_pending;
 
   logic       candidate_valid;
   logic [1:0] candidate_type;
   logic [7:0] candidate_word;
   logic       candidate_slot;
   logic [3:0] candidate_epoch;
-  logic       scrub_candidate;
-  logic       load_candidate;
-  logic       s0_load;
 
-  assign scrub_candidate = scrub_active && !scrub_next[6];
-  assign load_candidate  = load_pending && !staging_valid && (queue_count == 3'd0) && !head_valid;
-
-  always_comb begin
-    if (scrub_candidate) begin
-      candidate_valid = 1'b1;
-      candidate_type  = OP_SCRUB;
-      candidate_word  = {scrub_next[5:0], scrub_quarter_q};
-      candidate_slot  = 1'b0;
-      candidate_epoch = epoch;
-    end else if (load_candidate) begin
-      candidate_valid = 1'b1;
-      candidate_type  = load_write ? OP_WRITE : OP_READ;
-      candidate_word  = load_word;
-      candidate_slot  = 1'b0;
-      candidate_epoch = load_epoch;
-    end else begin
-      candidate_valid = head_valid;
-      candidate_type  = OP_SPIKE;
-      candidate_word  = head_axon[8:1];
-      candidate_slot  = head_axon[0];
-      candidate_epoch = head_epoch;
-    end
-  end
-
-  assign head_take = s0_load && !scrub_candidate && !load_candidate;
+  assign candidate_valid = head_valid;
+  assign candidate_type  = head_type;
+  assign candidate_word  = head_word;
+  assign candidate_slot  = head_slot;
+  assign candidate_epoch = head_epoch;
 
   // ---------------------------------------------------------------------------
   // Pending-write entries: one per word, forwarded to every later operation
@@ -279,7 +287,8 @@ module spe_pre_unit
   assign s0_read     = s0_valid && !s0_hit;
   assign s0_advance  = s0_valid && (s0_hit || !sweep_read_valid);
   assign s0_blocked  = s0_valid && !s0_advance;
-  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry));
+  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry))
+                          || (s2_valid && (s2_entry == candidate_hit_entry));
   assign s0_load     = candidate_valid && !s0_blocked
                        && (candidate_hit ? !candidate_busy : free_found);
 
@@ -335,7 +344,7 @@ module spe_pre_unit
   // Scrub and load bookkeeping
   // ---------------------------------------------------------------------------
 
-  assign scrub_in_flight = (s0_valid && (s0_type == OP_SCRUB)) || (s1_valid && (s1_type == OP_SCRUB))
+  assign scrub_in_flight = (head_valid && (head_type == OP_SCRUB)) || (s0_valid && (s0_type == OP_SCRUB)) || (s1_valid && (s1_type == OP_SCRUB))
                            || (s2_valid && (s2_type == OP_SCRUB)) || (s3_valid && (s3_type == OP_SCRUB))
                            || (s4_valid && (s4_type == OP_SCRUB));
 
@@ -347,7 +356,7 @@ module spe_pre_unit
       scrub_active <= 1'b1;
       scrub_next   <= 7'd0;
     end else begin
-      if (s0_load && scrub_candidate) begin
+      if (scrub_fill) begin
         scrub_next <= scrub_next + 7'd1;
       end
       if (scrub_next[6] && !scrub_in_flight) begin
@@ -369,7 +378,7 @@ module spe_pre_unit
       load_pending <= 1'b0;
     end else if (load_start) begin
       load_pending <= 1'b1;
-    end else if (s0_load && load_candidate && !scrub_candidate) begin
+    end else if (load_fill) begin
       load_pending <= 1'b0;
     end
   end
@@ -447,13 +456,19 @@ module spe_pre_unit
   logic [4:0]  activity_sum;
   logic [15:0] spiked_trace;
 
-  assign s2_trace = entry_data[s2_entry][16*s2_slot +: 16];
+  logic [15:0] s1_trace;
+
+  assign s1_trace = s1_miss ? bank_rdata[16*s1_slot +: 16] : entry_data[s1_entry][16*s1_slot +: 16];
+
+  always_ff @(posedge gclk) begin
+    s2_trace <= s1_trace;
+  end
 
   spe_decay u_decay (
     .clk      (gclk),
     .trace    (s2_trace),
     .epoch    (s2_epoch),
-    .factors  (factors),
+    .scale_digits (scale_digits),
     .value    (decayed_value),
     .activity (decayed_activity)
   );
@@ -592,8 +607,8 @@ module spe_pre_unit
   end
 
   assign old_pending = (staging_valid && (staging_epoch != epoch))
-                       || (head_valid && (head_epoch != epoch))
-                       || (!head_valid && (queue_count != 3'd0))
+                       || (head_valid && (head_type != OP_READ) && (head_epoch != epoch))
+                       || (!head_valid && (queue_count != 3'd0) && (queue_epoch[queue_read_ptr] != epoch))
                        || old_in_pipeline || old_in_entries;
 
   assign idle = !staging_valid && (queue_count == 3'd0) && !head_valid && !s0_valid && !s1_valid

@@ -11,7 +11,7 @@ module spe_sweep_seq
   input  logic          sweep_start,
   output logic          sweep_done,
   input  logic [3:0]    epoch,
-  input  logic [95:0]   pre_factors,
+  input  logic [179:0]  pre_scale_digits,
   input  logic          yield,
   input  logic          issue_hold,
 
@@ -51,7 +51,7 @@ module spe_sweep_seq
 
   localparam int ROW_QUEUE_DEPTH = 8;
 
-  logic active_q;
+  logic sweep_active;
 
   // ---------------------------------------------------------------------------
   // Row table and non-empty mask
@@ -130,19 +130,19 @@ module spe_sweep_seq
   end
 
   // Reset sets every bit, so a sweep before the rebuild never skips a row
-  logic [255:0] mask_q;
+  logic [255:0] row_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mask_q <= {256{1'b1}};
+      row_mask <= {256{1'b1}};
     end else if (mask_clear) begin
-      mask_q <= 256'd0;
+      row_mask <= 256'd0;
     end else begin
       if (clear_read_q) begin
-        mask_q[clear_word_q] <= table_nonempty;
+        row_mask[clear_word_q] <= table_nonempty;
       end
       if (load_start && load_write) begin
-        mask_q[load_addr] <= load_nonempty;
+        row_mask[load_addr] <= load_nonempty;
       end
     end
   end
@@ -151,54 +151,77 @@ module spe_sweep_seq
   // Two-level search for the next non-empty row-table word
   // ---------------------------------------------------------------------------
 
-  logic [255:0] pending_q;
-  logic [15:0]  summary_q;
-  logic [15:0]  mask_summary;
-  logic [3:0]   search_group;
-  logic [15:0]  search_group_bits;
-  logic [3:0]   search_bit;
-  logic [15:0]  search_group_left;
-  logic         search_any;
-  logic         fetch_room;
-  logic         fetch_fire;
+  // The summary marks the 16-word groups not yet walked. A group is moved
+  // whole into the walk register, so each loop closes over 16 bits only.
+  logic [15:0] group_summary;
+  logic [15:0] row_mask_summary;
+  logic [3:0]  next_group;
+  logic        next_any;
+
+  logic        walk_valid;
+  logic [3:0]  walk_group;
+  logic [15:0] walk_bits;
+  logic [3:0]  walk_bit;
+  logic        walk_last;
+  logic        walk_load;
+  logic        search_any;
+  logic        fetch_room;
+  logic        fetch_fire;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      mask_summary[j] = |mask_q[16*j +: 16];
+      row_mask_summary[j] = |row_mask[16*j +: 16];
     end
   end
 
   always_comb begin
-    search_group = 4'd0;
+    next_group = 4'd0;
     for (int j = 15; j >= 0; j--) begin
-      if (summary_q[j]) begin
-        search_group = 4'(j);
+      if (group_summary[j]) begin
+        next_group = 4'(j);
       end
     end
   end
-
-  assign search_group_bits = pending_q[16*search_group +: 16];
 
   always_comb begin
-    search_bit = 4'd0;
+    walk_bit = 4'd0;
     for (int i = 15; i >= 0; i--) begin
-      if (search_group_bits[i]) begin
-        search_bit = 4'(i);
+      if (walk_bits[i]) begin
+        walk_bit = 4'(i);
       end
     end
   end
 
-  assign search_group_left = search_group_bits & ~(16'd1 << search_bit);
-  assign search_any        = |summary_q;
-  assign fetch_fire        = active_q && search_any && fetch_room;
+  assign next_any   = |group_summary;
+  assign walk_last  = ((walk_bits & (walk_bits - 16'd1)) == 16'd0);
+  assign fetch_fire = sweep_active && walk_valid && fetch_room;
+  assign walk_load  = sweep_active && next_any && (!walk_valid || (fetch_fire && walk_last));
+  assign search_any = walk_valid || next_any;
 
   always_ff @(posedge clk) begin
     if (sweep_start) begin
-      pending_q <= mask_q;
-      summary_q <= mask_summary;
+      group_summary <= row_mask_summary;
+    end else if (walk_load) begin
+      group_summary[next_group] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_start) begin
+      walk_valid <= 1'b0;
+    end else if (walk_load) begin
+      walk_valid <= 1'b1;
+    end else if (fetch_fire && walk_last) begin
+      walk_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_load) begin
+      walk_group <= next_group;
+      walk_bits  <= row_mask[16*next_group +: 16];
     end else if (fetch_fire) begin
-      pending_q[{search_group, search_bit}] <= 1'b0;
-      summary_q[search_group]               <= |search_group_left;
+      walk_bits[walk_bit] <= 1'b0;
     end
   end
 
@@ -208,32 +231,44 @@ module spe_sweep_seq
 
   logic        fetch_valid_f2;
   logic        fetch_valid_f3;
+  logic        fetch_valid_f4;
   logic [10:0] first_even_f3;
   logic [3:0]  length_even_f3;
   logic [7:0]  base_even_f3;
   logic [10:0] first_odd_f3;
   logic [3:0]  length_odd_f3;
   logic [7:0]  base_odd_f3;
+  logic [10:0] first_even_f4;
+  logic [3:0]  length_even_f4;
+  logic [7:0]  base_even_f4;
+  logic [10:0] first_odd_f4;
+  logic [3:0]  length_odd_f4;
+  logic [7:0]  base_odd_f4;
   logic [7:0]  pre_value_even;
   logic [7:0]  pre_value_odd;
   logic [3:0]  pre_activity_even;
   logic [3:0]  pre_activity_odd;
+  logic [7:0]  pre_value_even_f4;
+  logic [7:0]  pre_value_odd_f4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid_f1 <= 1'b0;
       fetch_valid_f2 <= 1'b0;
       fetch_valid_f3 <= 1'b0;
+      fetch_valid_f4 <= 1'b0;
     end else begin
       fetch_valid_f1 <= fetch_fire;
       fetch_valid_f2 <= fetch_valid_f1;
       fetch_valid_f3 <= fetch_valid_f2;
+      fetch_valid_f4 <= fetch_valid_f3;
     end
   end
 
+  // Lengths 9 to 15 count as 8
   always_ff @(posedge clk) begin
     if (fetch_fire) begin
-      fetch_word_f1 <= {search_group, search_bit};
+      fetch_word_f1 <= {walk_group, walk_bit};
     end
     if (fetch_valid_f2) begin
       first_even_f3  <= table_rdata[10:0];
@@ -243,27 +278,37 @@ module spe_sweep_seq
       length_odd_f3  <= table_rdata[47:44];
       base_odd_f3    <= table_rdata[55:48];
     end
+    if (fetch_valid_f3) begin
+      first_even_f4     <= first_even_f3;
+      length_even_f4    <= (length_even_f3 > 4'd8) ? 4'd8 : length_even_f3;
+      base_even_f4      <= base_even_f3;
+      first_odd_f4      <= first_odd_f3;
+      length_odd_f4     <= (length_odd_f3 > 4'd8) ? 4'd8 : length_odd_f3;
+      base_odd_f4       <= base_odd_f3;
+      pre_value_even_f4 <= pre_value_even;
+      pre_value_odd_f4  <= pre_value_odd;
+    end
   end
 
   assign pre_read_valid = fetch_valid_f1;
   assign pre_read_word  = fetch_word_f1;
 
   spe_decay u_pre_decay_even (
-    .clk      (clk),
-    .trace    (pre_read_data[15:0]),
-    .epoch    (epoch),
-    .factors  (pre_factors),
-    .value    (pre_value_even),
-    .activity (pre_activity_even)
+    .clk          (clk),
+    .trace        (pre_read_data[15:0]),
+    .epoch        (epoch),
+    .scale_digits (pre_scale_digits),
+    .value        (pre_value_even),
+    .activity     (pre_activity_even)
   );
 
   spe_decay u_pre_decay_odd (
-    .clk      (clk),
-    .trace    (pre_read_data[31:16]),
-    .epoch    (epoch),
-    .factors  (pre_factors),
-    .value    (pre_value_odd),
-    .activity (pre_activity_odd)
+    .clk          (clk),
+    .trace        (pre_read_data[31:16]),
+    .epoch        (epoch),
+    .scale_digits (pre_scale_digits),
+    .value        (pre_value_odd),
+    .activity     (pre_activity_odd)
   );
 
   // ---------------------------------------------------------------------------
@@ -278,34 +323,30 @@ module spe_sweep_seq
   logic [2:0]  queue_read_ptr;
   logic [3:0]  queue_count;
 
-  logic [3:0]  length_even;
-  logic [3:0]  length_odd;
   logic        push_even;
   logic        push_odd;
   logic        queue_pop;
-  logic [1:0]  inflight;
+  logic [2:0]  inflight;
 
-  // Lengths 9 to 15 count as 8
-  assign length_even = (length_even_f3 > 4'd8) ? 4'd8 : length_even_f3;
-  assign length_odd  = (length_odd_f3 > 4'd8) ? 4'd8 : length_odd_f3;
-  assign push_even   = fetch_valid_f3 && (length_even != 4'd0);
-  assign push_odd    = fetch_valid_f3 && (length_odd != 4'd0);
+  assign push_even = fetch_valid_f4 && (length_even_f4 != 4'd0);
+  assign push_odd  = fetch_valid_f4 && (length_odd_f4 != 4'd0);
 
-  assign inflight   = 2'(fetch_valid_f1) + 2'(fetch_valid_f2) + 2'(fetch_valid_f3);
-  assign fetch_room = ({1'b0, queue_count} + {2'b0, inflight, 1'b0}) <= 5'd6;
+  // Room for both rows of every fetch in flight
+  assign inflight   = 3'(fetch_valid_f1) + 3'(fetch_valid_f2) + 3'(fetch_valid_f3) + 3'(fetch_valid_f4);
+  assign fetch_room = ({2'b0, queue_count} + {2'b0, inflight, 1'b0}) <= 6'd6;
 
   always_ff @(posedge clk) begin
     if (push_even) begin
-      queue_first[queue_write_ptr]  <= first_even_f3;
-      queue_length[queue_write_ptr] <= length_even;
-      queue_base[queue_write_ptr]   <= base_even_f3;
-      queue_pre[queue_write_ptr]    <= pre_value_even;
+      queue_first[queue_write_ptr]  <= first_even_f4;
+      queue_length[queue_write_ptr] <= length_even_f4;
+      queue_base[queue_write_ptr]   <= base_even_f4;
+      queue_pre[queue_write_ptr]    <= pre_value_even_f4;
     end
     if (push_odd) begin
-      queue_first[queue_write_ptr + 3'(push_even)]  <= first_odd_f3;
-      queue_length[queue_write_ptr + 3'(push_even)] <= length_odd;
-      queue_base[queue_write_ptr + 3'(push_even)]   <= base_odd_f3;
-      queue_pre[queue_write_ptr + 3'(push_even)]    <= pre_value_odd;
+      queue_first[queue_write_ptr + 3'(push_even)]  <= first_odd_f4;
+      queue_length[queue_write_ptr + 3'(push_even)] <= length_odd_f4;
+      queue_base[queue_write_ptr + 3'(push_even)]   <= base_odd_f4;
+      queue_pre[queue_write_ptr + 3'(push_even)]    <= pre_value_odd_f4;
     end
   end
 
@@ -490,16 +531,16 @@ module spe_sweep_seq
 
   // Done once the last word is in its write-back cycle. An empty table
   // still waits for the post spikes of the closing epoch.
-  assign sweep_done = active_q && !issue_hold && !search_any && !fetch_valid_f1 && !fetch_valid_f2 && !fetch_valid_f3
+  assign sweep_done = sweep_active && !issue_hold && !search_any && !fetch_valid_f1 && !fetch_valid_f2 && !fetch_valid_f3 && !fetch_valid_f4
                       && (queue_count == 4'd0) && !current_valid && !history_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_q <= 1'b0;
+      sweep_active <= 1'b0;
     end else if (sweep_start) begin
-      active_q <= 1'b1;
+      sweep_active <= 1'b1;
     end else if (sweep_done) begin
-      active_q <= 1'b0;
+      sweep_active <= 1'b0;
     end
   end
 

@@ -49,7 +49,7 @@ module spe_syn_array
     end
   end
 
-  // Sweep write-back wins; the sequencer never issues a read to that bank
+  // Sweep write-back wins, since the sequencer never reads its bank then
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_ce_q <= 8'd0;
