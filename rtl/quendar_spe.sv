@@ -211,16 +211,12 @@ module quendar_spe
     .lfsr_seed    (lfsr_seed)
   );
 
-  // Decay tables as factor + 1 in Booth digits, shared by every decay unit
-  logic [179:0] post_scale_digits;
-  logic [179:0] pre_scale_digits;
+  // Decay tables for every decay unit, factor of age a at [8a+7:8a]
+  logic [179:0] post_factors;
+  logic [179:0] pre_factors;
 
-  always_comb begin
-    for (int a = 0; a < 12; a++) begin
-      post_scale_digits[15*a +: 15] = booth_recode({1'b0, {1'b0, post_decay[8*a +: 8]} + 9'd1});
-      pre_scale_digits[15*a +: 15]  = booth_recode({1'b0, {1'b0, pre_decay[8*a +: 8]} + 9'd1});
-    end
-  end
+  assign post_factors = {84'd0, post_decay};
+  assign pre_factors  = {84'd0, pre_decay};
 
   // Seed loads are delayed one cycle so that the lane clock gate opens first
   always_ff @(posedge core_clk) begin
@@ -434,7 +430,7 @@ module quendar_spe
                             | scrub_busy | clear_busy | bist_active | bist_start;
       pre_clock_enable   <= !pre_idle | pre_accept | load_accept | load_busy | epoch_fire | sweep_busy
                             | scrub_busy | clear_busy | bist_active | bist_start;
-      load_clock_enable  <= ld_req_valid | load_busy | load_rsp_pending;
+      load_clock_enable  <= load_accept | load_busy | load_rsp_pending;
       bist_clock_enable  <= bist_start | bist_active;
     end
   end
@@ -486,19 +482,18 @@ module quendar_spe
   logic [10:0]   load_addr;
   logic [127:0]  load_wdata;
   logic [3:0]    load_epoch;
-  logic          syn_load_done;
   logic [127:0]  syn_word;
-  logic          row_load_done;
   logic [63:0]   row_load_rdata;
   logic          pre_load_done;
   logic [31:0]   pre_load_rdata;
   logic          post_load_done;
   logic [127:0]  post_load_rdata;
 
-  assign ld_req_ready = !engine_closed && !sweep_busy && !scrub_busy && load_clock_enable && load_can_accept;
+  assign ld_req_ready = !engine_closed && !sweep_busy && !scrub_busy && load_can_accept;
 
   spe_load_port u_load_port (
-    .clk           (load_clk),
+    .clk           (core_clk),
+    .gclk          (load_clk),
     .rst           (core_rst),
     .accept        (load_accept),
     .write         (ld_req_write),
@@ -517,9 +512,7 @@ module quendar_spe
     .request_addr  (load_addr),
     .request_wdata (load_wdata),
     .request_epoch (load_epoch),
-    .syn_done      (syn_load_done),
     .syn_rdata     (syn_word),
-    .row_done      (row_load_done),
     .row_rdata     (row_load_rdata),
     .pre_done      (pre_load_done),
     .pre_rdata     (pre_load_rdata),
@@ -563,7 +556,7 @@ module quendar_spe
     .sweep_start       (sweep_start),
     .sweep_done        (sweep_done),
     .epoch             (epoch),
-    .pre_scale_digits  (pre_scale_digits),
+    .pre_factors       (pre_factors),
     .yield             (post_yield),
     .issue_hold        (post_wait),
     .pre_read_valid    (pre_read_valid),
@@ -589,7 +582,6 @@ module quendar_spe
     .load_write        (load_write),
     .load_addr         (load_addr[7:0]),
     .load_wdata        (load_wdata[63:0]),
-    .load_done         (row_load_done),
     .load_rdata        (row_load_rdata),
     .bist              (bist),
     .bist_fail         (bist_fail[11])
@@ -611,7 +603,6 @@ module quendar_spe
     .load_write        (load_write),
     .load_addr         (load_addr[10:0]),
     .load_wdata        (load_wdata),
-    .load_done         (syn_load_done),
     .word_valid        (syn_word_valid),
     .word              (syn_word),
     .bist              (bist),
@@ -627,7 +618,7 @@ module quendar_spe
       .rst           (core_rst),
       .post_trace    (post_select_data[16*i +: 16]),
       .epoch         (epoch),
-      .post_scale_digits (post_scale_digits),
+      .post_factors  (post_factors),
       .synapse_valid (syn_word_valid),
       .synapse       (syn_word[16*i +: 16]),
       .pre_value     (pre_value),
@@ -652,7 +643,7 @@ module quendar_spe
     .spike_neuron      (nc_post_neuron),
     .epoch             (epoch),
     .increment         (post_inc),
-    .scale_digits      (post_scale_digits),
+    .scale_digits      (post_factors),
     .queue_space       (post_queue_space),
     .yield             (post_yield),
     .sweep_start       (sweep_start),
@@ -691,7 +682,7 @@ module quendar_spe
     .spike_axon        (nc_pre_axon),
     .epoch             (epoch),
     .increment         (pre_inc),
-    .scale_digits      (pre_scale_digits),
+    .scale_digits      (pre_factors),
     .queue_space       (pre_queue_space),
     .sweep_read_valid  (pre_read_valid),
     .sweep_read_word   (pre_read_word),

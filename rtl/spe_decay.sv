@@ -2,9 +2,7 @@
 // spe_decay.sv  Trace decay by elapsed epochs
 // ---------------------------------------------------------------------------
 
-module spe_decay
-  import spe_pkg::*;
-(
+module spe_decay (
   input  logic         clk,
   input  logic [15:0]  trace,
   input  logic [3:0]   epoch,
@@ -13,37 +11,49 @@ module spe_decay
   output logic [3:0]   activity
 );
 
-  logic [3:0]  age;
-  logic        expired;
-  logic [14:0] digits_lookup;
+  // The table bus carries the factor of age a at [8a+7:8a], upper bits unused
+  logic [11:0] age_hit;
 
   logic [7:0]  value_q;
   logic [3:0]  activity_q;
-  logic [14:0] digits_q;
+  logic [11:0] age_hit_q;
 
-  // Age and table lookup
-  assign age     = epoch - trace[15:12];
-  assign expired = (age >= 4'd12);
-
+  // Age decode against the stamps that each age would carry
   always_comb begin
-    digits_lookup = 15'd0;
     for (int a = 0; a < 12; a++) begin
-      if (age == 4'(a)) begin
-        digits_lookup = scale_digits[15*a +: 15];
-      end
+      age_hit[a] = (trace[15:12] == 4'(epoch - 4'(a)));
     end
   end
 
-  // An expired trace is zeroed here, so the scaling stage needs no flag
+  // The trace comes late in its cycle, so only the age is decoded there and
+  // the factor is picked in the scaling cycle
   always_ff @(posedge clk) begin
-    value_q    <= expired ? 8'd0 : trace[7:0];
-    activity_q <= expired ? 4'd0 : trace[11:8];
-    digits_q   <= digits_lookup;
+    value_q    <= trace[7:0];
+    activity_q <= trace[11:8];
+    age_hit_q  <= age_hit;
   end
 
-  // The table holds factor + 1 in Booth digits, so the scaling is a single
-  // product with no recoding in the lookup cycle
-  assign value    = 8'(booth_multiply({1'b0, value_q}, digits_q) >> 8);
-  assign activity = 4'(booth_multiply({5'd0, activity_q}, digits_q) >> 8);
+  // Factor lookup, ages 12 to 15 finding none
+  logic [7:0]  factor;
+  logic        factor_found;
+
+  always_comb begin
+    factor = 8'd0;
+    for (int a = 0; a < 12; a++) begin
+      factor = factor | (scale_digits[8*a +: 8] & {8{age_hit_q[a]}});
+    end
+  end
+
+  assign factor_found = |age_hit_q;
+
+  // Scaling by factor + 1
+  logic [15:0] value_scaled;
+  logic [11:0] activity_scaled;
+
+  assign value_scaled    = 16'(value_q * factor) + 16'(value_q);
+  assign activity_scaled = 12'(activity_q * factor) + 12'(activity_q);
+
+  assign value    = factor_found ? value_scaled[15:8] : 8'd0;
+  assign activity = factor_found ? activity_scaled[11:8] : 4'd0;
 
 endmodule

@@ -13,7 +13,7 @@ module spe_lane
 
   input  logic [15:0]              post_trace,
   input  logic [3:0]               epoch,
-  input  logic [179:0]             post_scale_digits,
+  input  logic [179:0]             post_factors,
 
   input  logic                     synapse_valid,
   input  logic [15:0]              synapse,
@@ -28,8 +28,14 @@ module spe_lane
   output logic [15:0]              synapse_next
 );
 
-  localparam int TERMS_MAX = 4;
-  localparam int OPERANDS  = 2 * TERMS_MAX + 1;
+  localparam int TERMS_MAX     = 4;
+  localparam int OPERANDS      = 2 * TERMS_MAX + 1;
+  localparam int PRODUCT_WIDTH = 17;
+
+  // Four terms, the old field at bit 16 and the rounding bits fit exactly
+  // in 27 bits, so the carry-save sums wrap harmlessly above that
+  localparam int SUM_WIDTH     = 27;
+  localparam int FIELD_WIDTH   = SUM_WIDTH - 16;
 
   // ---------------------------------------------------------------------------
   // Post trace decay (stages 0 and 1)
@@ -41,12 +47,12 @@ module spe_lane
   logic [3:0] post_activity_s1;
 
   spe_decay u_post_decay (
-    .clk      (clk),
-    .trace    (post_trace),
-    .epoch    (epoch),
-    .scale_digits (post_scale_digits),
-    .value    (post_value_decayed),
-    .activity (post_activity_decayed)
+    .clk          (clk),
+    .trace        (post_trace),
+    .epoch        (epoch),
+    .scale_digits (post_factors),
+    .value        (post_value_decayed),
+    .activity     (post_activity_decayed)
   );
 
   always_ff @(posedge clk) begin
@@ -85,7 +91,7 @@ module spe_lane
   logic                     valid_s2;
   logic signed [8:0]        operand_a_s2 [RULE_TERMS];
   logic        [14:0]       operand_b_s2 [RULE_TERMS];
-  logic signed [7:0]        coef_s2      [RULE_TERMS];
+  logic        [RULE_TERMS-1:0] window_s2;
   logic        [RULE_TERMS-1:0] dest_s2;
   logic        [15:0]       synapse_s2;
 
@@ -106,17 +112,13 @@ module spe_lane
     end
   end
 
-  // A term outside its activity window gets a zero coefficient
+  // A term outside its activity window is dropped at the sums
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
       operand_a_s2[k] <= select_operand(term_cfg[32*k+8 +: 3], pre_value, post_value_s1, reward, weight, tag);
       operand_b_s2[k] <= booth_recode({operand_b[k][8], operand_b[k]});
-      if ((post_activity_s1 >= term_cfg[32*k+24 +: 4]) && (post_activity_s1 <= term_cfg[32*k+28 +: 4])) begin
-        coef_s2[k] <= term_cfg[32*k +: 8];
-      end else begin
-        coef_s2[k] <= 8'sd0;
-      end
-      dest_s2[k] <= term_cfg[32*k+16];
+      window_s2[k]    <= (post_activity_s1 >= term_cfg[32*k+24 +: 4]) && (post_activity_s1 <= term_cfg[32*k+28 +: 4]);
+      dest_s2[k]      <= term_cfg[32*k+16];
     end
     synapse_s2 <= synapse;
   end
@@ -126,8 +128,9 @@ module spe_lane
   // ---------------------------------------------------------------------------
 
   logic                     valid_s3;
-  logic signed [17:0]       product_s3 [RULE_TERMS];
-  logic signed [7:0]        coef_s3    [RULE_TERMS];
+  logic [PRODUCT_WIDTH-1:0] product_s3 [RULE_TERMS];
+  logic        [7:0]        coef_s3    [RULE_TERMS];
+  logic        [RULE_TERMS-1:0] window_s3;
   logic        [RULE_TERMS-1:0] dest_s3;
   logic        [15:0]       synapse_s3;
 
@@ -147,11 +150,14 @@ module spe_lane
     end
   end
 
+  // The rule registers hold still through a sweep, so the coefficient is
+  // taken straight from them one stage ahead of its use
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
-      product_s3[k] <= product_full[k][17:0];
-      coef_s3[k]    <= coef_s2[k];
+      product_s3[k] <= product_full[k][PRODUCT_WIDTH-1:0];
+      coef_s3[k]    <= term_cfg[32*k +: 8];
     end
+    window_s3  <= window_s2;
     dest_s3    <= dest_s2;
     synapse_s3 <= synapse_s2;
   end
@@ -160,26 +166,27 @@ module spe_lane
   // Stage 4: coefficient scaling, registered as a carry-save pair per term
   // ---------------------------------------------------------------------------
 
-  function automatic logic [59:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
-    logic [29:0] sum;
-    logic [29:0] carry;
-    sum   = a ^ b ^ c;
-    carry = {((a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0])), 1'b0};
+  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] a, input logic [SUM_WIDTH-1:0] b,
+                                                      input logic [SUM_WIDTH-1:0] c);
+    logic [SUM_WIDTH-1:0] sum;
+    logic [SUM_WIDTH-1:0] carry;
+    sum      = a ^ b ^ c;
+    carry    = ((a & b) | (a & c) | (b & c)) << 1;
     compress = {carry, sum};
   endfunction
 
   // Radix-4 Booth rows on the coefficient. The +1 of each negative row sits
   // in a fifth row, at a bit that no other row of the term uses.
-  function automatic logic [59:0] scale_term(input logic [7:0] coef, input logic [17:0] product);
-    logic [29:0] multiplicand;
-    logic [29:0] magnitude;
-    logic [29:0] rows [5];
-    logic [2:0]  digit;
-    logic        negative;
-    logic [59:0] level1;
-    logic [59:0] level2;
-    multiplicand = {{12{product[17]}}, product};
-    rows[4] = 30'd0;
+  function automatic logic [2*SUM_WIDTH-1:0] scale_term(input logic [7:0] coef, input logic [PRODUCT_WIDTH-1:0] product);
+    logic [SUM_WIDTH-1:0]   multiplicand;
+    logic [SUM_WIDTH-1:0]   magnitude;
+    logic [SUM_WIDTH-1:0]   rows [5];
+    logic [2:0]             digit;
+    logic                   negative;
+    logic [2*SUM_WIDTH-1:0] level1;
+    logic [2*SUM_WIDTH-1:0] level2;
+    multiplicand = SUM_WIDTH'(signed'(product));
+    rows[4] = '0;
     for (int j = 0; j < 4; j++) begin
       digit = {coef[2*j+1], coef[2*j], (j == 0) ? 1'b0 : coef[2*j-1]};
       case (digit)
@@ -188,11 +195,11 @@ module spe_lane
           negative  = 1'b0;
         end
         3'b011: begin
-          magnitude = {multiplicand[28:0], 1'b0};
+          magnitude = multiplicand << 1;
           negative  = 1'b0;
         end
         3'b100: begin
-          magnitude = {multiplicand[28:0], 1'b0};
+          magnitude = multiplicand << 1;
           negative  = 1'b1;
         end
         3'b101, 3'b110: begin
@@ -200,7 +207,7 @@ module spe_lane
           negative  = 1'b1;
         end
         default: begin
-          magnitude = 30'd0;
+          magnitude = '0;
           negative  = 1'b0;
         end
       endcase
@@ -208,16 +215,17 @@ module spe_lane
       rows[4][2*j] = negative;
     end
     level1     = compress(rows[0], rows[1], rows[2]);
-    level2     = compress(rows[3], rows[4], level1[29:0]);
-    scale_term = compress(level1[59:30], level2[29:0], level2[59:30]);
+    level2     = compress(rows[3], rows[4], level1[SUM_WIDTH-1:0]);
+    scale_term = compress(level1[2*SUM_WIDTH-1:SUM_WIDTH], level2[SUM_WIDTH-1:0], level2[2*SUM_WIDTH-1:SUM_WIDTH]);
   endfunction
 
   logic                     valid_s4;
-  logic [29:0]              term_sum_s4   [RULE_TERMS];
-  logic [29:0]              term_carry_s4 [RULE_TERMS];
+  logic [SUM_WIDTH-1:0]     term_sum_s4   [RULE_TERMS];
+  logic [SUM_WIDTH-1:0]     term_carry_s4 [RULE_TERMS];
+  logic [RULE_TERMS-1:0]    window_s4;
   logic [RULE_TERMS-1:0]    dest_s4;
   logic [15:0]              synapse_s4;
-  logic [59:0]              term_scaled   [RULE_TERMS];
+  logic [2*SUM_WIDTH-1:0]   term_scaled   [RULE_TERMS];
 
   always_comb begin
     for (int k = 0; k < RULE_TERMS; k++) begin
@@ -235,9 +243,10 @@ module spe_lane
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < RULE_TERMS; k++) begin
-      term_sum_s4[k]   <= term_scaled[k][29:0];
-      term_carry_s4[k] <= term_scaled[k][59:30];
+      term_sum_s4[k]   <= term_scaled[k][SUM_WIDTH-1:0];
+      term_carry_s4[k] <= term_scaled[k][2*SUM_WIDTH-1:SUM_WIDTH];
     end
+    window_s4  <= window_s3;
     dest_s4    <= dest_s3;
     synapse_s4 <= synapse_s3;
   end
@@ -254,73 +263,110 @@ module spe_lane
 
   // The old weight and tag enter at bit 16 beside the rounding bits, so the
   // upper bits of the final sum are already the updated field.
-  logic [29:0] weight_operands [OPERANDS];
-  logic [29:0] tag_operands    [OPERANDS];
+  logic [SUM_WIDTH-1:0]   weight_field;
+  logic [SUM_WIDTH-1:0]   tag_field;
+  logic [RULE_TERMS-1:0]  to_weight;
+  logic [RULE_TERMS-1:0]  to_tag;
+  logic [2*SUM_WIDTH-1:0] weight_reduced;
+  logic [2*SUM_WIDTH-1:0] tag_reduced;
 
-  always_comb begin
-    for (int j = 0; j < OPERANDS; j++) begin
-      weight_operands[j] = 30'd0;
-      tag_operands[j]    = 30'd0;
-    end
+  assign weight_field = {{(FIELD_WIDTH-8){synapse_s4[7]}}, synapse_s4[7:0], random_weight, 7'd0};
+  assign tag_field    = {{(FIELD_WIDTH-4){1'b0}}, synapse_s4[15:12], random_tag, 7'd0};
+  assign to_weight    = window_s4 & ~dest_s4;
+  assign to_tag       = window_s4 & dest_s4;
 
-    for (int k = 0; k < RULE_TERMS; k++) begin
-      if (!dest_s4[k]) begin
-        weight_operands[2*k]   = term_sum_s4[k];
-        weight_operands[2*k+1] = term_carry_s4[k];
-      end else begin
-        tag_operands[2*k]      = term_sum_s4[k];
-        tag_operands[2*k+1]    = term_carry_s4[k];
+  if (RULE_TERMS == 2) begin : g_pair
+
+    // Both terms are added once, and each sum takes the pair, one term or
+    // nothing, which saves a second full tree
+    logic [2*SUM_WIDTH-1:0] pair_partial;
+    logic [2*SUM_WIDTH-1:0] pair;
+    logic [2*SUM_WIDTH-1:0] weight_terms;
+    logic [2*SUM_WIDTH-1:0] tag_terms;
+
+    function automatic logic [2*SUM_WIDTH-1:0] pick(input logic [1:0] take, input logic [2*SUM_WIDTH-1:0] both,
+                                                    input logic [2*SUM_WIDTH-1:0] first,
+                                                    input logic [2*SUM_WIDTH-1:0] second);
+      pick = (both & {(2*SUM_WIDTH){take == 2'b11}}) | (first & {(2*SUM_WIDTH){take == 2'b01}})
+             | (second & {(2*SUM_WIDTH){take == 2'b10}});
+    endfunction
+
+    assign pair_partial = compress(term_sum_s4[0], term_carry_s4[0], term_sum_s4[1]);
+    assign pair         = compress(pair_partial[SUM_WIDTH-1:0], pair_partial[2*SUM_WIDTH-1:SUM_WIDTH], term_carry_s4[1]);
+
+    assign weight_terms = pick(to_weight, pair, {term_carry_s4[0], term_sum_s4[0]}, {term_carry_s4[1], term_sum_s4[1]});
+    assign tag_terms    = pick(to_tag, pair, {term_carry_s4[0], term_sum_s4[0]}, {term_carry_s4[1], term_sum_s4[1]});
+
+    assign weight_reduced = compress(weight_terms[SUM_WIDTH-1:0], weight_terms[2*SUM_WIDTH-1:SUM_WIDTH], weight_field);
+    assign tag_reduced    = compress(tag_terms[SUM_WIDTH-1:0], tag_terms[2*SUM_WIDTH-1:SUM_WIDTH], tag_field);
+
+  end else begin : g_trees
+
+    logic [SUM_WIDTH-1:0] weight_operands [OPERANDS];
+    logic [SUM_WIDTH-1:0] tag_operands    [OPERANDS];
+
+    always_comb begin
+      for (int j = 0; j < OPERANDS; j++) begin
+        weight_operands[j] = '0;
+        tag_operands[j]    = '0;
       end
+      for (int k = 0; k < RULE_TERMS; k++) begin
+        if (to_weight[k]) begin
+          weight_operands[2*k]   = term_sum_s4[k];
+          weight_operands[2*k+1] = term_carry_s4[k];
+        end
+        if (to_tag[k]) begin
+          tag_operands[2*k]      = term_sum_s4[k];
+          tag_operands[2*k+1]    = term_carry_s4[k];
+        end
+      end
+      weight_operands[OPERANDS-1] = weight_field;
+      tag_operands[OPERANDS-1]    = tag_field;
     end
 
-    weight_operands[OPERANDS-1] = {{6{synapse_s4[7]}}, synapse_s4[7:0], random_weight, 7'd0};
-    tag_operands[OPERANDS-1]    = {10'd0, synapse_s4[15:12], random_tag, 7'd0};
+    // Nine operands to two in four levels of 3:2 compressors
+    function automatic logic [2*SUM_WIDTH-1:0] reduce(input logic [SUM_WIDTH-1:0] operands [OPERANDS]);
+      logic [2*SUM_WIDTH-1:0] l1a;
+      logic [2*SUM_WIDTH-1:0] l1b;
+      logic [2*SUM_WIDTH-1:0] l1c;
+      logic [2*SUM_WIDTH-1:0] l2a;
+      logic [2*SUM_WIDTH-1:0] l2b;
+      logic [2*SUM_WIDTH-1:0] l3;
+      l1a    = compress(operands[0], operands[1], operands[2]);
+      l1b    = compress(operands[3], operands[4], operands[5]);
+      l1c    = compress(operands[6], operands[7], operands[8]);
+      l2a    = compress(l1a[SUM_WIDTH-1:0], l1a[2*SUM_WIDTH-1:SUM_WIDTH], l1b[SUM_WIDTH-1:0]);
+      l2b    = compress(l1b[2*SUM_WIDTH-1:SUM_WIDTH], l1c[SUM_WIDTH-1:0], l1c[2*SUM_WIDTH-1:SUM_WIDTH]);
+      l3     = compress(l2a[SUM_WIDTH-1:0], l2a[2*SUM_WIDTH-1:SUM_WIDTH], l2b[SUM_WIDTH-1:0]);
+      reduce = compress(l3[SUM_WIDTH-1:0], l3[2*SUM_WIDTH-1:SUM_WIDTH], l2b[2*SUM_WIDTH-1:SUM_WIDTH]);
+    endfunction
+
+    assign weight_reduced = reduce(weight_operands);
+    assign tag_reduced    = reduce(tag_operands);
+
   end
-
-  // Nine operands to two in four levels of 3:2 compressors
-  function automatic logic [59:0] reduce(input logic [29:0] operands [OPERANDS]);
-    logic [59:0] l1a;
-    logic [59:0] l1b;
-    logic [59:0] l1c;
-    logic [59:0] l2a;
-    logic [59:0] l2b;
-    logic [59:0] l3;
-    l1a = compress(operands[0], operands[1], operands[2]);
-    l1b = compress(operands[3], operands[4], operands[5]);
-    l1c = compress(operands[6], operands[7], operands[8]);
-    l2a = compress(l1a[29:0], l1a[59:30], l1b[29:0]);
-    l2b = compress(l1b[59:30], l1c[29:0], l1c[59:30]);
-    l3  = compress(l2a[29:0], l2a[59:30], l2b[29:0]);
-    reduce = compress(l3[29:0], l3[59:30], l2b[59:30]);
-  endfunction
-
-  logic [59:0] weight_reduced;
-  logic [59:0] tag_reduced;
-
-  assign weight_reduced = reduce(weight_operands);
-  assign tag_reduced    = reduce(tag_operands);
 
   // The low half is added here, so only its carry goes on to stage 6
   logic weight_low_carry;
   logic tag_low_carry;
 
-  assign weight_low_carry = 1'(({1'b0, weight_reduced[15:0]} + {1'b0, weight_reduced[45:30]}) >> 16);
-  assign tag_low_carry    = 1'(({1'b0, tag_reduced[15:0]} + {1'b0, tag_reduced[45:30]}) >> 16);
+  assign weight_low_carry = 1'(({1'b0, weight_reduced[15:0]} + {1'b0, weight_reduced[SUM_WIDTH +: 16]}) >> 16);
+  assign tag_low_carry    = 1'(({1'b0, tag_reduced[15:0]} + {1'b0, tag_reduced[SUM_WIDTH +: 16]}) >> 16);
 
-  logic [13:0] weight_sum_s5;
-  logic [13:0] weight_carry_s5;
-  logic        weight_carry_in_s5;
-  logic [13:0] tag_sum_s5;
-  logic [13:0] tag_carry_s5;
+  logic [FIELD_WIDTH-1:0] weight_sum_s5;
+  logic [FIELD_WIDTH-1:0] weight_carry_s5;
+  logic                   weight_carry_in_s5;
+  logic [FIELD_WIDTH-1:0] tag_sum_s5;
+  logic [FIELD_WIDTH-1:0] tag_carry_s5;
   logic        tag_carry_in_s5;
   logic [3:0]  delay_s5;
 
   always_ff @(posedge clk) begin
-    weight_sum_s5      <= weight_reduced[29:16];
-    weight_carry_s5    <= weight_reduced[59:46];
+    weight_sum_s5      <= weight_reduced[SUM_WIDTH-1:16];
+    weight_carry_s5    <= weight_reduced[2*SUM_WIDTH-1:SUM_WIDTH+16];
     weight_carry_in_s5 <= weight_low_carry;
-    tag_sum_s5         <= tag_reduced[29:16];
-    tag_carry_s5       <= tag_reduced[59:46];
+    tag_sum_s5         <= tag_reduced[SUM_WIDTH-1:16];
+    tag_carry_s5       <= tag_reduced[2*SUM_WIDTH-1:SUM_WIDTH+16];
     tag_carry_in_s5    <= tag_low_carry;
     delay_s5           <= synapse_s4[11:8];
   end
@@ -352,29 +398,29 @@ module spe_lane
   // Stage 6: final add and saturation
   // ---------------------------------------------------------------------------
 
-  logic signed [13:0] weight_updated;
-  logic signed [13:0] tag_updated;
-  logic [7:0]         weight_saturated;
-  logic [3:0]         tag_saturated;
+  logic [FIELD_WIDTH-1:0] weight_updated;
+  logic [FIELD_WIDTH-1:0] tag_updated;
+  logic [7:0]             weight_saturated;
+  logic [3:0]             tag_saturated;
 
   // The carry from the low half rides in an extra bit below both operands,
   // so a single adder takes all three inputs
-  assign weight_updated = 14'(({weight_sum_s5, weight_carry_in_s5} + {weight_carry_s5, weight_carry_in_s5}) >> 1);
-  assign tag_updated    = 14'(({tag_sum_s5, tag_carry_in_s5} + {tag_carry_s5, tag_carry_in_s5}) >> 1);
+  assign weight_updated = FIELD_WIDTH'(({weight_sum_s5, weight_carry_in_s5} + {weight_carry_s5, weight_carry_in_s5}) >> 1);
+  assign tag_updated    = FIELD_WIDTH'(({tag_sum_s5, tag_carry_in_s5} + {tag_carry_s5, tag_carry_in_s5}) >> 1);
 
   // In range when the bits above the field all repeat its sign
   always_comb begin
-    if (!weight_updated[13] && (weight_updated[12:7] != 6'd0)) begin
+    if (!weight_updated[FIELD_WIDTH-1] && (weight_updated[FIELD_WIDTH-2:7] != '0)) begin
       weight_saturated = 8'h7F;
-    end else if (weight_updated[13] && (weight_updated[12:7] != 6'h3F)) begin
+    end else if (weight_updated[FIELD_WIDTH-1] && (weight_updated[FIELD_WIDTH-2:7] != '1)) begin
       weight_saturated = 8'h80;
     end else begin
       weight_saturated = weight_updated[7:0];
     end
 
-    if (tag_updated[13]) begin
+    if (tag_updated[FIELD_WIDTH-1]) begin
       tag_saturated = 4'd0;
-    end else if (tag_updated[12:4] != 9'd0) begin
+    end else if (tag_updated[FIELD_WIDTH-2:4] != '0) begin
       tag_saturated = 4'd15;
     end else begin
       tag_saturated = tag_updated[3:0];

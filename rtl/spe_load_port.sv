@@ -4,6 +4,7 @@
 
 module spe_load_port (
   input  logic          clk,
+  input  logic          gclk,
   input  logic          rst,
 
   input  logic          accept,
@@ -25,9 +26,7 @@ module spe_load_port (
   output logic [127:0]  request_wdata,
   output logic [3:0]    request_epoch,
 
-  input  logic          syn_done,
   input  logic [127:0]  syn_rdata,
-  input  logic          row_done,
   input  logic [63:0]   row_rdata,
   input  logic          pre_done,
   input  logic [31:0]   pre_rdata,
@@ -39,37 +38,53 @@ module spe_load_port (
   input  logic          rsp_ready
 );
 
-  localparam logic [2:0] TARGET_SYN  = 3'd0;
-  localparam logic [2:0] TARGET_ROW  = 3'd1;
-  localparam logic [2:0] TARGET_PRE  = 3'd2;
-  localparam logic [2:0] TARGET_POST = 3'd3;
-  localparam logic [2:0] TARGET_NONE = 3'd4;
+  localparam int RESPONSE_DEPTH = 2;
 
   // ---------------------------------------------------------------------------
-  // Request register
+  // Request register (free-running clock)
   // ---------------------------------------------------------------------------
 
   logic       request_valid;
   logic       request_started;
-  logic [2:0] request_target;
-  logic [2:0] target;
-  logic       request_done;
-  logic [127:0] request_rdata;
+  logic       request_syn;
+  logic       request_row;
+  logic       request_pre;
+  logic       request_post;
+  logic       request_trace;
+  logic       issue;
+  logic       trace_done;
+  logic       row_blocked;
+  logic       read_blocked;
 
-  always_comb begin
-    if (addr[12:11] == 2'b00) begin
-      target = TARGET_SYN;
-    end else if (addr[12:8] == 5'h08) begin
-      target = TARGET_ROW;
-    end else if (addr[12:8] == 5'h09) begin
-      target = TARGET_PRE;
-    end else if (addr[12:8] == 5'h0A) begin
-      target = TARGET_POST;
-    end else begin
-      target = TARGET_NONE;
+  logic       target_syn;
+  logic       target_row;
+  logic       target_pre;
+  logic       target_post;
+
+  assign target_syn  = (addr[12:11] == 2'b00);
+  assign target_row  = (addr[12:8] == 5'h08);
+  assign target_pre  = (addr[12:8] == 5'h09);
+  assign target_post = (addr[12:8] == 5'h0A);
+
+  // The epoch is taken at acceptance, like a spike stamp
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_write <= write;
+      request_addr  <= addr[10:0];
+      request_wdata <= wdata;
+      request_epoch <= epoch;
+      request_syn   <= target_syn;
+      request_row   <= target_row;
+      request_pre   <= target_pre;
+      request_post  <= target_post;
     end
   end
 
+  assign request_trace = request_pre | request_post;
+
+  // Synapse, row and unmapped requests leave the register as they issue. A
+  // trace request stays until its unit is done, since the unit reads the
+  // request fields up to its write.
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid   <= 1'b0;
@@ -77,79 +92,100 @@ module spe_load_port (
     end else if (accept) begin
       request_valid   <= 1'b1;
       request_started <= 1'b0;
+    end else if (issue && !request_trace) begin
+      request_valid   <= 1'b0;
+    end else if (issue) begin
+      request_started <= 1'b1;
+    end else if (trace_done) begin
+      request_valid   <= 1'b0;
+    end
+  end
+
+  assign issue      = request_valid && !request_started && !row_blocked && !read_blocked;
+  assign syn_start  = issue && request_syn;
+  assign row_start  = issue && request_row;
+  assign pre_start  = issue && request_pre;
+  assign post_start = issue && request_post;
+  assign trace_done = request_started && ((request_pre && pre_done) || (request_post && post_done));
+
+  assign post_hold = request_valid && request_post;
+  assign pre_hold  = request_valid && request_pre;
+
+  // ---------------------------------------------------------------------------
+  // Read tracking: synapse and unmapped reads answer three cycles after
+  // issue, row-table reads two cycles after
+  // ---------------------------------------------------------------------------
+
+  logic [3:1] stage_valid;
+  logic [3:1] stage_read;
+  logic [3:1] stage_row;
+  logic [3:1] stage_syn;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage_valid <= 3'd0;
     end else begin
-      if (request_valid && !request_started) begin
-        request_started <= 1'b1;
-      end
-      if (request_done) begin
-        request_valid <= 1'b0;
-      end
+      stage_valid <= {stage_valid[2:1], issue && !request_trace};
     end
   end
 
-  // The epoch is taken at acceptance, like a spike stamp
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      request_write  <= write;
-      request_addr   <= addr[10:0];
-      request_wdata  <= wdata;
-      request_epoch  <= epoch;
-      request_target <= target;
-    end
+  always_ff @(posedge gclk) begin
+    stage_read <= {stage_read[2:1], !request_write};
+    stage_row  <= {stage_row[2:1], request_row};
+    stage_syn  <= {stage_syn[2:1], request_syn};
   end
 
-  logic start;
+  // A row read right behind a synapse read would answer in the same cycle
+  assign row_blocked = request_row && !request_write && stage_valid[1] && stage_read[1] && !stage_row[1];
 
-  assign start      = request_valid && !request_started;
-  assign syn_start  = start && (request_target == TARGET_SYN);
-  assign row_start  = start && (request_target == TARGET_ROW);
-  assign pre_start  = start && (request_target == TARGET_PRE);
-  assign post_start = start && (request_target == TARGET_POST);
+  logic         row_answer;
+  logic         other_answer;
+  logic         response_push;
+  logic [127:0] response_in;
+
+  assign row_answer    = stage_valid[2] && stage_read[2] && stage_row[2];
+  assign other_answer  = stage_valid[3] && stage_read[3] && !stage_row[3];
+  assign response_push = row_answer || other_answer || (trace_done && !request_write);
 
   always_comb begin
-    case (request_target)
-      TARGET_SYN: begin
-        request_done  = syn_done;
-        request_rdata = syn_rdata;
-      end
-      TARGET_ROW: begin
-        request_done  = row_done;
-        request_rdata = {64'd0, row_rdata};
-      end
-      TARGET_PRE: begin
-        request_done  = pre_done;
-        request_rdata = {96'd0, pre_rdata};
-      end
-      TARGET_POST: begin
-        request_done  = post_done;
-        request_rdata = post_rdata;
-      end
-      default: begin
-        request_done  = start;
-        request_rdata = 128'd0;
-      end
-    endcase
+    if (row_answer) begin
+      response_in = {64'd0, row_rdata};
+    end else if (other_answer) begin
+      response_in = stage_syn[3] ? syn_rdata : 128'd0;
+    end else if (request_pre) begin
+      response_in = {96'd0, pre_rdata};
+    end else begin
+      response_in = post_rdata;
+    end
   end
 
-  assign busy      = request_valid;
-  assign post_hold = request_valid && (request_target == TARGET_POST);
-  assign pre_hold  = request_valid && (request_target == TARGET_PRE);
-
   // ---------------------------------------------------------------------------
-  // Response queue
+  // Response queue with bypass
   // ---------------------------------------------------------------------------
 
-  logic [127:0] response_data [2];
+  // Reads are counted from issue until their response is taken, so the
+  // queue always has room for every read in flight. A read waits in the
+  // request register while the queue is spoken for.
+  logic [1:0]   reads_open;
+  logic         response_pop;
+  logic [127:0] response_data [RESPONSE_DEPTH];
   logic         response_write_ptr;
   logic         response_read_ptr;
   logic [1:0]   response_count;
-  logic         response_push;
-  logic         response_pop;
 
-  assign response_push = request_valid && request_done && !request_write;
-  assign response_pop  = rsp_valid && rsp_ready;
+  assign response_pop = rsp_valid && rsp_ready;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_open <= 2'd0;
+    end else begin
+      reads_open <= reads_open + 2'(issue && !request_write) - 2'(response_pop);
+    end
+  end
+
+  // A response taken in the cycle it arrives still passes through a slot,
+  // so both pointers step together and the queue stays empty
+  always_ff @(posedge gclk) begin
     if (rst) begin
       response_write_ptr <= 1'b0;
       response_read_ptr  <= 1'b0;
@@ -161,14 +197,17 @@ module spe_load_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (response_push) begin
-      response_data[response_write_ptr] <= request_rdata;
+      response_data[response_write_ptr] <= response_in;
     end
   end
 
-  assign rsp_valid  = (response_count != 2'd0);
-  assign rsp_data   = response_data[response_read_ptr];
-  assign can_accept = !request_valid && (response_count != 2'd2);
+  assign rsp_valid = (response_count != 2'd0) || response_push;
+  assign rsp_data  = (response_count != 2'd0) ? response_data[response_read_ptr] : response_in;
+
+  assign read_blocked = !request_write && (reads_open == 2'(RESPONSE_DEPTH));
+  assign can_accept   = !request_valid || (issue && !request_trace);
+  assign busy         = request_valid || (stage_valid != 3'd0);
 
 endmodule

@@ -11,7 +11,7 @@ module spe_sweep_seq
   input  logic          sweep_start,
   output logic          sweep_done,
   input  logic [3:0]    epoch,
-  input  logic [179:0]  pre_scale_digits,
+  input  logic [179:0]  pre_factors,
   input  logic          yield,
   input  logic          issue_hold,
 
@@ -42,7 +42,6 @@ module spe_sweep_seq
   input  logic          load_write,
   input  logic [7:0]    load_addr,
   input  logic [63:0]   load_wdata,
-  output logic          load_done,
   output logic [63:0]   load_rdata,
 
   input  bist_bus_t     bist,
@@ -62,8 +61,6 @@ module spe_sweep_seq
   logic        clear_read;
   logic        clear_read_q;
   logic [7:0]  clear_word_q;
-  logic        load_read_q;
-  logic        load_write_q;
 
   logic        table_ce;
   logic        table_we;
@@ -102,12 +99,8 @@ module spe_sweep_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_read_q <= 1'b0;
-      load_read_q  <= 1'b0;
-      load_write_q <= 1'b0;
     end else begin
       clear_read_q <= clear_read;
-      load_read_q  <= load_start & ~load_write;
-      load_write_q <= load_start & load_write;
     end
   end
 
@@ -115,18 +108,28 @@ module spe_sweep_seq
     clear_word_q <= clear_index[7:0];
   end
 
+  // The load port takes the read data in the next cycle
   always_ff @(posedge clk) begin
-    if (load_read_q) begin
-      load_rdata <= table_rdata;
+    load_rdata <= table_rdata;
+  end
+
+  // The clear and a row-table load never overlap, so one registered write
+  // port serves both
+  logic       mask_write;
+  logic [7:0] mask_write_word;
+  logic       mask_write_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_write <= 1'b0;
+    end else begin
+      mask_write <= clear_read_q | (load_start & load_write);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      load_done <= 1'b0;
-    end else begin
-      load_done <= load_read_q | load_write_q;
-    end
+    mask_write_word  <= clear_read_q ? clear_word_q : load_addr;
+    mask_write_value <= clear_read_q ? table_nonempty : load_nonempty;
   end
 
   // Reset sets every bit, so a sweep before the rebuild never skips a row
@@ -137,13 +140,8 @@ module spe_sweep_seq
       row_mask <= {256{1'b1}};
     end else if (mask_clear) begin
       row_mask <= 256'd0;
-    end else begin
-      if (clear_read_q) begin
-        row_mask[clear_word_q] <= table_nonempty;
-      end
-      if (load_start && load_write) begin
-        row_mask[load_addr] <= load_nonempty;
-      end
+    end else if (mask_write) begin
+      row_mask[mask_write_word] <= mask_write_value;
     end
   end
 
@@ -231,85 +229,50 @@ module spe_sweep_seq
 
   logic        fetch_valid_f2;
   logic        fetch_valid_f3;
-  logic        fetch_valid_f4;
   logic [10:0] first_even_f3;
   logic [3:0]  length_even_f3;
   logic [7:0]  base_even_f3;
   logic [10:0] first_odd_f3;
   logic [3:0]  length_odd_f3;
   logic [7:0]  base_odd_f3;
-  logic [10:0] first_even_f4;
-  logic [3:0]  length_even_f4;
-  logic [7:0]  base_even_f4;
-  logic [10:0] first_odd_f4;
-  logic [3:0]  length_odd_f4;
-  logic [7:0]  base_odd_f4;
-  logic [7:0]  pre_value_even;
-  logic [7:0]  pre_value_odd;
-  logic [3:0]  pre_activity_even;
-  logic [3:0]  pre_activity_odd;
-  logic [7:0]  pre_value_even_f4;
-  logic [7:0]  pre_value_odd_f4;
+  logic [3:0]  length_even;
+  logic [3:0]  length_odd;
+  logic [11:0] pre_trace_even_f3;
+  logic [11:0] pre_trace_odd_f3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid_f1 <= 1'b0;
       fetch_valid_f2 <= 1'b0;
       fetch_valid_f3 <= 1'b0;
-      fetch_valid_f4 <= 1'b0;
     end else begin
       fetch_valid_f1 <= fetch_fire;
       fetch_valid_f2 <= fetch_valid_f1;
       fetch_valid_f3 <= fetch_valid_f2;
-      fetch_valid_f4 <= fetch_valid_f3;
     end
+  end
+
+  // Fetch registers load every cycle and are used only with their valid.
+  // A pre trace keeps its value and stamp, since the rule has no pre
+  // activity operand, and is decayed once its row is current.
+  always_ff @(posedge clk) begin
+    fetch_word_f1     <= {walk_group, walk_bit};
+    first_even_f3     <= table_rdata[10:0];
+    length_even_f3    <= table_rdata[15:12];
+    base_even_f3      <= table_rdata[23:16];
+    first_odd_f3      <= table_rdata[42:32];
+    length_odd_f3     <= table_rdata[47:44];
+    base_odd_f3       <= table_rdata[55:48];
+    pre_trace_even_f3 <= {pre_read_data[15:12], pre_read_data[7:0]};
+    pre_trace_odd_f3  <= {pre_read_data[31:28], pre_read_data[23:16]};
   end
 
   // Lengths 9 to 15 count as 8
-  always_ff @(posedge clk) begin
-    if (fetch_fire) begin
-      fetch_word_f1 <= {walk_group, walk_bit};
-    end
-    if (fetch_valid_f2) begin
-      first_even_f3  <= table_rdata[10:0];
-      length_even_f3 <= table_rdata[15:12];
-      base_even_f3   <= table_rdata[23:16];
-      first_odd_f3   <= table_rdata[42:32];
-      length_odd_f3  <= table_rdata[47:44];
-      base_odd_f3    <= table_rdata[55:48];
-    end
-    if (fetch_valid_f3) begin
-      first_even_f4     <= first_even_f3;
-      length_even_f4    <= (length_even_f3 > 4'd8) ? 4'd8 : length_even_f3;
-      base_even_f4      <= base_even_f3;
-      first_odd_f4      <= first_odd_f3;
-      length_odd_f4     <= (length_odd_f3 > 4'd8) ? 4'd8 : length_odd_f3;
-      base_odd_f4       <= base_odd_f3;
-      pre_value_even_f4 <= pre_value_even;
-      pre_value_odd_f4  <= pre_value_odd;
-    end
-  end
+  assign length_even = (length_even_f3 > 4'd8) ? 4'd8 : length_even_f3;
+  assign length_odd  = (length_odd_f3 > 4'd8) ? 4'd8 : length_odd_f3;
 
   assign pre_read_valid = fetch_valid_f1;
   assign pre_read_word  = fetch_word_f1;
-
-  spe_decay u_pre_decay_even (
-    .clk          (clk),
-    .trace        (pre_read_data[15:0]),
-    .epoch        (epoch),
-    .scale_digits (pre_scale_digits),
-    .value        (pre_value_even),
-    .activity     (pre_activity_even)
-  );
-
-  spe_decay u_pre_decay_odd (
-    .clk          (clk),
-    .trace        (pre_read_data[31:16]),
-    .epoch        (epoch),
-    .scale_digits (pre_scale_digits),
-    .value        (pre_value_odd),
-    .activity     (pre_activity_odd)
-  );
 
   // ---------------------------------------------------------------------------
   // Row queue: up to two rows pushed per fetch, one row popped at a time
@@ -318,7 +281,7 @@ module spe_sweep_seq
   logic [10:0] queue_first  [ROW_QUEUE_DEPTH];
   logic [3:0]  queue_length [ROW_QUEUE_DEPTH];
   logic [7:0]  queue_base   [ROW_QUEUE_DEPTH];
-  logic [7:0]  queue_pre    [ROW_QUEUE_DEPTH];
+  logic [11:0] queue_pre    [ROW_QUEUE_DEPTH];
   logic [2:0]  queue_write_ptr;
   logic [2:0]  queue_read_ptr;
   logic [3:0]  queue_count;
@@ -328,25 +291,25 @@ module spe_sweep_seq
   logic        queue_pop;
   logic [2:0]  inflight;
 
-  assign push_even = fetch_valid_f4 && (length_even_f4 != 4'd0);
-  assign push_odd  = fetch_valid_f4 && (length_odd_f4 != 4'd0);
+  assign push_even = fetch_valid_f3 && (length_even_f3 != 4'd0);
+  assign push_odd  = fetch_valid_f3 && (length_odd_f3 != 4'd0);
 
   // Room for both rows of every fetch in flight
-  assign inflight   = 3'(fetch_valid_f1) + 3'(fetch_valid_f2) + 3'(fetch_valid_f3) + 3'(fetch_valid_f4);
+  assign inflight   = 3'(fetch_valid_f1) + 3'(fetch_valid_f2) + 3'(fetch_valid_f3);
   assign fetch_room = ({2'b0, queue_count} + {2'b0, inflight, 1'b0}) <= 6'd6;
 
   always_ff @(posedge clk) begin
     if (push_even) begin
-      queue_first[queue_write_ptr]  <= first_even_f4;
-      queue_length[queue_write_ptr] <= length_even_f4;
-      queue_base[queue_write_ptr]   <= base_even_f4;
-      queue_pre[queue_write_ptr]    <= pre_value_even_f4;
+      queue_first[queue_write_ptr]  <= first_even_f3;
+      queue_length[queue_write_ptr] <= length_even;
+      queue_base[queue_write_ptr]   <= base_even_f3;
+      queue_pre[queue_write_ptr]    <= pre_trace_even_f3;
     end
     if (push_odd) begin
-      queue_first[queue_write_ptr + 3'(push_even)]  <= first_odd_f4;
-      queue_length[queue_write_ptr + 3'(push_even)] <= length_odd_f4;
-      queue_base[queue_write_ptr + 3'(push_even)]   <= base_odd_f4;
-      queue_pre[queue_write_ptr + 3'(push_even)]    <= pre_value_odd_f4;
+      queue_first[queue_write_ptr + 3'(push_even)]  <= first_odd_f3;
+      queue_length[queue_write_ptr + 3'(push_even)] <= length_odd;
+      queue_base[queue_write_ptr + 3'(push_even)]   <= base_odd_f3;
+      queue_pre[queue_write_ptr + 3'(push_even)]    <= pre_trace_odd_f3;
     end
   end
 
@@ -370,7 +333,7 @@ module spe_sweep_seq
   logic [10:0] current_addr;
   logic [7:0]  current_group;
   logic [3:0]  current_left;
-  logic [7:0]  current_pre;
+  logic [11:0] current_pre;
 
   logic        history_valid [8];
   logic [10:0] history_addr  [8];
@@ -505,13 +468,22 @@ module spe_sweep_seq
   end
 
   // Pre operand rides beside the word up to the operand select stage
-  logic [7:0] pre_value_s1;
+  logic [7:0] pre_value_decayed;
+  logic [3:0] pre_activity_decayed;
   logic [7:0] pre_value_s2;
   logic [7:0] pre_value_s3;
 
+  spe_decay u_pre_decay (
+    .clk          (clk),
+    .trace        ({current_pre[11:8], 4'd0, current_pre[7:0]}),
+    .epoch        (epoch),
+    .scale_digits (pre_factors),
+    .value        (pre_value_decayed),
+    .activity     (pre_activity_decayed)
+  );
+
   always_ff @(posedge clk) begin
-    pre_value_s1 <= current_pre;
-    pre_value_s2 <= pre_value_s1;
+    pre_value_s2 <= pre_value_decayed;
     pre_value_s3 <= pre_value_s2;
     pre_value    <= pre_value_s3;
   end
@@ -531,7 +503,7 @@ module spe_sweep_seq
 
   // Done once the last word is in its write-back cycle. An empty table
   // still waits for the post spikes of the closing epoch.
-  assign sweep_done = sweep_active && !issue_hold && !search_any && !fetch_valid_f1 && !fetch_valid_f2 && !fetch_valid_f3 && !fetch_valid_f4
+  assign sweep_done = sweep_active && !issue_hold && !search_any && !fetch_valid_f1 && !fetch_valid_f2 && !fetch_valid_f3
                       && (queue_count == 4'd0) && !current_valid && !history_any;
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,6 @@ module spe_syn_array
   input  logic          load_write,
   input  logic [10:0]   load_addr,
   input  logic [127:0]  load_wdata,
-  output logic          load_done,
 
   output logic          word_valid,
   output logic [127:0]  word,
@@ -60,24 +59,22 @@ module spe_syn_array
     end
   end
 
+  // Address and data registers load every cycle, since a bank only looks at
+  // them with its enable set
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (write_hit[b]) begin
         bank_row_q[b] <= sweep_write_addr[10:3];
       end else if (read_hit[b]) begin
         bank_row_q[b] <= sweep_read_addr[10:3];
-      end else if (load_hit[b]) begin
+      end else begin
         bank_row_q[b] <= load_addr[10:3];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_write_valid) begin
-      bank_wdata_q <= sweep_write_data;
-    end else if (load_start && load_write) begin
-      bank_wdata_q <= load_wdata;
-    end
+    bank_wdata_q <= sweep_write_valid ? sweep_write_data : load_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -108,52 +105,41 @@ module spe_syn_array
   // Read select
   // ---------------------------------------------------------------------------
 
-  logic       access_sweep_q;
-  logic       access_load_read_q;
-  logic       access_load_write_q;
-  logic [2:0] access_bank_q;
-  logic       data_sweep_q;
-  logic       data_load_q;
-  logic [2:0] data_bank_q;
+  logic         access_sweep_q;
+  logic [2:0]   access_bank_q;
+  logic         data_sweep_q;
+  logic [7:0]   data_select_q;
   logic [127:0] bank_rdata_selected;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      access_sweep_q      <= 1'b0;
-      access_load_read_q  <= 1'b0;
-      access_load_write_q <= 1'b0;
-      data_sweep_q        <= 1'b0;
-      data_load_q         <= 1'b0;
-      word_valid          <= 1'b0;
-      load_done           <= 1'b0;
+      access_sweep_q <= 1'b0;
+      data_sweep_q   <= 1'b0;
+      word_valid     <= 1'b0;
     end else begin
-      access_sweep_q      <= sweep_read_valid;
-      access_load_read_q  <= load_start & ~load_write;
-      access_load_write_q <= load_start & load_write;
-      data_sweep_q        <= access_sweep_q;
-      data_load_q         <= access_load_read_q;
-      word_valid          <= data_sweep_q;
-      load_done           <= data_load_q | access_load_write_q;
+      access_sweep_q <= sweep_read_valid;
+      data_sweep_q   <= access_sweep_q;
+      word_valid     <= data_sweep_q;
     end
   end
 
   always_ff @(posedge clk) begin
     access_bank_q <= sweep_read_valid ? sweep_read_addr[2:0] : load_addr[2:0];
-    data_bank_q   <= access_bank_q;
+    data_select_q <= 8'd1 << access_bank_q;
   end
 
   // One-hot AND-OR select keeps the macro-output cycle short
   always_comb begin
     bank_rdata_selected = 128'd0;
     for (int b = 0; b < 8; b++) begin
-      bank_rdata_selected = bank_rdata_selected | (bank_rdata[b] & {128{data_bank_q == 3'(b)}});
+      bank_rdata_selected = bank_rdata_selected | (bank_rdata[b] & {128{data_select_q[b]}});
     end
   end
 
+  // The word is taken by the lanes or the load port in the cycle after
+  // the select, so it loads every cycle
   always_ff @(posedge clk) begin
-    if (data_sweep_q || data_load_q) begin
-      word <= bank_rdata_selected;
-    end
+    word <= bank_rdata_selected;
   end
 
   // ---------------------------------------------------------------------------
@@ -194,8 +180,19 @@ module spe_syn_array
     end
   end
 
+  // The checks wait for a reset to write the mark. A single flag could start
+  // at 1 in simulation, so both all-zero and all-one start states are
+  // rejected by the pattern.
+  logic [7:0] reset_mark;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_mark <= 8'h5A;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (reset_mark == 8'h5A)) begin
       assert (!(sweep_write_valid && !write_has_read));
       assert ((write_hit & read_hit) == 8'd0);
       assert (!(sweep_write_valid && load_start));
