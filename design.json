@@ -78,7 +78,8 @@
       "+test=load",
       "+test=hazards",
       "+test=queue",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=rule"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,9 +6,9 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/quendar_spe/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/quendar_spe/base/6_final.odb"
-gds   = "build/flow/results/asap7/quendar_spe/base/6_final.gds"
+synth = "build/pd/results/asap7/quendar_spe/base/1_2_yosys.v"
+odb   = "build/pd/results/asap7/quendar_spe/base/6_final.odb"
+gds   = "build/pd/results/asap7/quendar_spe/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

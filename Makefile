@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------------------
+# Makefile  Quendar-SPE implementation flow
+# ---------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+WORK_HOME    ?= build/pd
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+
+# The platform assigns its own list, so the whole list goes on the command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
+
+RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
+LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts clean-flow ci-place check-constraints check-floorplan report-place ir-early picture
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+
+synth floorplan place cts:
+	$(ORFS) $@
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/quendar_spe/$(FLOW_VARIANT)
+
+# ---------------------------------------------------------------------------
+# Checks on the placed database
+# ---------------------------------------------------------------------------
+
+# Each constraint file in a session of its own; the shift mode holds scan_en
+# at 1, which stops OpenSTA at the clock gates, so only its names are checked
+check-constraints: place
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(RESULTS)/3_place.sdc CHECK_UNCONSTRAINED=1 CHECK_LAYOUT=1 \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/quendar_spe_func.sdc CHECK_UNCONSTRAINED=1 \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_func
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/quendar_spe_shift.sdc CHECK_UNCONSTRAINED=0 \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift
+
+check-floorplan: place
+	CHECK_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk \
+	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_DB=$(RESULTS)/3_place.odb CHECK_STAGE=place CHECK_CONFIG=flow/config.mk \
+	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_place
+
+ci-place: check-constraints check-floorplan
+
+# ---------------------------------------------------------------------------
+# Reports, early analysis and pictures
+# ---------------------------------------------------------------------------
+
+# Cells, Vt mix and slack at global placement
+report-place: place
+	REPORT_DB=$(RESULTS)/3_3_place_gp.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
+	  $(ORFS) run RUN_SCRIPT=scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+ir-early: place
+	IR_DB=$(RESULTS)/3_place.odb IR_SDC=$(RESULTS)/3_place.sdc IR_REPORT=$(REPORTS)/ir_early.rpt \
+	  $(ORFS) run RUN_SCRIPT=scripts/ir_early.tcl RUN_LOG_NAME_STEM=ir_early
+
+picture: place
+	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/placement_boxes.csv \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/picture.tcl
+	klayout -zz -r scripts/picture.py -rd boxes=$(REPORTS)/placement_boxes.csv -rd png=$(WORK_HOME)/quendar_spe_placed.png
+
+# ---------------------------------------------------------------------------
+# Sign-off runs and the landing check
+# ---------------------------------------------------------------------------
+
+SIGNOFF = signoff run signoff/quendar_spe.toml -j $(NUM_CORES)
+
+.PHONY: bench ci-function ci-early ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database, in every mode and corner
+ci-early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci: ci-function ci-place ci-early

@@ -1,0 +1,90 @@
+# ---------------------------------------------------------------------------
+# config.mk  Flow settings for quendar_spe, by stage
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = quendar_spe
+export DESIGN_NICKNAME = quendar_spe
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE      ?= constraints/quendar_spe_flow.sdc
+
+# The POST_CTS_TCL hook sources the SDC again, and ORFS unsets SDC_FILE by then
+export QUENDAR_SDC    = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export CORNER               = WC
+export ASAP7_USE_VT         = LVT RVT SLVT
+export ADDER_MAP_FILE       =
+export SYNTH_ARGS           = -noabc
+export ABC_AREA             = 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
+
+# Fakeram views: one typical Liberty each, read at both corners
+MACRO_NAMES = fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# ---------------------------------------------------------------------------
+# Timing corners (every stage after synthesis)
+# ---------------------------------------------------------------------------
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Core 288.144 x 180.09 um (1.6:1, 667 rows), margins keep the die at 1.6:1.
+# Sized for 52% at floorplan from the synthesized netlist: 10,789 um2 of
+# cells, 695 um2 more for the scan flops, about 70 um2 of taps and
+# 15,401 um2 of macros.
+export DIE_AREA  = 0 0 291.600 182.250
+export CORE_AREA = 1.728 1.080 289.872 181.170
+
+export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export MACRO_PLACE_HALO    = 2.16 2.16
+export PDN_TCL             = flow/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = flow/post_place.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = flow/pre_cts.tcl
+export POST_CTS_TCL           = flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
