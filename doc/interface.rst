@@ -57,14 +57,20 @@ Port                   Dir  Width  Clock     Edge  Function
 ``reg_ack``            out  1      reg       S     access done
 ``reg_rdata``          out  32     reg       S     read data, valid while ``reg_ack`` is 1
 ``scan_en``            in   1      all       S     scan shift enable, 0 in ``func``
-``scan_in``            in   16     all       S     scan chain inputs
-``scan_out``           out  16     all       S     scan chain outputs
+``scan_in``            in   16     per bit   S     scan chain inputs
+``scan_out``           out  16     per bit   S     scan chain outputs
 =====================  ===  =====  ========  ====  ===================================================
 
+Bits 0 to 12 of ``scan_in`` and ``scan_out`` belong to ``core_clk``, bits 13
+and 14 to ``mesh_clk`` and bit 15 to ``reg_clk``.
+
 In ``func`` the core ports take 360 ps of external delay, the mesh ports
-500 ps and the register ports 4 ns. In ``shift`` every port takes 4 ns.
-Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
-4 fF.
+500 ps and the register ports 4 ns. Each reset pin takes the delay of its
+interface (360 ps, 500 ps and 4 ns) and keeps its hold check, because its
+first flop is a synchronizer in its own domain. The scan ports take 360 ps
+against the clock of their chain, and ``scan_en`` takes 360 ps against all
+three clocks. In ``shift`` every port takes 4 ns. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 
 
 2 Transfer rules
@@ -88,14 +94,18 @@ The register port uses a four-phase level handshake on ``reg_clk``:
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
    ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
 2. The block raises ``reg_ack`` when the access is done. For a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+   ``reg_rdata`` is valid while ``reg_ack`` is 1. After a write it reads 0.
 3. The host drops ``reg_req``.
-4. The block drops ``reg_ack``. The host may then start the next access.
+4. The block drops ``reg_ack`` once ``reg_req`` is low and the access has
+   also been released on the core side, within a few ``reg_clk`` cycles.
+   The host may then start the next access.
 
 The latency from ``reg_req`` to ``reg_ack`` is not fixed. A read takes a few
 ``reg_clk`` cycles for the crossing into the core clock and back. A write
 that is deferred (section 6.4) waits until the condition that defers it
-ends.
+ends. The block takes each access once, at the rise of ``reg_req``, so an
+access that the host keeps open after its ``reg_ack`` is never executed
+again. The outcome of an access open across a reset is given in section 11.
 
 
 3 Readiness
@@ -105,29 +115,32 @@ ends.
 --------------------
 
 Each ready output, and ``ld_rsp_valid``, is 0 under the conditions below and
-otherwise follows the flow of data. A sweep is pending from the epoch
-handshake until its first read and running until its last write-back, which
-is the time that ``nc_sweep_busy`` is 1.
+is 1 otherwise. A sweep is pending from the epoch handshake until its first
+read and running until its last write-back, which is the time that
+``nc_sweep_busy`` is 1. BIST counts from the execution of the CONTROL write
+that starts it to the end of the test, which is the time that STATUS[3] is 1
+(section 7).
 
 ==================  ===========================================================
 Output              0 while
 ==================  ===========================================================
 ``nc_pre_ready``    core reset, clear, BIST, sweep pending or running, scrub,
-                    a pre-trace load in progress, pre queue full
+                    a pre-trace load in progress, 4 pre spikes queued
 ``nc_post_ready``   core reset, clear, BIST, a post-trace load in progress,
-                    post queue full
+                    80 post spikes queued
 ``nc_rwd_ready``    core reset, clear
 ``nc_epoch_ready``  core reset, clear, sweep pending or running, scrub, BIST
 ``ld_req_ready``    core reset, clear, BIST, sweep pending or running, scrub,
-                    response path unable to take another read
+                    an accepted request not yet issued (section 5.3)
 ``ld_rsp_valid``    core reset, clear, no response waiting
 ``reg_ack``         register-port reset, no access done
 ==================  ===========================================================
 
 A trace load is in progress from the edge at which it is accepted until it
-has written or read its trace word. The queue depths are given in the design
-specification, section 7. With post spikes at the rated rate of one every
-four cycles, the post queue is never full.
+has written or read its trace word. ``nc_rwd_ready`` stays 1 during BIST.
+With post spikes at the rated rate of one every four cycles, the post queue
+never fills, because the sweep yields issue cycles to the post unit from 76
+queued spikes on (design specification, section 7.1).
 
 3.2 Reset and clear
 -------------------
@@ -140,9 +153,10 @@ after the pin changes. A reset pulse must last at least three cycles of its
 clock with the clock running.
 
 After a core reset the block clears every trace word and rebuilds its row
-mask. This clear lasts 256 to 300 core cycles from the edge at which the
-reset bit falls. During the clear every core-clock ready output and
-``ld_rsp_valid`` are 0, and no register access is acknowledged.
+mask. This clear lasts 282 core cycles, counted from the edge at which the
+reset bit falls, and STATUS[2] is 1 meanwhile. A host or testbench should
+allow 256 to 304 cycles. During the clear every core-clock ready output and
+``ld_rsp_valid`` are 0, and no register access is executed.
 
 
 4 Spikes, reward and epochs
@@ -155,9 +169,10 @@ A pre-synaptic spike names an axon and a post-synaptic spike names a
 neuron. Each accepted spike updates its trace by the rule of the design
 specification, section 6.2, with the increment held in SPIKE_INC. Every
 accepted spike is applied exactly once, in acceptance order per trace unit,
-and is stamped with the epoch counter of its acceptance cycle. The host must
-not change SPIKE_INC while a spike is queued, because the increment is read
-when the update is made.
+and is stamped with the epoch counter of its acceptance cycle. The increment
+and the decay factors are read when the update is made, several cycles after
+acceptance. The host must therefore not write SPIKE_INC, POST_DECAY or
+PRE_DECAY while a spike is queued or being applied.
 
 4.2 Epoch handshake
 -------------------
@@ -166,9 +181,9 @@ An epoch handshake (``nc_epoch_valid`` and ``nc_epoch_ready`` both 1 at an
 edge) ends the current epoch. At that edge the epoch counter steps by one,
 modulo 16, and the sweep reward is latched. ``nc_epoch_ready`` is 0 from the
 next cycle until the sweep and its scrub have ended. A spike accepted at the
-handshake edge belongs to the old epoch. The sweep's first read waits until
-every spike and load accepted up to and including that edge has been
-written or read.
+handshake edge belongs to the old epoch. The sweep's first synapse read
+waits until every spike and load accepted up to and including that edge has
+been written or read.
 
 4.3 Reward
 ----------
@@ -187,18 +202,21 @@ next sweep.
 handshake and falls after the edge of the sweep's last write-back. The
 sweep-cycle figure is the number of cycles in which ``nc_sweep_busy`` is 1,
 that is, the number of ``core_clk`` edges from the handshake edge to the edge
-after which ``nc_sweep_busy`` is 0. It is kept in SWEEP_CYCLES and is the
-testbench figure ``sweep_cycles``. Its limit for a full table with rated post
-traffic is derived in the design specification, section 7.3. An empty table
-still gives a sweep, which ends after the fill.
+after which ``nc_sweep_busy`` is 0. It is latched into SWEEP_CYCLES when the
+sweep ends, so a read during a sweep returns the figure of the one before,
+and it is the testbench figure ``sweep_cycles``. Its limit of 2,080 cycles
+for a full table with rated post traffic is derived in the design
+specification, section 7.4. An empty table still gives a sweep. With the
+mask all zero, as after BIST, it lasts at most 64 cycles, and longer only
+while post spikes accepted up to the handshake are still being written.
 
 4.5 Scrub
 ---------
 
 After ``nc_sweep_busy`` falls, the trace units scrub one quarter of the trace
 words (design specification, section 6.4), and STATUS[1] is 1.
-``nc_epoch_ready``, ``nc_pre_ready`` and ``ld_req_ready`` return when it
-ends.
+``nc_epoch_ready``, ``nc_pre_ready`` and ``ld_req_ready`` return, and
+deferred register writes execute, when it ends.
 
 
 5 Load port
@@ -234,8 +252,10 @@ A load write stores the data as given, with one exception. A trace load
 write (pre-trace word or post group) zeroes, in all three fields, every trace
 whose stamp reads age 12 or more against the epoch counter of the load's
 acceptance edge. For a load accepted at the edge of an epoch handshake this
-is the old counter. A row-table write also updates the word's bit of the
-non-empty mask. Readback returns the stored word raw, without decay.
+is the old counter. A pre-trace word write replaces both traces of the word,
+each filtered on its own stamp. A row-table write also updates the word's
+bit of the non-empty mask. Readback returns the stored word raw, without
+decay.
 
 5.3 Ordering
 ------------
@@ -244,13 +264,23 @@ Loads take effect in acceptance order, and every read returns the data of
 every write accepted before it. Read responses return on ``ld_rsp`` in
 request order, one per read, and writes give no response. The latency of a
 response is not fixed. The block holds a response until ``ld_rsp_ready`` is
-1, and stops accepting reads while its response path is full. A read counts
+1. ``ld_rsp_data`` is undefined while ``ld_rsp_valid`` is 0. A read counts
 as done once the memory has been read, so a response may still wait on
 ``ld_rsp`` while a sweep runs.
 
+The block holds one accepted request until it issues, and ``ld_req_ready``
+is 0 while that request waits. A synapse, row-table or unmapped write issues
+in the cycle after its acceptance, so writes are accepted one per cycle. A
+read waits while two reads are open, counted from their issue until their
+response is taken, so reads are accepted one per two cycles on average with
+``ld_rsp_ready`` held at 1. A row-table read that follows a synapse read
+waits one cycle, so that the two responses stay in order. A trace load
+holds the request until it has written or read its word.
+
 A trace load orders against the spikes of its trace unit. Spikes accepted
-before it are applied first, and the unit's spike port stays not ready from
-the load's acceptance until the load has written or read its word.
+before it or at the same edge are applied first, and the unit's spike port
+stays not ready from the load's acceptance until the load has written or
+read its word.
 
 
 6 Register port
@@ -262,14 +292,16 @@ the load's acceptance until the load has written or read its word.
 ``reg_addr`` is a 32-bit word address. Every access is executed once and
 acknowledged, and the only exception is an access abandoned by a reset of
 the register port (section 11). An unmapped address reads 0 and ignores
-writes, and so does TERM ``k`` for ``k`` at or above ``RULE_TERMS``. A write
-to a read-only register is ignored.
+writes, and so does TERM ``k`` for ``k`` at or above ``RULE_TERMS``, which
+is 2 in this design (design specification, section 4.1). A write to a
+read-only register is ignored.
 
 6.2 Register map
 ----------------
 
 The registers are listed below. Bits not named in a register read 0 and
-ignore writes.
+ignore writes. A TERM register thus stores only the bits of mask
+0xFF01_77FF.
 
 ==============  ============  ======  ==================================================  ========
 Address         Name          Access  Fields                                              Reset
@@ -300,15 +332,16 @@ Bits     Meaning
 [1]      scrub running
 [2]      clear running. Register accesses wait for the end of the clear,
          so a read returns this bit as 0.
-[3]      BIST running
-[4]      BIST done, sticky, cleared by a BIST start and by a core reset
+[3]      BIST requested or running (section 7)
+[4]      BIST done, sticky, cleared when a test begins and by a core reset
 [5]      BIST fail, the OR of BIST_FAIL[11:0]
 [11:8]   epoch counter
 =======  ===================================================================
 
 Bits 0 to 7 of BIST_FAIL belong to ``u_syn_bank[0]`` to ``u_syn_bank[7]``,
 bits 8 and 9 to ``u_post_bank[0]`` and ``u_post_bank[1]``, bit 10 to
-``u_pre_trace`` and bit 11 to ``u_row_table``.
+``u_pre_trace`` and bit 11 to ``u_row_table``. BIST_FAIL is cleared when a
+test begins and reads 0 after a core reset.
 
 The fields of a TERM register are below. Their use is defined in the design
 specification, section 5.
@@ -345,13 +378,22 @@ The memory BIST runs March C- on all twelve macros in parallel from the
 register port. The procedure is:
 
 1. Write CONTROL with bit 0 set. The write is deferred like any other
-   (section 6.4). When it executes, BIST_FAIL and STATUS[4] are cleared and
-   STATUS[3] is set.
-2. The block first completes the spikes it has queued and the loads it has
-   accepted. It then runs the test, with the ports held not ready as in
-   section 3.1.
-3. Poll STATUS until bit 4 is 1. The test takes about 2,600 core cycles.
+   (section 6.4). When it executes, STATUS[3] is set, and the spike, epoch
+   and load ports become not ready at once (section 3.1).
+2. The block first completes any sweep and scrub already started, the
+   spikes it has queued and the loads it has accepted. The test then
+   begins. BIST_FAIL, STATUS[4] and the non-empty mask are cleared at
+   that point.
+3. Poll STATUS until bit 3 is 0. The test makes 2,560 accesses to each
+   macro and keeps the controller busy for 2,562 core cycles. STATUS[4] is
+   set, two cycles after the last access so that its compare counts, at the
+   edge at which STATUS[3] falls. STATUS[4] alone does not mark the end of a
+   test just started, because the done flag of the test before is cleared
+   only when the new one begins.
 4. Read BIST_FAIL. A 1 marks a macro that failed, and STATUS[5] is their OR.
+
+A CONTROL write during a test is deferred and starts a second test when the
+first ends.
 
 The March elements are below, with word backgrounds of all zeros and all
 ones. The 64-word post banks take part in addresses 0 to 63 only.
@@ -415,7 +457,8 @@ the ready conditions of section 3.1.
    * - Spike and the post-reset clear
      - Held off (section 3.1).
    * - Spike and a trace load of the same unit
-     - Acceptance order (section 5.3).
+     - Acceptance order, and a spike at the same edge goes first
+       (section 5.3).
    * - Two spikes on one word, same neuron or not
      - Both are applied in acceptance order (section 4.1), and the second
        sees the first.
@@ -466,27 +509,34 @@ bit falls.
      - After the reset
    * - Core
      - The core ports are not ready (section 3.1), ``nc_sweep_busy`` is 0
-       and no register access is acknowledged. Any sweep, scrub, BIST and
+       and the core executes no register access. Any sweep, scrub, BIST and
        load is aborted. Accepted load reads are discarded without a
-       response, so the load requester must share ``core_rst_n``. Every synapse word keeps either its old or its new
-       value. Spikes, rewards and epochs accepted before the reset have no
-       lasting effect.
+       response, so the load requester must share ``core_rst_n``. Every
+       synapse word keeps either its old or its new value. Spikes, rewards
+       and epochs accepted before the reset have no lasting effect.
+       BIST_FAIL is cleared.
      - The clear of section 3.2 runs with the ports still not ready.
        Registers, the epoch counter and the LFSRs hold their reset values,
        every trace reads zero, and the mask matches the row table. The first
        transfer after the clear is accepted normally. A valid held high
        across the reset is accepted at the first edge at which its port is
        ready. A register access open across the reset is executed once,
-       after the clear and on the reset values, and then acknowledged.
+       after the clear and on the reset values, and then acknowledged. An
+       access that the core completed just before the reset bit rose is
+       acknowledged either up to about three ``reg_clk`` cycles after that
+       rise, with the register then at its reset value, or after the clear,
+       executed once more on the reset values.
    * - Mesh
      - ``mesh_e_out`` and ``mesh_w_out`` are 0.
      - The outputs stay 0 for two more cycles. A word sampled at the first
        edge after the reset ends appears two edges later, as in normal
        operation.
    * - Register port
-     - ``reg_ack`` is 0 and any open access is abandoned. The core executes
-       at most once an access that it had already seen. Core registers keep
-       their values.
+     - ``reg_ack`` is 0 and any open access is abandoned. The core completes
+       once, without acknowledging it, an access that it had already
+       started, so an abandoned write may or may not take effect. Core
+       registers keep their values.
      - An access started in the first cycle after the reset waits until the
        core side has dropped the acknowledge of any abandoned access, and is
-       then executed once.
+       then executed once. A ``reg_req`` held high through the reset counts
+       as a new access.

@@ -9,7 +9,7 @@ eight per cycle, and applies a programmable, activity-gated learning rule to
 each of them. Between and during sweeps it keeps the pre- and post-synaptic
 traces current from the neuron core's spikes. It also carries the mesh
 router's east-west link across its area. The block is one flat ASAP7 level,
-``quendar_spe``, of about 50,000 cells and twelve SRAM macros, with a core
+``quendar_spe``, of about 74,000 cells and twelve SRAM macros, with a core
 clock of 1.1 GHz. Its ports, registers and load-port map are given in the
 Quendar-SPE interface specification, which this document cites as the
 interface specification.
@@ -67,8 +67,26 @@ each through a two-flop synchronizer (``spe_sync``). The command and read
 data buses are held stable while their level is asserted, so they cross as
 qualified buses without synchronizers. The resets cross through their own
 synchronizers. Every path between domains is bounded by one core period
-(909 ps) as a maximum delay, because each is either a synchronizer input or
-a qualified bus that is sampled at least two cycles after it settles.
+(909 ps) as a maximum delay and has no hold check, because each is either a
+synchronizer input or a qualified bus that is sampled at least two cycles
+after it settles.
+
+The front end captures the command into holding registers and raises the
+request. The core side starts the access when it sees the request and no
+clear runs, executes it once, registers the read data and raises the
+acknowledge. The front end drops the request as soon as the acknowledge
+arrives, not when ``reg_req`` falls, so that a core reset can never make the
+core execute an access that was already acknowledged. It then raises
+``reg_ack`` with the read data. The core side drops the acknowledge when the
+request falls, and the front end drops ``reg_ack`` once ``reg_req`` is low
+and the acknowledge has fallen. A new access is captured only while request,
+``reg_ack`` and the synchronized acknowledge are all 0.
+
+If the request falls while the core side runs an access, the access was
+abandoned by a ``reg_rst``. The core completes it once but raises no
+acknowledge. This relies on ``reg_clk`` being much slower than ``core_clk``,
+so that a ``reg_rst`` of three ``reg_clk`` cycles lasts well over the two
+core cycles of the request synchronizer.
 
 2.2 Resets
 ----------
@@ -98,11 +116,13 @@ Reset            Internal effect
 ``core_rst``     Aborts any sweep, scrub, BIST, load and spike update.
                  Empties the spike queues and discards accepted load reads.
                  Registers, the epoch counter and the lane LFSRs return to
-                 their reset values. When the bit falls, the post-reset
-                 clear of section 6.5 runs.
+                 their reset values, and the BIST collars clear their fail
+                 flags. When the bit falls, the post-reset clear of
+                 section 6.5 runs.
 ``mesh_rst``     Clears both stages of both link pipelines to zero.
 ``reg_rst``      Returns the register-port front end to idle and abandons an
-                 open handshake. Core registers keep their values.
+                 open handshake (section 2.1). Core registers keep their
+                 values.
 ===============  ============================================================
 
 2.3 Modes
@@ -143,15 +163,17 @@ Every macro is single-ported with the pins ``clk``, ``ce_in``, ``we_in``,
 write mask, so any partial update is a read-modify-write. Read data appears
 on ``rd_out`` after the rising edge at which ``ce_in`` is 1 and is valid for
 the following cycle only. The design registers it in that cycle and never
-relies on it later.
+relies on it later. The pins face east in the macros placed in MY
+(section 8.2).
 
 The kit's behavioural models OR new data into the old word, and the
 ``fakeram7_64x256`` model is only a stub. The project therefore carries a
 plain-overwrite simulation model for each of the four kinds, named as the
 macro. At an edge with ``ce_in`` at 1 the model writes ``wd_in`` when
 ``we_in`` is 1 and puts the word read before the write on ``rd_out``. At an
-edge with ``ce_in`` at 0 it drives ``rd_out`` to X. The models contain no
-system tasks.
+edge with ``ce_in`` at 0 it drives ``rd_out`` to X. An unknown ``we_in`` or
+``addr_in`` does not corrupt the stored words. The models contain no system
+tasks.
 
 3.2 Data formats
 ----------------
@@ -206,8 +228,8 @@ different banks.
 A 256-bit mask in flops holds one bit per row-table word. Bit ``w`` is 1 when
 row ``2w`` or row ``2w+1`` has a non-zero length. Every row-table load write
 updates its bit. A core reset sets the mask to all ones and the post-reset
-clear then rebuilds it from the table (section 6.5). BIST clears it, since
-the table reads all zero afterwards. The sequencer uses the mask to skip a
+clear then rebuilds it from the table (section 6.5). BIST clears it when the
+test begins, since the table reads all zero afterwards. The sequencer uses the mask to skip a
 run of empty row-table words without reading them.
 
 
@@ -218,21 +240,22 @@ run of empty row-table words without reading them.
 ---------
 
 Each unit is one module in its own file. The sizing parameter
-``RULE_TERMS`` gives the number of product terms per rule. It is planned at
-3 and may be set from 2 to 4 once trial synthesis gives the area. The units
-are listed below.
+``RULE_TERMS`` gives the number of product terms per rule, from 2 to 4, and
+is set to 2 in this design. The choice and the cell counts behind it are
+given in section 4.5. The units are listed below.
 
 ========================  ==========================================================
 Module                    Function
 ========================  ==========================================================
 ``quendar_spe``           top level, reset synchronizers, clock gates
-``spe_sweep_seq``         mask search, row and pre-trace prefetch, word issue, bubbles
+``spe_sweep_seq``         mask search, row and pre-trace prefetch, shared pre decay,
+                          word issue, bubbles
 ``spe_lane`` (x 8)        post decay, operand select, products, gating, rounding,
                           saturation, own LFSR
 ``spe_syn_array``         eight synapse-bank wrappers, read select, write-back
 ``spe_post_unit``         post spike queue, pending-write buffer, scrub, clear, loads
 ``spe_pre_unit``          the same for pre-synaptic spikes
-``spe_decay``             age-indexed factor lookup and 8 x 8 scaling
+``spe_decay``             age decode, then factor select and 8 x 8 scaling
 ``spe_regs``              registers, write deferral
 ``spe_reg_port``          ``reg_clk`` handshake and crossing into ``core_clk``
 ``spe_load_port``         load decode, in-order readback
@@ -268,21 +291,21 @@ address follows from the prefetched row entry.
 Cycle  Stage
 =====  =====================================================================
 t-1    post read address registered at the post bank
-t      post word held, age and decay factor looked up, synapse read address
+t      post word held, age decoded from the stamps, synapse read address
        registered at the synapse bank
-t+1    synapse word selected and registered beside the lanes, post value and
-       activity scaled
+t+1    synapse word selected and registered beside the lanes, decay factor
+       selected, post value and activity scaled
 t+2    threshold compare and operand select
 t+3    operand product ``A * B``
-t+4    coefficient scaling, first half
-t+5    coefficient scaling, second half
-t+6    sums of terms, rounding, saturation, write data registered
+t+4    coefficient scaling, registered as a carry-save pair per term
+t+5    carry-save sum of the terms, the rounding bits and the old field
+t+6    final add, saturation, write data registered
 t+7    write-back into the same bank and row
 =====  =====================================================================
 
 The read-to-writeback window of a synapse word is therefore eight cycles,
 from ``t`` to ``t+7`` inclusive, and it never grows. Hazards are resolved
-before issue by bubbles (section 7.4), never by stalling a word inside the
+before issue by bubbles (section 7.5), never by stalling a word inside the
 window.
 
 4.4 Post-trace reads
@@ -290,12 +313,38 @@ window.
 
 Each post bank holds its last word read, all 256 bits, in flops, and the
 sweep reuses it for the next group that falls in the same word. An
-eight-word row therefore needs four or five post reads instead of eight. The
-hold is cleared at sweep start and on every write that the post unit makes to
-that word, so a lane's post operand always equals the stored word at the time
-of its read. Sweep reads have
-priority on the post banks. The sweep makes at most one post read per cycle,
-so in every cycle at least one post bank is free for the post unit.
+eight-word row therefore needs four or five post reads instead of eight.
+While the sweep holds a word, the post unit never writes that word. It
+defers such a write until the sweep moves to another word of the bank or
+ends, so the held copy always equals the stored word. The holds are
+released at the start of the scrub, and cleared at sweep start, during the
+post-reset clear and during BIST, which write the banks behind them. Sweep
+reads have priority on the post banks. The sweep makes at most one post
+read per cycle, so in every cycle at least one post bank is free for the
+post unit. A post load read waits for any pending write to its word and
+returns its data through the held-word register of its bank.
+
+4.5 Rule terms and cell count
+-----------------------------
+
+``RULE_TERMS`` was chosen at trial synthesis (run 001). Two terms bring the
+block nearest the planned 50,000 cells, which was an estimate. The counts
+of the flow's synthesis are below.
+
+==========================================  ==========  =======  ================
+Netlist                                     RULE_TERMS  Cells    Source
+==========================================  ==========  =======  ================
+first complete RTL                          3           109,932  run 001
+first complete RTL                          2           97,076   run 001
+after the lane and decay trims              2           85,384   run 001
+after the trace-unit trims                  2           73,693   flow synthesis
+==========================================  ==========  =======  ================
+
+In the last netlist each lane takes about 3,800 cells, the post unit 14,502
+and the pre unit 2,034. The gap to the estimate lies in the per-term
+arithmetic, about 1,900 cells per term and lane, and in the enable flops,
+which take about three cells per stored bit in this library. The count of
+the frozen netlist is recorded in runs/.
 
 
 5 Learning rule
@@ -331,8 +380,8 @@ term is::
 
 A window with ``act_lo > act_hi`` never counts. The weight sum ``S_w`` adds
 the terms whose destination bit is 0, and the tag sum ``S_t`` adds those
-whose bit is 1. The largest term magnitude is 128 x 255 x 255, just below
-2^23, so four terms plus the rounding offset stay within a 28-bit signed sum.
+whose bit is 1. The coefficients come straight from the TERM registers,
+which never change during a sweep because register writes are deferred.
 
 5.3 Rounding and saturation
 ---------------------------
@@ -348,7 +397,14 @@ arithmetically::
 
 The delay field is written back unchanged. A sum whose fraction below 2^16
 is ``f`` therefore rounds up with probability ``f / 2^16`` to a resolution of
-1/512. Nine random bits per rounding follow the stochastic update of the
+1/512.
+
+Each lane forms the new field in one 27-bit signed sum of the terms, the
+rounding bits ``128 * r`` and the old field placed at bit 16, and takes the
+field from bit 16 up before saturation. The largest term magnitude is
+128 x 255 x 255 = 8,323,200, so with four terms the sum stays below
+4 x 8,323,200 + 128 x 2^16 + 511 x 128 = 41,746,816, which is less than
+2^26. Nine random bits per rounding follow the stochastic update of the
 MorphIC paper, section II.B, where a 9-bit LFSR-based generator gives the
 transition probabilities within one cycle.
 
@@ -398,7 +454,9 @@ have passed since. For an 8-bit value or a 4-bit activity ``x`` and a stamp
     decay(x, age) = 0                           for age 12 to 15
 
 A factor of 0xFF keeps ``x`` exactly, and 0xFF is the reset value of every
-factor. The value and the activity of a trace use the same factor.
+factor. The value and the activity of a trace use the same factor. The
+pre-trace activity is kept by every update but is not an operand of the
+rule, so the sweep never reads it.
 
 6.2 Spike update
 ----------------
@@ -443,12 +501,14 @@ cycles, set by the 64 reads and 64 writes of the pre-trace macro.
 6.5 Post-reset clear
 --------------------
 
-When the core reset bit falls, the trace units write every pre and post trace
-word to zero, and the sequencer reads the 256 row-table words and rebuilds
-the mask from them. The clear is needed because the epoch counter restarts at
-0 while old stamps would otherwise read false ages. Its length is set by the
-256 row-table reads. The length and the ports that stay not ready during the
-clear are given in the interface specification, section 3.2.
+After the core reset bit falls, the trace units write every pre and post
+trace word to zero, and the sequencer reads the 256 row-table words and
+rebuilds the mask from them. The clear is needed because the epoch counter
+restarts at 0 while old stamps would otherwise read false ages. It begins
+24 cycles after the reset bit falls, so that every macro write enable holds
+its reset value for more than 20 cycles, and then takes 258 cycles, set by
+the 256 row-table reads. Its length of 282 cycles and the ports that stay
+not ready during it are given in the interface specification, section 3.2.
 
 
 7 Queues, sweep budget and hazards
@@ -459,9 +519,9 @@ clear are given in the interface specification, section 3.2.
 
 The rated post-spike rate is one spike every four cycles, sustained during a
 sweep without stalling the port. A post spike costs one read and one write of
-a 256-bit word, and each may take any free cycle of its bank. A pending-write
-buffer forwards the new word to any later read of the same word, so
-overlapping updates never lose a spike.
+a 256-bit word, and each may take any free cycle of its bank. A
+pending-write entry forwards the new word to any later read of the same
+word, so overlapping updates never lose a spike.
 
 The queue must cover the longest stretch in which the sweep occupies one post
 bank in every cycle. That stretch arises when the table holds as many
@@ -483,19 +543,48 @@ The second worst table, 512 four-word rows at base ``8r + 3`` with every spike
 to a neuron ``32j + 16``, keeps one bank exactly fully busy. Its queue stays
 bounded but depends on forwarding between overlapping updates.
 
-Each entry holds the neuron number and the acceptance epoch (15 bits). If the
-queue is ever full, the sequencer yields one issue cycle to the post unit,
-which keeps ``nc_post_ready`` high at the rated rate in every case.
+Each entry holds only the 11-bit neuron number. A queued spike is never more
+than one epoch old, because a sweep does not end while a spike of the epoch
+before is pending. A count of the spikes of the previous epoch, kept at the
+read end of the queue, therefore gives each spike its acceptance epoch.
+When 76 spikes are queued, the sequencer yields issue cycles to the post
+unit, so ``nc_post_ready`` would fall only at 80 and stays high at the rated
+rate in every case.
+
+Each trace unit has three pending-write entries. An entry is taken when an
+update reads its word and freed at the write-back, and a later update of the
+same word reads the entry instead of the bank. The post unit makes at most
+one write per cycle. An update holds its entry from the read to a write-back
+five cycles later at the earliest, six cycles in all. Outside sweeps one bank
+can take a spike every two cycles, a read and a write each, so three
+updates are in flight and need three entries. During a sweep the two
+tables above need 1.5 entries on average.
 
 7.2 Pre queue
 -------------
 
 Pre spikes are held off during sweeps and scrubs, and outside them the
 pre-trace macro is otherwise idle, so four entries suffice. The pre unit
-uses the same pending-write forwarding as the post unit.
+uses the same pending-write forwarding as the post unit. One epoch flag
+covers all its pending operations, which holds because pre spikes and loads
+are held off from the epoch handshake until the scrub ends.
 
-7.3 Sweep cycle budget
-----------------------
+7.3 Order of trace-unit work
+----------------------------
+
+Each trace unit serves the scrub first, then a trace load, then its spikes.
+A spike accepted at the same edge as a trace load is applied before the
+load.
+
+7.4 Sweep start and cycle budget
+--------------------------------
+
+After the epoch handshake the sweep waits until the pre spikes and the
+loads accepted up to and including the handshake edge are done. Post spikes
+of the closing epoch hold only the issue of the first synapse word, so the
+row fetch, which takes three stages, overlaps their last writes. A sweep of
+an empty table stays busy until those spikes are written. With the mask all
+zero it takes at most 64 cycles.
 
 The sweep of a full table with rated post traffic must end within 2,080
 cycles, counted as the cycles in which ``nc_sweep_busy`` is 1 (interface
@@ -525,7 +614,21 @@ holding only the spikes of the rated stream, at most two. A handshake that
 arrives while the queue still drains the backlog of a worst-case sweep adds
 the drain time to the count.
 
-7.4 Hazard rules
+The figures measured by the testbench on the RTL are below. Every one is
+within the limit of 2,080 cycles.
+
+=================================================  ========  ================
+Table                                              Test      ``sweep_cycles``
+=================================================  ========  ================
+full table back to back, rated post spikes         workload  2,065
+256 empty rows leading, trailing, in the middle    hazards   2,065, 2,072,
+                                                             2,076
+one-word rows in bank 0, four-word rows at         queue     2,072
+base ``8r + 3`` (section 7.1)
+empty table, mask all zero                         bist      4
+=================================================  ========  ================
+
+7.5 Hazard rules
 ----------------
 
 The sequencer inserts a bubble in two cases, which are the only hazards of
@@ -539,73 +642,86 @@ the synapse read-modify-write:
 Within a row the words lie in different banks, so neither case occurs. On a
 table stored back to back, consecutive reads address consecutive words, and
 neither case occurs across rows either. Other layouts cost one bubble per
-hazard. The post banks need no bubble, because the pending-write buffer
-forwards every pending write and the hold is cleared on every post-unit
-write.
+hazard. The post banks need no bubble, because the pending-write entries
+forward every pending write and the post unit never writes a held word
+(section 4.4).
 
 
 8 Floorplan
 ===========
 
-8.1 Core size
--------------
+8.1 Core and die size
+---------------------
 
-The die is a rectangle of width to height 1.6 to 1, and the cells and macros
-fill 52% of the core. The core is inset from the die edge by a narrow margin
-that holds only the pins. The macro area is fixed, and the cell area comes
-from synthesis. The planning figures are below, with the values that come
-from synthesis and placement marked.
+The core and the die are rectangles of width to height exactly 1.6 to 1, and
+the cells and macros fill 52% of the core at floorplan. The core is
+``N`` x 0.432 um wide and ``N`` x 0.27 um high, ``N`` rows of 0.27 um, so
+the ratio is exact.
+``N`` is the smallest row count for which the core area is at least::
 
-=================================  ====================  =================
-Quantity                           Plan                  Measured
-=================================  ====================  =================
-``RULE_TERMS``                     3                     to be measured
-Cell count after synthesis         about 50,000          to be measured
-Cell area after scan and repair    about 7,500 um2       to be measured
-Macro area                         15,401 um2            15,401 um2
-Core area at 52%                   about 44,040 um2      to be measured
-Core width x height                about 265 x 166 um    to be measured
-Die width x height                 core plus pin margin  to be measured
-=================================  ====================  =================
+    (cell area + scan flop growth + taps + 15,401 um2) / 0.52
+
+The cell area is that of the synthesized netlist. The die is
+``N + 8`` sites of 0.432 um wide and ``N + 8`` rows high, so the core is
+inset by 1.728 um on the west and east and by 1.08 um on the south and
+north, a margin that holds only the pins. The die is resized by this rule
+from each frozen netlist.
 
 The macro area is 8 x 1,404.5 + 2 x 1,556.1 + 351.1 + 702.2 = 15,401 um2.
-With 7,500 um2 of cells the core is (7,500 + 15,401) / 0.52 = 44,040 um2,
-and at 1.6 to 1 that is about 265 um by 166 um. The outline is fixed from
-the first synthesis.
+The planning figures and those of the trial floorplan are below.
 
-The floorplan below needs a width of about 248 um for the bank row and the
-two link columns (section 8.2). At 1.6 to 1 and 52% this holds for any cell
-area above about 4,600 um2. A smaller cell area would have to lower the
-utilization or narrow the channels.
+==========================  ==================  ==========================
+Quantity                    Plan                Trial floorplan, run 002
+==========================  ==================  ==========================
+``RULE_TERMS``              3                   2
+Cell area for sizing        about 7,500 um2     10,789 um2, with 695 um2
+                                                of scan flops and 70 um2
+                                                of taps on top
+Macro area                  15,401 um2          15,401 um2
+Rows ``N``                  none                667
+Core width x height         about 265 x 166 um  288.144 x 180.090 um
+Die width x height          core plus margin    291.600 x 182.250 um
+Utilization after placing   52%                 51.7%
+==========================  ==================  ==========================
+
+The figures of the frozen netlist are recorded in runs/.
+
+The bank row needs nine channels of at least 14 um (section 8.3), a core
+width of 8 x 16.72 + 9 x 14 = 259.8 um. The rule gives that width for any
+cell area, scan flops and taps included, above about 6,500 um2. A smaller
+cell area would have to lower the utilization or narrow the channels.
 
 8.2 Macro placement
 -------------------
 
 The placement follows the sweep's data flow. Read data runs from the
 synapse banks down to the lanes, write data runs back up, and the post
-banks feed the lanes from the sides.
+banks feed the lanes from the sides. Every macro origin lies on a grid of
+0.432 um across and 2.16 um up, on which the placement sites, the rows and
+the M4 pin tracks line up.
 
-* The eight synapse banks form one row under the north edge, in R0, spread
-  across the die width at a pitch of 16.72 + 13 = 29.72 um, so the row is
-  about 238 um wide. A channel of about 13 um lies on the west side of each
-  bank, where its pins are. The channel holds the bank-side registers, hold
-  buffers and the BIST collar.
-* A strip of standard cells about 12 um deep lies between the bank row and
-  the north edge. It holds the port registers of the neuron-core and load
-  ports.
-* The lanes sit in the middle of the south half, directly below the bank
-  row.
-* The two post banks flank the lanes with their pins towards them. The
-  east bank is placed in R0 and the west bank in MY.
-* The row table, the pre-trace macro and the sequencer sit west of the
-  west post bank. The sequencer lies between the two macros, the row table
-  in MY and the pre-trace macro in R0, so that both pin sides face it.
-* The registers, the BIST controller and the register front end sit along
-  the south edge, which holds the register and scan pins.
-* Each mesh direction has its first flop in a column beside its input edge
-  and its second flop in a column beside its output edge. Each column holds
-  288 flops, one stage of each direction, and is about 5 um wide. The wires
-  between the columns cross the die on M6 over the bank row.
+* The eight synapse banks form one row under the north edge, in R0. Their
+  pins face west, and the gaps west of each bank and east of the last one
+  are equal, ``(W - 8 x 16.72) / 9`` for a core ``W`` wide. A gap holds the
+  bank's pin channel with the bank-side registers, hold buffers and the
+  BIST collar. The ninth gap, east of the last bank, holds the east link
+  column.
+* A strip of standard cells at least 12 um deep lies between the bank row
+  and the core's north edge (12.9 um in run 002). It holds the port
+  registers of the neuron-core and load ports.
+* The south half holds, from the west, the row table flush with the core
+  edge, a pin channel of 14 um, the pre-trace macro, 24 um of space for the
+  sequencer, and post bank 0. Post bank 1 sits at the mirror position about
+  the core's vertical centre line, and the lanes take the middle between
+  the two post banks, directly below the bank row.
+* The row table, the pre-trace macro and post bank 0 are placed in MY, so
+  that their pins face east towards the logic they serve. Post bank 1 is
+  placed in R0, with its pins facing west towards the lanes.
+* All four south macros hang from the bank row's keep-out, which leaves no
+  sliver of rows below the bank row and a strip along the south edge for
+  the registers, the BIST controller and the register front end.
+* The link flops have no placement constraint. The wires of each direction
+  cross the die on M6 over the bank row.
 
 Every macro has a keep-out of 2.16 um (eight rows) on each side, in which
 no standard cell is placed.
@@ -627,7 +743,10 @@ the cells and the vias, that is 36.5 tracks per um.
 A 6 um channel gives about 218 usable tracks, fewer than the 267 pins alone.
 A channel that also holds cells should not run its global route above about
 60% of the usable tracks, so the 284 nets need 284 / 0.6 = 473 usable
-tracks, or 473 / 36.5 = 13.0 um. The channel is therefore about 13 um wide.
+tracks, or 473 / 36.5 = 13.0 um. A gap between macros must also hold an M9
+strap of each net over its rows. The strap pitch of 50/7 um, the strap width
+of 1.6 um and two keep-outs of 2.16 um need 14 um, which sets the minimum.
+The channels as built are wider, about 17.2 um on the trial core of run 002.
 The cell area in a channel (about 270 flops, 140 multiplexers and 90 hold
 buffers per bank, under 120 um2) is small against its 1,090 um2 and does not
 set the width.
@@ -651,33 +770,48 @@ spread, 13 um channels  8 x 29.72 x 84    1.6 W/mm2  2.0 W/mm2
 With one feed point per bump, the packed row gave about 4.4% of static drop
 at 1.25 times full load. Scaled by density alone, the spread row would still
 give about 3.4%, so the drop analysis also feeds each bump at points across
-its pad (section 10).
+its pad (section 10). The channels as built are wider than 13 um, so the
+density of the row is lower still.
 
 8.5 Pins
 --------
 
-The pins sit on the edges that the requirements assign, grouped by
-interface in the order of the interface specification's port table. Pins on
-the north and south edges are on M5 and pins on the west and east edges are
-on M6, the layer of the link. The counts per edge follow from the port list
-and are given below.
+The pins sit on the edges that the requirements assign. Pins on the north
+and south edges are on M5 and pins on the west and east edges are on M6, the
+layer of the link. Each edge takes its ports in the order below, spread
+evenly between corner keep-outs of 4 um and snapped to the tracks of the pin
+layer.
 
-=====  =====  ============================================  ===========  ==========
-Edge   Pins   Ports                                         Mean pitch   Track use
-=====  =====  ============================================  ===========  ==========
-North  313    ``nc_pre_`` 11, ``nc_post_`` 13, ``nc_rwd_``  0.85 um      5.7% of M5
+* North: the load request and response data interleaved bit by bit
+  (``ld_req_data`` and ``ld_rsp_data``), with the neuron-core ports, the
+  load controls, ``core_clk`` and ``core_rst_n`` in the middle.
+* West: ``mesh_w_in`` and ``mesh_w_out`` interleaved bit by bit, with
+  ``mesh_clk`` and ``mesh_rst_n`` in the middle.
+* East: ``mesh_e_out`` and ``mesh_e_in`` interleaved bit by bit, at the same
+  heights as the west pins, with two empty slots in the middle.
+* South: the register port around ``reg_clk`` (address, request, write
+  enable, clock, reset, acknowledge, then write and read data interleaved),
+  followed by ``scan_en`` and ``scan_in`` and ``scan_out`` interleaved.
+
+The counts per edge follow from the port list. The pitch is the die edge
+less 8 um, divided by the number of slots. The pitches on the trial die of
+run 002 are given below.
+
+=====  =====  ============================================  ==========  ==========
+Edge   Pins   Ports                                         Pitch       Track use
+=====  =====  ============================================  ==========  ==========
+North  313    ``nc_pre_`` 11, ``nc_post_`` 13, ``nc_rwd_``  0.906 um    5.3% of M5
               10, ``nc_epoch_`` and ``nc_sweep_busy`` 3,
               ``ld_req_`` 144, ``ld_rsp_`` 130,
               ``core_clk``, ``core_rst_n``
-West   290    ``mesh_w_in`` 144, ``mesh_w_out`` 144,        0.57 um      11.2% of M6
+West   290    ``mesh_w_in`` 144, ``mesh_w_out`` 144,        0.601 um    10.6% of M6
               ``mesh_clk``, ``mesh_rst_n``
-East   288    ``mesh_e_in`` 144, ``mesh_e_out`` 144         0.58 um      11.1% of M6
-South  114    ``reg_`` 79, ``reg_clk``, ``reg_rst_n``,      2.33 um      2.1% of M5
+East   288    ``mesh_e_in`` 144, ``mesh_e_out`` 144         0.601 um    10.6% of M6
+South  114    ``reg_`` 79, ``reg_clk``, ``reg_rst_n``,      2.488 um    1.9% of M5
               ``scan_`` 33
-=====  =====  ============================================  ===========  ==========
+=====  =====  ============================================  ==========  ==========
 
-The pitches are taken on the planned core of 265 um by 166 um. Every edge has
-ample room, and the north edge can hold its pins above the 238 um of the
+Every edge has ample room, and the north edge can hold its pins above the
 bank row.
 
 
@@ -729,16 +863,21 @@ arrives and the enable flop can open the gate for the next one.
 Every port is timed against its neighbour's external delay, and the block
 keeps the remainder. Each port is registered close to its pin, and each
 ready output is one AND gate after its flop. The budgets are below, with the
-setup uncertainty at 3% of each period.
+setup uncertainty at 3% of each period, rounded up to 0.1 ps. Each reset pin
+takes the budget of its interface and keeps its hold check.
 
-===============================  ======  ========  ===========  =========
-Ports                            Period  External  Uncertainty  Internal
-===============================  ======  ========  ===========  =========
-``nc_*``, ``ld_*``, all others   909 ps  360 ps    27 ps        522 ps
-``mesh_*``                       1.0 ns  500 ps    30 ps        470 ps
-``reg_*``                        10 ns   4.0 ns    300 ps       5.7 ns
-all ports in ``shift``           10 ns   4.0 ns    300 ps       5.7 ns
-===============================  ======  ========  ===========  =========
+====================================  ======  ========  ===========  ========
+Ports                                 Period  External  Uncertainty  Internal
+====================================  ======  ========  ===========  ========
+``nc_*``, ``ld_*``, ``core_rst_n``    909 ps  360 ps    27.3 ps      521.7 ps
+``mesh_*``, ``mesh_rst_n``            1.0 ns  500 ps    30 ps        470 ps
+``reg_*``, ``reg_rst_n``              10 ns   4.0 ns    300 ps       5.7 ns
+all ports in ``shift``                10 ns   4.0 ns    300 ps       5.7 ns
+====================================  ======  ========  ===========  ========
+
+The scan ports take 360 ps against the clock of their chain, and ``scan_en``
+takes 360 ps against all three clocks. Every clock has a hold uncertainty of
+8 ps.
 
 The middle stage of the link crosses the die from column to column. By
 estimate its wire takes about 400 ps of the 1.0 ns period. The global route
@@ -750,18 +889,20 @@ after the clock tree and the sign-off setup check measure it.
 
 The grid uses the M1 and M2 rails of the standard-cell rows, via stacks, and
 straps on M8 (horizontal) and M9 (vertical). The straps are fed from the
-chip's VDD and VSS bumps over the block. Each net's bumps and straps lie on
-a 50 um pitch, with VSS offset by 25 um in both directions. The core of
-265 um by 166 um therefore sees 15 to 24 bumps of each net, depending on
-where the chip's array falls on the block. Each M9 strap drops a via stack to
-every rail of its net that it crosses, so no point of a rail lies more than
-25 um from a feed. M3 to M7 carry no grid outside the macros, so the signals
-keep them.
+chip's bumps over the block. VDD bumps lie at (25 + 50i, 25 + 50j) um and
+VSS bumps at (50 + 50i, 50 + 50j) um from the die origin, so each net's
+bumps lie on a 50 um pitch with VSS offset by 25 um in both directions. The
+trial die of run 002 carries 24 VDD and 15 VSS bumps. The M9 straps run at a
+pitch of 50/7 um, VSS half a pitch after VDD, so that a strap of the right
+net lies under the middle of every pad and both nets cross every channel
+between the synapse banks. Each M9 strap drops a via stack, two cuts wide,
+to every rail of its net that it crosses. M3 to M7 carry no grid outside the
+macros, so the signals keep them.
 
-Over a macro the grid drops from the M9 straps to the macro's M4 supply pins.
-The via stacks are spaced so that at least two thirds of the M5, M6 and M7
-tracks across each strap stay free. The bank row is 84 um high and has about
-1,310 M6 tracks across it, of which the link needs 288.
+Over a macro the grid drops from the M9 straps to the macro's M4 supply
+pins through narrow stacks, one per rail and strap, so that the link keeps
+its M6 tracks. The bank row is 84 um high and has about 1,310 M6 tracks
+across it, of which the link needs 288.
 
 The static drop must stay within 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so the limit at full-load power is
@@ -772,60 +913,83 @@ enabled. For the analysis each enabled synapse bank counts 4 mW, each other
 enabled macro 3 mW and each disabled macro 0.1 mW. The macros thus draw
 8 x 4 + 4 x 3 = 44 mW at full load. The standard-cell power at full load
 comes from the workload run and is to be measured. The drop analysis runs
-on the first placed floorplan, before routing, and feeds each bump at
-points across its pad on the M9 straps.
+on the placed floorplan, before routing, and feeds each bump at points
+across its pad on the M9 straps.
+
+The early analysis on the trial placement of run 002 failed, with a worst
+drop of 196 mV on VDD and 167 mV on VSS at 0.7 V. The narrow M8 straps,
+broken over the macros, carry almost no current sideways, so the M9 straps
+away from the pads are fed poorly. The strap widths of the final grid and
+its drop figures are recorded in runs/.
 
 
 11 Test
 =======
 
 The block has full scan in 16 chains, stitched by location after global
-placement so that no chain crosses a clock domain. The chains are listed
-below. Chain lengths come from synthesis.
+placement so that no chain crosses a clock domain. Each domain is cut into
+vertical stripes of equal flop count, one chain per stripe. The chains are
+listed below. Chain lengths come from the stitched netlist.
 
 =======  ==========  =========================================  ===============
 Chains   Clock       Contents                                   Length
 =======  ==========  =========================================  ===============
 0-12     core_clk    all core flops, balanced                   to be measured
-13-14    mesh_clk    one link column each (288 flops)           288
+13-14    mesh_clk    the 576 link flops, one half each           288
 15       reg_clk     register front end                         to be measured
 =======  ==========  =========================================  ===============
 
-The flops of ``spe_sync`` and ``spe_reset_sync`` stay off the chains, so a
-shift never disturbs a synchronizer or a reset bit. The resets are held
-inactive during shift. The RTL ties ``scan_out`` to 0, and the flow connects
-the chains. ``scan_en`` is the test enable of every clock gate, so every gate
-passes the clock during shift.
+The flops of ``spe_sync`` and ``spe_reset_sync``, the reset-bit flop
+included, stay off the chains, so a shift never disturbs a synchronizer or a
+reset bit. The synchronizers are identified at synthesis, and the flow writes
+their list. The resets are held inactive during shift. The RTL ties
+``scan_out`` to 0, and the flow connects the chains. ``scan_en`` is the test
+enable of every clock gate, so every gate passes the clock during shift.
 
-The flow's own shift constraints leave ``scan_en`` free. With ``scan_en`` set
-to 1, the timer passes no clock edge through the gates, and the flops behind
+The flow's own constraints leave ``scan_en`` free. With ``scan_en`` set to 1,
+the timer would pass no clock edge through the gates, and the flops behind
 them (about 3,900 by estimate) would receive no hold repair on their shift
-paths. The sign-off shift mode holds ``scan_en`` at 1, as the test itself
-does.
+paths. After the swap to scan flops ``scan_en`` reaches the SE pin of about
+10,000 flops and would be timed against the 909 ps core period. It changes
+only while the clocks run at the 10 ns shift period, so the flow bounds it by
+a maximum delay of 6,360 ps, the shift period less the 4 ns budget, added to
+the 360 ps input delay. Its hold check is kept, so hold repair still covers
+it. The sign-off modes hold ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, as the test itself does.
 
 
 12 Targets and margins
 ======================
 
 The targets of the block and the margins that this plan derives are
-collected below. Measured figures come from the runs and are entered when
-they exist.
+collected below with the measured figures and the runs that made them.
+Timing at placement uses ideal clocks. Hold, power, routed timing and the
+drop at sign-off are not measured yet.
 
-================================================  ======================  ===============
-Item                                              Target or plan          Measured
-================================================  ======================  ===============
-Setup at SS 0.63 V 100 C, 5% OCV                  no violation            to be measured
-Hold at SS and FF, 8 ps uncertainty               no violation            to be measured
-Synthesized cells                                 about 50,000            to be measured
-Sweep of a full table, rated post spikes          at most 2,080 cycles    to be measured
-Post queue depth                                  80 (73 needed)          by design
-Read-to-writeback window                          8 cycles                by design
-SLVT share of cells                               at most 32%             to be measured
-Idle standard-cell power                          at most 15% of full     to be measured
-Partial-load standard-cell power                  at most 35% of full     to be measured
-Static IR drop at full load, per rail             at most 2.4%            to be measured
-Utilization and aspect ratio                      52%, 1.6 to 1           to be measured
-Channel width                                     about 13 um             to be measured
-Pins north, west, east, south                     313, 290, 288, 114      to be measured
-Scan chains                                       16 (13, 2, 1)           to be measured
-================================================  ======================  ===============
+==========================================  ====================  ==========================  ==============
+Item                                        Target or plan        Measured                    Source
+==========================================  ====================  ==========================  ==============
+Setup at SS 0.63 V 100 C, 5% OCV            no violation          core_clk +64.0 ps at        run 002
+                                                                  detailed placement,
+                                                                  mesh_clk +95.4 ps at
+                                                                  global placement
+Setup after routing                         no violation          to be measured
+Hold at SS and FF, 8 ps uncertainty         no violation          to be measured
+Synthesized cells, trial                    about 50,000          85,384                      run 001
+Synthesized cells, RTL as built             about 50,000          73,693                      flow synthesis
+Sweep of a full table, rated post spikes    at most 2,080 cycles  2,065                       testbench,
+                                                                                              workload
+Post queue depth                            80 (73 needed)        by design
+Read-to-writeback window                    8 cycles              by design
+SLVT share of cells                         at most 32%           29.3%                       run 002
+Idle standard-cell power                    at most 15% of full   to be measured
+Partial-load standard-cell power            at most 35% of full   to be measured
+Static IR drop at full load, per rail       at most 2.4%          fails early analysis        run 002
+                                                                  (196 mV of 0.7 V on VDD),
+                                                                  sign-off to be measured
+Utilization and aspect ratio                52%, 1.6 to 1         51.7% after placement,      run 002
+                                                                  1.600 to 1
+Channel width                               at least 14 um        about 17.2 um               run 002
+Pins north, west, east, south               313, 290, 288, 114    313, 290, 288, 114          run 002
+Scan chains                                 16 (13, 2, 1)         to be measured
+==========================================  ====================  ==========================  ==============

@@ -43,7 +43,8 @@ module spe_pre_unit
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int ENTRIES     = 4;
+  localparam int ENTRIES     = 3;
+  localparam int ENTRY_BITS  = 2;
 
   localparam logic [1:0] OP_SPIKE = 2'd0;
   localparam logic [1:0] OP_SCRUB = 2'd1;
@@ -56,7 +57,6 @@ module spe_pre_unit
 
   logic       staging_valid;
   logic [8:0] staging_axon;
-  logic [3:0] staging_epoch;
   logic [2:0] spike_count;
   logic [2:0] spike_count_next;
   logic       head_take;
@@ -72,8 +72,7 @@ module spe_pre_unit
 
   always_ff @(posedge clk) begin
     if (spike_accept) begin
-      staging_axon  <= spike_axon;
-      staging_epoch <= epoch;
+      staging_axon <= spike_axon;
     end
   end
 
@@ -105,11 +104,41 @@ module spe_pre_unit
   end
 
   // ---------------------------------------------------------------------------
+  // Epoch of the pending operations
+  // ---------------------------------------------------------------------------
+
+  // Pre spikes and loads are held off from the epoch handshake until the
+  // scrub ends, and the sweep waits for those taken before. Every pending
+  // operation therefore has the same epoch, either the counter or the one
+  // before it, and one flag replaces an epoch field in each stage.
+  logic [3:0] epoch_seen;
+  logic       epoch_step;
+  logic       unit_old;
+  logic       old_now;
+  logic [3:0] op_epoch;
+  logic       unit_busy;
+
+  assign epoch_step = (epoch != epoch_seen);
+  assign old_now    = unit_old || epoch_step || (load_pending && (load_epoch != epoch));
+  assign op_epoch   = epoch - 4'(old_now);
+
+  always_ff @(posedge clk) begin
+    epoch_seen <= epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_old <= 1'b0;
+    end else begin
+      unit_old <= old_now && unit_busy;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Spike queue
   // ---------------------------------------------------------------------------
 
-  logic [8:0] queue_axon  [QUEUE_DEPTH];
-  logic [3:0] queue_epoch [QUEUE_DEPTH];
+  logic [8:0] queue_axon [QUEUE_DEPTH];
   logic [1:0] queue_write_ptr;
   logic [1:0] queue_read_ptr;
   logic [2:0] queue_count;
@@ -125,7 +154,6 @@ module spe_pre_unit
   logic [1:0] head_type;
   logic [7:0] head_word;
   logic       head_slot;
-  logic [3:0] head_epoch;
 
   logic       scrub_active;
   logic [6:0] scrub_next;
@@ -145,8 +173,7 @@ module spe_pre_unit
 
   always_ff @(posedge gclk) begin
     if (queue_push) begin
-      queue_axon[queue_write_ptr]  <= staging_axon;
-      queue_epoch[queue_write_ptr] <= staging_epoch;
+      queue_axon[queue_write_ptr] <= staging_axon;
     end
   end
 
@@ -169,128 +196,109 @@ module spe_pre_unit
   end
 
   logic [8:0] fill_axon;
-  logic [3:0] fill_epoch;
 
-  assign fill_axon  = queue_pop ? queue_axon[queue_read_ptr] : staging_axon;
-  assign fill_epoch = queue_pop ? queue_epoch[queue_read_ptr] : staging_epoch;
+  assign fill_axon = queue_pop ? queue_axon[queue_read_ptr] : staging_axon;
 
   always_ff @(posedge gclk) begin
     if (scrub_fill) begin
       head_type  <= OP_SCRUB;
       head_word  <= {scrub_next[5:0], scrub_quarter_q};
       head_slot  <= 1'b0;
-      head_epoch <= epoch;
     end else if (load_fill) begin
       head_type  <= load_write ? OP_WRITE : OP_READ;
       head_word  <= load_word;
       head_slot  <= 1'b0;
-      head_epoch <= load_epoch;
     end else if (queue_pop || queue_bypass) begin
       head_type  <= OP_SPIKE;
       head_word  <= fill_axon[8:1];
       head_slot  <= fill_axon[0];
-      head_epoch <= fill_epoch;
     end
   end
-
-  logic       candidate_valid;
-  logic [1:0] candidate_type;
-  logic [7:0] candidate_word;
-  logic       candidate_slot;
-  logic [3:0] candidate_epoch;
-
-  assign candidate_valid = head_valid;
-  assign candidate_type  = head_type;
-  assign candidate_word  = head_word;
-  assign candidate_slot  = head_slot;
-  assign candidate_epoch = head_epoch;
 
   // ---------------------------------------------------------------------------
   // Pending-write entries: one per word, forwarded to every later operation
   // ---------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] entry_valid;
-  logic [ENTRIES-1:0] entry_dirty;
-  logic [7:0]         entry_word  [ENTRIES];
-  logic [3:0]         entry_epoch [ENTRIES];
-  logic [31:0]        entry_data  [ENTRIES];
+  logic [ENTRIES-1:0]    entry_valid;
+  logic [ENTRIES-1:0]    entry_dirty;
+  logic [7:0]            entry_word  [ENTRIES];
+  logic [31:0]           entry_data  [ENTRIES];
 
-  logic               candidate_hit;
-  logic [1:0]         candidate_hit_entry;
-  logic               free_found;
-  logic [1:0]         free_entry;
-  logic [1:0]         s0_entry_next;
+  logic [ENTRIES-1:0]    entry_release;
+  logic                  head_hit;
+  logic [ENTRY_BITS-1:0] head_hit_entry;
+  logic                  free_found;
+  logic [ENTRY_BITS-1:0] free_entry;
+  logic [ENTRY_BITS-1:0] s0_entry_next;
 
+  // An entry written back in this cycle and not used by a later operation
+  // is free for a new word already, as in the post unit
   always_comb begin
-    candidate_hit       = 1'b0;
-    candidate_hit_entry = 2'd0;
-    free_found          = 1'b0;
-    free_entry          = 2'd0;
+    head_hit       = 1'b0;
+    head_hit_entry = '0;
+    free_found     = 1'b0;
+    free_entry     = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_valid[e] && (entry_word[e] == candidate_word)) begin
-        candidate_hit       = 1'b1;
-        candidate_hit_entry = 2'(e);
+      if (entry_valid[e] && (entry_word[e] == head_word)) begin
+        head_hit       = 1'b1;
+        head_hit_entry = ENTRY_BITS'(e);
       end
-      if (!entry_valid[e]) begin
+      if (!entry_valid[e] || entry_release[e]) begin
         free_found = 1'b1;
-        free_entry = 2'(e);
+        free_entry = ENTRY_BITS'(e);
       end
     end
   end
 
-  assign s0_entry_next = candidate_hit ? candidate_hit_entry : free_entry;
+  assign s0_entry_next = head_hit ? head_hit_entry : free_entry;
 
   // ---------------------------------------------------------------------------
   // Operation pipeline, as in the post unit
   // ---------------------------------------------------------------------------
 
-  logic       s0_valid;
-  logic [1:0] s0_type;
-  logic [7:0] s0_word;
-  logic       s0_slot;
-  logic [3:0] s0_epoch;
-  logic       s0_hit;
-  logic [1:0] s0_entry;
+  logic                  s0_valid;
+  logic [1:0]            s0_type;
+  logic [7:0]            s0_word;
+  logic                  s0_slot;
+  logic                  s0_hit;
+  logic [ENTRY_BITS-1:0] s0_entry;
 
-  logic       s1_valid;
-  logic [1:0] s1_type;
-  logic       s1_slot;
-  logic [3:0] s1_epoch;
-  logic       s1_miss;
-  logic [1:0] s1_entry;
+  logic                  s1_valid;
+  logic [1:0]            s1_type;
+  logic                  s1_slot;
+  logic                  s1_miss;
+  logic [ENTRY_BITS-1:0] s1_entry;
 
-  logic       s2_valid;
-  logic [1:0] s2_type;
-  logic       s2_slot;
-  logic [3:0] s2_epoch;
-  logic [1:0] s2_entry;
+  logic                  s2_valid;
+  logic [1:0]            s2_type;
+  logic                  s2_slot;
+  logic [ENTRY_BITS-1:0] s2_entry;
 
-  logic       s3_valid;
-  logic [1:0] s3_type;
-  logic       s3_slot;
-  logic [3:0] s3_epoch;
-  logic [1:0] s3_entry;
+  logic                  s3_valid;
+  logic [1:0]            s3_type;
+  logic                  s3_slot;
+  logic [ENTRY_BITS-1:0] s3_entry;
 
-  logic       s4_valid;
-  logic [1:0] s4_type;
-  logic       s4_slot;
-  logic [3:0] s4_epoch;
-  logic [1:0] s4_entry;
+  logic                  s4_valid;
+  logic [1:0]            s4_type;
+  logic                  s4_slot;
+  logic [ENTRY_BITS-1:0] s4_entry;
 
-  logic       clear_write;
-  logic       s0_read;
-  logic       s0_advance;
-  logic       s0_blocked;
-  logic       candidate_busy;
+  logic [ENTRY_BITS-1:0] s5_entry;
+
+  logic                  clear_write;
+  logic                  s0_read;
+  logic                  s0_advance;
+  logic                  s0_blocked;
+  logic                  head_busy;
 
   assign clear_write = clear_active && !clear_index[8];
   assign s0_read     = s0_valid && !s0_hit;
   assign s0_advance  = s0_valid && (s0_hit || !sweep_read_valid);
   assign s0_blocked  = s0_valid && !s0_advance;
-  assign candidate_busy = (s0_valid && (s0_entry == candidate_hit_entry)) || (s1_valid && (s1_entry == candidate_hit_entry))
-                          || (s2_valid && (s2_entry == candidate_hit_entry));
-  assign s0_load     = candidate_valid && !s0_blocked
-                       && (candidate_hit ? !candidate_busy : free_found);
+  assign head_busy   = (s0_valid && (s0_entry == head_hit_entry)) || (s1_valid && (s1_entry == head_hit_entry))
+                       || (s2_valid && (s2_entry == head_hit_entry));
+  assign s0_load     = head_valid && !s0_blocked && (head_hit ? !head_busy : free_found);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -314,30 +322,26 @@ module spe_pre_unit
 
   always_ff @(posedge gclk) begin
     if (s0_load) begin
-      s0_type  <= candidate_type;
-      s0_word  <= candidate_word;
-      s0_slot  <= candidate_slot;
-      s0_epoch <= candidate_epoch;
-      s0_hit   <= candidate_hit;
+      s0_type  <= head_type;
+      s0_word  <= head_word;
+      s0_slot  <= head_slot;
+      s0_hit   <= head_hit;
       s0_entry <= s0_entry_next;
     end
     s1_type  <= s0_type;
     s1_slot  <= s0_slot;
-    s1_epoch <= s0_epoch;
     s1_miss  <= !s0_hit;
     s1_entry <= s0_entry;
     s2_type  <= s1_type;
     s2_slot  <= s1_slot;
-    s2_epoch <= s1_epoch;
     s2_entry <= s1_entry;
     s3_type  <= s2_type;
     s3_slot  <= s2_slot;
-    s3_epoch <= s2_epoch;
     s3_entry <= s2_entry;
     s4_type  <= s3_type;
     s4_slot  <= s3_slot;
-    s4_epoch <= s3_epoch;
     s4_entry <= s3_entry;
+    s5_entry <= s4_entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -383,31 +387,123 @@ module spe_pre_unit
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_done <= 1'b0;
+    end else begin
+      load_done <= s4_valid && ((s4_type == OP_READ) || (s4_type == OP_WRITE));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Trace update
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] bank_rdata;
+  logic [31:0] s1_word;
+  logic [15:0] s2_trace;
+  logic [7:0]  decayed_value;
+  logic [3:0]  decayed_activity;
+  logic [7:0]  decayed_value_s4;
+  logic [3:0]  decayed_activity_s4;
+  logic [8:0]  value_sum;
+  logic [4:0]  activity_sum;
+  logic [15:0] spiked_trace;
+
+  // The bank word on a miss, else the entry
+  always_comb begin
+    s1_word = s1_miss ? bank_rdata : 32'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!s1_miss && (s1_entry == ENTRY_BITS'(e))) begin
+        s1_word = s1_word | entry_data[e];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    s2_trace <= s1_slot ? s1_word[31:16] : s1_word[15:0];
+  end
+
+  spe_decay u_decay (
+    .clk          (gclk),
+    .trace        (s2_trace),
+    .epoch        (op_epoch),
+    .scale_digits (scale_digits),
+    .value        (decayed_value),
+    .activity     (decayed_activity)
+  );
+
+  always_ff @(posedge gclk) begin
+    decayed_value_s4    <= decayed_value;
+    decayed_activity_s4 <= decayed_activity;
+  end
+
+  assign value_sum    = {1'b0, decayed_value_s4} + {1'b0, increment};
+  assign activity_sum = {1'b0, decayed_activity_s4} + 5'd1;
+  assign spiked_trace = {op_epoch,
+                         activity_sum[4] ? 4'd15 : activity_sum[3:0],
+                         value_sum[8] ? 8'd255 : value_sum[7:0]};
+
+  function automatic logic expired(input logic [3:0] stamp, input logic [3:0] reference);
+    logic [3:0] age;
+    age     = reference - stamp;
+    expired = (age >= 4'd12);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Word rewrite in s1
+  // ---------------------------------------------------------------------------
+
+  // A load write replaces the word and a scrub zeroes its expired traces as
+  // the word enters the entry. No later operation reads the entry before s4,
+  // and the operation marks it for write-back there.
+  logic [31:0] fill_word;
+  logic [1:0]  fill_expired;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      fill_expired[j] = expired((s1_type == OP_WRITE) ? load_wdata[16*j+12 +: 4] : s1_word[16*j+12 +: 4], op_epoch);
+      fill_word[16*j +: 16] = ((s1_type == OP_WRITE) ? load_wdata[16*j +: 16] : s1_word[16*j +: 16])
+                              & {16{!(fill_expired[j] && ((s1_type == OP_SCRUB) || (s1_type == OP_WRITE)))}};
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Bank access: sweep reads first, then the clear, the s0 read, entry writes
   // ---------------------------------------------------------------------------
 
-  logic        s0_read_use;
-  logic        write_found;
-  logic [1:0]  write_entry;
-  logic        write_grant;
-  logic        bank_ce;
-  logic        bank_we;
-  logic [7:0]  bank_addr;
-  logic [31:0] bank_wdata;
-  logic [31:0] bank_rdata;
+  logic [ENTRIES-1:0]    entry_land;
+  logic [ENTRIES-1:0]    write_now;
+  logic                  s0_read_use;
+  logic                  write_grant;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic                  bank_ce;
+  logic                  bank_we;
+  logic [7:0]            bank_addr;
+  logic [31:0]           bank_wdata;
 
   always_comb begin
     s0_read_use = s0_read && !sweep_read_valid;
-    write_found = 1'b0;
-    write_entry = 2'd0;
+
+    write_grant = 1'b0;
+    write_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
+      entry_land[e] = s4_valid && (s4_entry == ENTRY_BITS'(e)) && (s4_type != OP_READ);
       if (entry_valid[e] && entry_dirty[e]) begin
-        write_found = 1'b1;
-        write_entry = 2'(e);
+        write_grant = 1'b1;
+        write_entry = ENTRY_BITS'(e);
       end
     end
-    write_grant = write_found && !sweep_read_valid && !clear_write && !s0_read_use;
+    write_grant = write_grant && !sweep_read_valid && !clear_write && !s0_read_use;
+
+    // No entry is selected during the clear, so the clear writes zero
+    bank_wdata = 32'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_now[e] = write_grant && (write_entry == ENTRY_BITS'(e));
+      if (write_now[e]) begin
+        bank_wdata = bank_wdata | entry_data[e];
+      end
+    end
 
     bank_ce = sweep_read_valid || clear_write || s0_read_use || write_grant;
     bank_we = !sweep_read_valid && (clear_write || write_grant);
@@ -421,8 +517,6 @@ module spe_pre_unit
     end else begin
       bank_addr = entry_word[write_entry];
     end
-
-    bank_wdata = clear_write ? 32'd0 : entry_data[write_entry];
   end
 
   spe_sram_256x32 u_pre_trace (
@@ -446,114 +540,23 @@ module spe_pre_unit
   assign sweep_read_data = bank_rdata;
 
   // ---------------------------------------------------------------------------
-  // Trace update
-  // ---------------------------------------------------------------------------
-
-  logic [15:0] s2_trace;
-  logic [7:0]  decayed_value;
-  logic [3:0]  decayed_activity;
-  logic [8:0]  value_sum;
-  logic [4:0]  activity_sum;
-  logic [15:0] spiked_trace;
-
-  logic [15:0] s1_trace;
-
-  assign s1_trace = s1_miss ? bank_rdata[16*s1_slot +: 16] : entry_data[s1_entry][16*s1_slot +: 16];
-
-  always_ff @(posedge gclk) begin
-    s2_trace <= s1_trace;
-  end
-
-  spe_decay u_decay (
-    .clk      (gclk),
-    .trace    (s2_trace),
-    .epoch    (s2_epoch),
-    .scale_digits (scale_digits),
-    .value    (decayed_value),
-    .activity (decayed_activity)
-  );
-
-  logic [7:0]  decayed_value_s4;
-  logic [3:0]  decayed_activity_s4;
-
-  always_ff @(posedge gclk) begin
-    decayed_value_s4    <= decayed_value;
-    decayed_activity_s4 <= decayed_activity;
-  end
-
-  assign value_sum    = {1'b0, decayed_value_s4} + {1'b0, increment};
-  assign activity_sum = {1'b0, decayed_activity_s4} + 5'd1;
-  assign spiked_trace = {s4_epoch,
-                         activity_sum[4] ? 4'd15 : activity_sum[3:0],
-                         value_sum[8] ? 8'd255 : value_sum[7:0]};
-
-  function automatic logic [15:0] expire(input logic [15:0] trace, input logic [3:0] reference);
-    logic [3:0] age;
-    age    = reference - trace[15:12];
-    expire = (age >= 4'd12) ? 16'd0 : trace;
-  endfunction
-
-  logic [31:0] s4_word;
-  logic [31:0] s4_word_next;
-
-  assign s4_word = entry_data[s4_entry];
-
-  always_comb begin
-    s4_word_next = s4_word;
-    case (s4_type)
-      OP_SPIKE: begin
-        s4_word_next[16*s4_slot +: 16] = spiked_trace;
-      end
-      OP_SCRUB: begin
-        for (int i = 0; i < 2; i++) begin
-          s4_word_next[16*i +: 16] = expire(s4_word[16*i +: 16], s4_epoch);
-        end
-      end
-      OP_WRITE: begin
-        for (int i = 0; i < 2; i++) begin
-          s4_word_next[16*i +: 16] = expire(load_wdata[16*i +: 16], s4_epoch);
-        end
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      load_done <= 1'b0;
-    end else begin
-      load_done <= s4_valid && ((s4_type == OP_READ) || (s4_type == OP_WRITE));
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (s4_valid && (s4_type == OP_READ)) begin
-      load_rdata <= s4_word;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Entry state
   // ---------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] entry_allocate;
-  logic [ENTRIES-1:0] entry_land;
-  logic [ENTRIES-1:0] entry_written;
-  logic [ENTRIES-1:0] entry_referenced;
-  logic [ENTRIES-1:0] entry_dirty_next;
+  logic [ENTRIES-1:0] entry_hit_load;
+  logic [ENTRIES-1:0] entry_fill;
+  logic [ENTRIES-1:0] entry_in_flight;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_allocate[e]   = s0_load && !candidate_hit && (free_entry == 2'(e));
-      entry_land[e]       = s4_valid && (s4_entry == 2'(e)) && (s4_type != OP_READ);
-      entry_written[e]    = write_grant && (write_entry == 2'(e));
-      entry_referenced[e] = (s0_load && (s0_entry_next == 2'(e)))
-                            || (s0_valid && (s0_entry == 2'(e)))
-                            || (s1_valid && (s1_entry == 2'(e)))
-                            || (s2_valid && (s2_entry == 2'(e)))
-                            || (s3_valid && (s3_entry == 2'(e)));
-      entry_dirty_next[e] = entry_land[e] || (entry_dirty[e] && !entry_written[e]);
+      entry_in_flight[e] = (s0_valid && (s0_entry == ENTRY_BITS'(e))) || (s1_valid && (s1_entry == ENTRY_BITS'(e)))
+                           || (s2_valid && (s2_entry == ENTRY_BITS'(e))) || (s3_valid && (s3_entry == ENTRY_BITS'(e)));
+      entry_release[e]   = entry_valid[e] && !entry_in_flight[e] && !entry_land[e]
+                           && (write_now[e] || !entry_dirty[e]);
+      entry_allocate[e]  = s0_load && !head_hit && (free_entry == ENTRY_BITS'(e));
+      entry_hit_load[e]  = s0_load && head_hit && (head_hit_entry == ENTRY_BITS'(e));
+      entry_fill[e]      = s1_valid && (s1_miss || (s1_type == OP_SCRUB) || (s1_type == OP_WRITE)) && (s1_entry == ENTRY_BITS'(e));
     end
   end
 
@@ -563,8 +566,8 @@ module spe_pre_unit
       entry_dirty <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        entry_valid[e] <= entry_allocate[e] || (entry_valid[e] && (entry_dirty_next[e] || entry_referenced[e]));
-        entry_dirty[e] <= !entry_allocate[e] && entry_dirty_next[e];
+        entry_valid[e] <= entry_allocate[e] || entry_hit_load[e] || (entry_valid[e] && !entry_release[e]);
+        entry_dirty[e] <= !entry_allocate[e] && (entry_land[e] || (entry_dirty[e] && !write_now[e]));
       end
     end
   end
@@ -572,15 +575,25 @@ module spe_pre_unit
   always_ff @(posedge gclk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (entry_allocate[e]) begin
-        entry_word[e] <= candidate_word;
+        entry_word[e] <= head_word;
       end
-      if (entry_land[e] && (!entry_dirty[e] || entry_written[e])) begin
-        entry_epoch[e] <= s4_epoch;
+      for (int j = 0; j < 2; j++) begin
+        if (entry_fill[e]) begin
+          entry_data[e][16*j +: 16] <= fill_word[16*j +: 16];
+        end else if (entry_land[e] && (s4_type == OP_SPIKE) && (s4_slot == 1'(j))) begin
+          entry_data[e][16*j +: 16] <= spiked_trace;
+        end
       end
-      if (s1_valid && s1_miss && (s1_entry == 2'(e))) begin
-        entry_data[e] <= bank_rdata;
-      end else if (entry_land[e]) begin
-        entry_data[e] <= s4_word_next;
+    end
+  end
+
+  // A read is answered from its entry in the cycle after s4, before a new
+  // word can refill the entry
+  always_comb begin
+    load_rdata = 32'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (s5_entry == ENTRY_BITS'(e)) begin
+        load_rdata = load_rdata | entry_data[e];
       end
     end
   end
@@ -589,52 +602,66 @@ module spe_pre_unit
   // Status
   // ---------------------------------------------------------------------------
 
-  logic old_in_pipeline;
-  logic old_in_entries;
+  logic pending_update;
 
-  always_comb begin
-    old_in_pipeline = (s0_valid && (s0_type != OP_READ) && (s0_epoch != epoch))
-                      || (s1_valid && (s1_type != OP_READ) && (s1_epoch != epoch))
-                      || (s2_valid && (s2_type != OP_READ) && (s2_epoch != epoch))
-                      || (s3_valid && (s3_type != OP_READ) && (s3_epoch != epoch))
-                      || (s4_valid && (s4_type != OP_READ) && (s4_epoch != epoch));
-    old_in_entries = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (entry_valid[e] && entry_dirty[e] && (entry_epoch[e] != epoch)) begin
-        old_in_entries = 1'b1;
-      end
-    end
-  end
+  assign pending_update = staging_valid || (queue_count != 3'd0) || (head_valid && (head_type != OP_READ))
+                          || (s0_valid && (s0_type != OP_READ)) || (s1_valid && (s1_type != OP_READ))
+                          || (s2_valid && (s2_type != OP_READ)) || (s3_valid && (s3_type != OP_READ))
+                          || (s4_valid && (s4_type != OP_READ)) || ((entry_valid & entry_dirty) != '0);
 
-  assign old_pending = (staging_valid && (staging_epoch != epoch))
-                       || (head_valid && (head_type != OP_READ) && (head_epoch != epoch))
-                       || (!head_valid && (queue_count != 3'd0) && (queue_epoch[queue_read_ptr] != epoch))
-                       || old_in_pipeline || old_in_entries;
+  assign old_pending = old_now && pending_update;
 
-  assign idle = !staging_valid && (queue_count == 3'd0) && !head_valid && !s0_valid && !s1_valid
-                && !s2_valid && !s3_valid && !s4_valid && (entry_valid == '0) && !scrub_active && !load_pending;
+  assign unit_busy = staging_valid || (queue_count != 3'd0) || head_valid || s0_valid || s1_valid
+                     || s2_valid || s3_valid || s4_valid || (entry_valid != '0) || load_pending;
+
+  assign idle = !unit_busy && !scrub_active;
 
   // ---------------------------------------------------------------------------
   // Design assertions
   // ---------------------------------------------------------------------------
 
+  // The checks wait for a reset to write the mark, since a single flag could
+  // start at 1 in simulation
+  logic [7:0]         reset_mark;
+  logic               reset_last;
+  logic               old_pending_last;
   logic [ENTRIES-1:0] s0_other_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_mark <= 8'h5A;
+    end
+    reset_last       <= rst;
+    old_pending_last <= old_pending;
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      s0_other_match[e] = entry_valid[e] && (2'(e) != s0_entry) && (entry_word[e] == s0_word);
+      s0_other_match[e] = entry_valid[e] && (ENTRY_BITS'(e) != s0_entry) && (entry_word[e] == s0_word);
+    end
+  end
+
+  // One epoch flag stands for all pending operations, so no spike may be
+  // left from an older epoch when the counter steps, and no spike or scrub
+  // may start beside spikes of the previous epoch
+  always_ff @(posedge clk) begin
+    if (!rst && !reset_last && (reset_mark == 8'h5A)) begin
+      if (epoch_step) begin
+        assert (!old_pending_last);
+        assert (epoch == epoch_seen + 4'd1);
+      end
+      if (spike_accept || scrub_start) begin
+        assert (!unit_old);
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (!rst) begin
+    if (!rst && (reset_mark == 8'h5A)) begin
+      // A bank read is only made for a word with no pending write
       if (s0_read_use) begin
         assert (s0_other_match == '0);
         assert (!entry_dirty[s0_entry]);
-      end
-      if (s4_valid && (s4_type == OP_SPIKE)) begin
-        assert (s4_word_next[16*s4_slot+12 +: 4] == s4_epoch);
-        assert ((s4_epoch == epoch) || (s4_epoch == (epoch - 4'd1)));
       end
     end
   end

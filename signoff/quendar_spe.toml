@@ -54,5 +54,5 @@ reason = "scan flops are swapped in and chains stitched by location after global
 # -----------------------------------------------------------------------------
 [[coverage.exclude]]
 module = "spe_sram_*"
-text   = ["end else if (check_delayed && (|(macro_rdata ^", "fail_flag <= 1'b1;"]
+text   = ["end else if (check_delayed && (|(macro_rdata ^"]
 reason = "the collar flags only a faulty macro; the plain-overwrite models never return a wrong word, and no port reaches a macro while BIST runs"
