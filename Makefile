@@ -18,13 +18,13 @@ RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
 LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts clean-flow ci-place check-constraints check-floorplan report-place ir-early picture
+.PHONY: synth floorplan place cts grt route final gds clean-flow ci-place check-constraints check-floorplan report-place ir-early bumps picture
 
 # ---------------------------------------------------------------------------
 # Flow stages
 # ---------------------------------------------------------------------------
 
-synth floorplan place cts:
+synth floorplan place cts grt route final gds:
 	$(ORFS) $@
 
 clean-flow:
@@ -65,7 +65,13 @@ report-place: place
 
 ir-early: place
 	IR_DB=$(RESULTS)/3_place.odb IR_SDC=$(RESULTS)/3_place.sdc IR_REPORT=$(REPORTS)/ir_early.rpt \
+	  IR_SOURCES=signoff/quendar_spe_bumps.toml \
 	  $(ORFS) run RUN_SCRIPT=scripts/ir_early.tcl RUN_LOG_NAME_STEM=ir_early
+
+# Feed points under the bump pads, for the drop analysis and sign-off
+bumps: floorplan
+	BUMPS_DB=$(RESULTS)/2_floorplan.odb BUMPS_FILE=signoff/quendar_spe_bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 
 picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(REPORTS)/placement_boxes.csv \

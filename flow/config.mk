@@ -51,12 +51,12 @@ export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core 288.144 x 180.09 um (1.6:1, 667 rows), margins keep the die at 1.6:1.
-# Sized for 52% at floorplan from the synthesized netlist: 10,789 um2 of
-# cells, 695 um2 more for the scan flops, about 70 um2 of taps and
-# 15,401 um2 of macros.
-export DIE_AREA  = 0 0 291.600 182.250
-export CORE_AREA = 1.728 1.080 289.872 181.170
+# Core 280.368 x 175.23 um (1.6:1, 649 rows), margins keep the die at 1.6:1.
+# Sized for 52% at floorplan from the frozen netlist (run 003): 73,351 cells
+# placed with their scan flops, taps and 15,401 um2 of macros read 53.0% on a
+# core of 643 rows, so the core grew to 649 rows.
+export DIE_AREA  = 0 0 283.824 177.390
+export CORE_AREA = 1.728 1.080 282.096 176.310
 
 export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
@@ -76,6 +76,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = flow/post_place.tcl
 
 # ---------------------------------------------------------------------------
@@ -86,5 +87,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 15
+export CTS_CLUSTER_DIAMETER   = 30
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = flow/post_final.tcl

@@ -15,10 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Bump array and straps
 # ---------------------------------------------------------------------------
-# VDD bumps at (25 + 50i, 25 + 50j) um from the die origin, VSS bumps offset
-# by 25 um in both directions. M9 straps at a pitch of 50/7 um, VSS half a
-# pitch after VDD, put one strap of the right net under the middle of every
-# pad, and both nets cross every channel between the synapse banks.
+# VDD bumps at (25 + 50i, 25 + 50j) um from the die origin, VSS bumps
+# offset by 25 um in both directions. M9 straps at a pitch of 50/7 um, VSS
+# half a pitch after VDD, put one strap of the right net under the middle
+# of every pad and three of its own under each 16 um pad, and both nets
+# cross every channel between the synapse banks.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,21 +27,22 @@ set core  [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 
-set bump_offset 25.0
+set bump_x      25.0
 set m9_pitch    [expr {50.0 / 7}]
 set m9_width    1.6
-set m9_offset   [expr {fmod($bump_offset - $core_x0, $m9_pitch)}]
+set m9_offset   [expr {fmod($bump_x - $core_x0, $m9_pitch)}]
 set m9_spacing  [expr {$m9_pitch / 2 - $m9_width}]
 
-# M8 runs parallel to the rails, so a strap over a rail of the other net
-# would cut that rail's stacks to M9. The M8 straps are narrow and sit in
-# the gaps between rails, one per gap, VDD below each VDD rail and VSS above
-# it, which gives each net about a fifth of M8 and keeps every stack free.
-set row_height 0.27
-set m8_width   0.1
-set m8_pitch   [expr {2 * $row_height}]
-set m8_offset  [expr {$row_height / 2}]
-set m8_spacing [expr {$row_height - $m8_width}]
+# M8 runs parallel to the rails, and a strap over a rail would cut the
+# stacks of that rail where its net differs. So each gap between two rails
+# holds one strap, VDD below each VDD rail and VSS above it, as wide as the
+# deck's 0.04 um to the stacks' M8 landings on both rails allows.
+set row_height    0.27
+set stack_landing 0.04
+set m8_width      [expr {$row_height - $stack_landing - 2 * 0.04}]
+set m8_pitch      [expr {2 * $row_height}]
+set m8_offset     [expr {$row_height / 2}]
+set m8_spacing    [expr {$row_height - $m8_width}]
 
 # ---------------------------------------------------------------------------
 # Standard cell grid
@@ -65,10 +67,22 @@ add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch {0.114
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ---------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ---------------------------------------------------------------------------
-# The macros' M4 supply rails meet the M9 straps above them through narrow
-# stacks, one per rail and strap, so the link keeps its M6 tracks.
+# Every fakeram has its supply rails on M4 across its width, VSS from its
+# origin and VDD 0.384 um above, each net at a 0.768 um pitch, and they meet
+# the M9 straps through stacks two cuts wide, which leaves most M5 to M7
+# tracks over the macros to the link. As over the rows, each gap between
+# two rails holds one M8 strap (VSS above each VSS rail, VDD above each VDD
+# rail), so the lateral feed runs on across the macros.
+
+set macro_rail_pitch  0.768
+set macro_vdd_offset  0.384
+set macro_rail_height 0.096
+set macro_m8_width    0.2
+set macro_m8_offset   [expr {$macro_rail_height / 2 + $macro_vdd_offset / 2}]
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo "$::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y"
 
 set macro_names {}
 foreach inst [$block getInsts] {
@@ -77,6 +91,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -unique $macro_names] \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -unique $macro_names] -halo $halo
+add_pdn_stripe -grid macro_grid -layer M8 -width $macro_m8_width \
+  -spacing [expr {$macro_vdd_offset - $macro_m8_width}] -pitch $macro_rail_pitch \
+  -offset $macro_m8_offset -starts_with GROUND
 add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 # Macro clock pins
 # Each goes onto the leaf net, below its old net, whose driver is nearest.
+# Only buffers are followed, so a macro never lands behind an inverter.
 proc leaf_nets {net} {
   set leaves {}
   set front [list $net]
@@ -19,7 +20,7 @@ proc leaf_nets {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+        if {[string match {BUF*} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -61,12 +62,126 @@ dict for {inst_name net_name} $::macro_clock_nets {
   puts "post_cts: $inst_name clk on [$best getName]"
 }
 
-# Timing repair against the tree
-# Port budgets follow the built tree, so the constraints are read again.
+# Port registers near the mean arrival
+# Port budgets count from the mean clock arrival, and sign-off holds each
+# register on a port path to a few tens of ps of it. A register more than
+# 25 ps off moves to a leaf net within 40 um, under the same clock gate,
+# whose sinks arrive nearer the mean. A leaf takes at most four of them,
+# so that the added load does not make it late in turn.
+
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(QUENDAR_SDC)
+
+proc gate_of {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+set port_registers {}
+set data_ports {nc_* ld_* mesh_* reg_*}
+foreach path [find_timing_paths -from [get_ports -filter "direction == input" $data_ports] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [get_ports -filter "direction == output" $data_ports] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![catch {get_cells -of_objects $start} cell]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set moved 0
+set taken {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  # Mean arrival, and the arrival of each leaf net, at the slow corner
+  set sum 0.0
+  set leaves {}
+  dict for {pin corners} $pins {
+    set time [dict get $corners slow]
+    set sum [expr {$sum + $time}]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict lappend leaves [[$inst findITerm CLK] getNet] $time
+    }
+  }
+  set mean [expr {$sum / [dict size $pins]}]
+  set leaf_times {}
+  dict for {net times} $leaves {
+    dict set leaf_times $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  dict for {pin corners} $pins {
+    set offset [expr {[dict get $corners slow] - $mean}]
+    set name [sta::get_full_name [$pin instance]]
+    if {abs($offset) < 25e-12 || ![dict exists $port_registers $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set gate [gate_of $net]
+    lassign [$inst getLocation] x y
+    set best $net
+    set best_offset [expr {abs($offset)}]
+    dict for {leaf time} $leaf_times {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] leaf_x leaf_y
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+        continue
+      }
+      if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= 4} {
+        continue
+      }
+      if {abs($time - $mean) < $best_offset - 10e-12 && [gate_of $leaf] eq $gate} {
+        set best $leaf
+        set best_offset [expr {abs($time - $mean)}]
+      }
+    }
+    if {$best ne $net} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      dict incr taken $best
+      incr moved
+      puts [format "balance: %s from %.1f to %.1f ps off the %s mean, on %s" [$inst getName] \
+        [expr {$offset * 1e12}] [expr {([dict get $leaf_times $best] - $mean) * 1e12}] $clock [$best getName]]
+    }
+  }
+}
+puts "balance: $moved port registers moved"
+
+source flow/scan_reorder.tcl
+
+# Timing repair against the tree
+# Port budgets follow the built tree, so the constraints are read again.
 estimate_parasitics -placement
+read_sdc $::env(QUENDAR_SDC)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+estimate_parasitics -placement
+source flow/stage_report.tcl
+stage_report cts

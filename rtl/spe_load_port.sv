@@ -160,7 +160,7 @@ module spe_load_port (
   end
 
   // ---------------------------------------------------------------------------
-  // Response queue with bypass
+  // Response queue
   // ---------------------------------------------------------------------------
 
   // Reads are counted from issue until their response is taken, so the
@@ -183,8 +183,6 @@ module spe_load_port (
     end
   end
 
-  // A response taken in the cycle it arrives still passes through a slot,
-  // so both pointers step together and the queue stays empty
   always_ff @(posedge gclk) begin
     if (rst) begin
       response_write_ptr <= 1'b0;
@@ -203,8 +201,10 @@ module spe_load_port (
     end
   end
 
-  assign rsp_valid = (response_count != 2'd0) || response_push;
-  assign rsp_data  = (response_count != 2'd0) ? response_data[response_read_ptr] : response_in;
+  // Responses leave from the queue only: the trace units' read data arrives
+  // late in the cycle and cannot reach ld_rsp_data within the port budget.
+  assign rsp_valid = (response_count != 2'd0);
+  assign rsp_data  = response_data[response_read_ptr];
 
   assign read_blocked = !request_write && (reads_open == 2'(RESPONSE_DEPTH));
   assign can_accept   = !request_valid || (issue && !request_trace);

@@ -1,10 +1,18 @@
 # ---------------------------------------------------------------------------
 # ir_early.tcl  Static drop estimate on the placed floorplan
 # ---------------------------------------------------------------------------
-# Run through the flow's 'run' target with IR_DB and IR_SDC set. Typical
-# libraries (0.70 V, 25 C), as the sign-off drop analysis uses; every macro
-# enabled at the specification's figures; standard cells from a flat
-# activity estimate. The supplies are fed on the M9 straps under each bump.
+# Run through the flow's 'run' target with IR_DB, IR_SDC, IR_SOURCES and
+# IR_REPORT set. IR_MACROS=liberty adds each macro's Liberty power to the
+# stated figure, as the sign-off power check counts it.
+
+# With Liberty loaded, the solver kept the timer's power for the clock gates
+# whatever psm::set_inst_power said. So the power is worked out here and the
+# grid is solved in a second session without Liberty, as sign-off does.
+set power_file [file rootname $::env(IR_REPORT)]_power.tsv
+if {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) eq "solve"} {
+  source [file join [file dirname [info script]] ir_solve.tcl]
+  exit
+}
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -19,93 +27,119 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
 set supply 0.70
 
 # ---------------------------------------------------------------------------
-# Power
+# Standard cell power
 # ---------------------------------------------------------------------------
+# Typical corner at 0.70 V. During a sweep with rated spikes and a full link
+# the lanes, banks' channels and link flops switch about a fifth of their
+# nets each cycle, so 0.2 is set on every net and input; clocks run at
+# their SDC periods, every clock gate open.
 
-# Full load: sweep, spikes and a busy link switch about a fifth of the nets
-# each cycle. The fakeram views carry no power worth using.
 set activity 0.2
 set_power_activity -global -activity $activity
 set_power_activity -input -activity $activity
 
+set scene [sta::cmd_scene]
+set instance_power {}
+foreach inst [get_cells *] {
+  dict set instance_power [get_full_name $inst] [lindex [sta::instance_power $inst $scene] 3]
+}
+
+# Before the tree is built, a clock net's whole switching power sits on its
+# driver (up to 1.3 mW on one ICGx1, or on no cell at all for a port), and
+# that one spot would read as a 200 mV drop. The tree's buffers will stand
+# among the sinks, so each clock net's power is shared out over its sinks:
+# the sinks' pin capacitance (the larger Liberty figure) times 1.5 for the
+# tree's wire and buffers, at C * V^2 * f.
+set tree_factor 1.5
+
+proc pin_capacitance {net} {
+  utl::redirectStringBegin
+  report_net -digits 6 [get_full_name $net]
+  set text [utl::redirectStringEnd]
+  if {[regexp {Pin capacitance:\s*(?:[\d.eE+]+-)?([\d.eE+]+)} $text -> value]} {
+    return $value
+  }
+  return 0.0
+}
+
+set clock_nets {}
+foreach clock [all_clocks] {
+  set period [expr {[get_property $clock period] * 1e-12}]
+  foreach source [get_property $clock sources] {
+    dict set clock_nets [get_nets [get_full_name $source]] $period
+  }
+}
+foreach inst [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  set gclk [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set source [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]]
+  if {[dict exists $clock_nets $source]} {
+    dict set clock_nets $gclk [dict get $clock_nets $source]
+  }
+}
+
+set spread 0.0
+dict for {net period} $clock_nets {
+  set watts [expr {$tree_factor * [pin_capacitance $net] * 1e-15 * $supply * $supply / $period}]
+  set sinks {}
+  foreach iterm [[$block findNet [get_full_name $net]] getITerms] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[$iterm isOutputSignal]} {
+      set switching [lindex [sta::instance_power [get_cells $name] $scene] 1]
+      dict set instance_power $name [expr {max(0.0, [dict get $instance_power $name] - $switching)}]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $name
+    }
+  }
+  set share [expr {$watts / max(1, [llength $sinks])}]
+  foreach name $sinks {
+    dict set instance_power $name [expr {[dict get $instance_power $name] + $share}]
+  }
+  set spread [expr {$spread + $watts}]
+  puts [format "ir_early: clock net %-40s %6.3f mW over %5d sinks" [get_full_name $net] [expr {$watts * 1e3}] [llength $sinks]]
+}
+
+# ---------------------------------------------------------------------------
+# Macro power
+# ---------------------------------------------------------------------------
+# The specification's figures with every macro enabled. The fakeram views
+# state 1.35 pJ a clock edge, which sign-off adds on top of these figures.
+
 set macro_power {fakeram_256x128 4.0e-3 fakeram7_64x256 3.0e-3 fakeram7_256x32 3.0e-3 fakeram_256x64 3.0e-3}
+set macro_liberty [expr {[info exists ::env(IR_MACROS)] && $::env(IR_MACROS) eq "liberty"}]
 set macro_total 0.0
+set cell_total  0.0
+set stream [open $power_file w]
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master_name [[$inst getMaster] getName]
+  set key [string map {\\ {}} $name]
+  set watts [expr {[dict exists $instance_power $key] ? [dict get $instance_power $key] : 0.0}]
   if {[dict exists $macro_power $master_name]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master_name]
-    set macro_total [expr {$macro_total + [dict get $macro_power $master_name]}]
+    set watts [expr {[dict get $macro_power $master_name] + ($macro_liberty ? $watts : 0.0)}]
+    set macro_total [expr {$macro_total + $watts}]
+  } else {
+    set cell_total [expr {$cell_total + $watts}]
   }
+  puts $stream "$name\t$watts"
 }
-report_power -corner typical
+close $stream
 
 # ---------------------------------------------------------------------------
-# Bumps
+# Grid
 # ---------------------------------------------------------------------------
-# VDD pads at (25 + 50i, 25 + 50j) um, VSS pads 25 um further in x and y,
-# 16 um across. Each pad feeds its net at points 2 um apart along the M9
-# strap under it.
 
-set pad_size 16.0
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
+set summary [open $::env(IR_REPORT) w]
+puts $summary [format "Static drop, typical corner at %.2f V" $supply]
+puts $summary [format "  macros          %6.1f mW (%s)" [expr {$macro_total * 1e3}] \
+  [expr {$macro_liberty ? "stated figures plus Liberty" : "stated figures"}]]
+puts $summary [format "  standard cells  %6.1f mW (activity %.2f, %.1f mW of clock nets spread over their sinks)" \
+  [expr {$cell_total * 1e3}] $activity [expr {$spread * 1e3}]]
+close $summary
 
-proc strap_points {net first} {
-  global block dbu pad_size die_x1 die_y1
-  set straps {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > 50 * $dbu} {
-        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-      }
-    }
-  }
-  set points {}
-  for {set x $first} {$x < $die_x1} {set x [expr {$x + 50.0}]} {
-    for {set y $first} {$y < $die_y1} {set y [expr {$y + 50.0}]} {
-      foreach strap $straps {
-        lassign $strap x0 x1 y0 y1
-        if {$x >= $x0 && $x <= $x1} {
-          for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + 2.0}]} {
-            set point_y [expr {$y + $offset}]
-            if {$point_y >= $y0 && $point_y <= $y1} {
-              lappend points [list $x $point_y]
-            }
-          }
-        }
-      }
-    }
-  }
-  return $points
-}
-
-set report [open $::env(IR_REPORT) w]
-puts $report "Static drop, typical corner at $supply V, [format %.1f [expr {$macro_total * 1e3}]] mW of macros, cell activity $activity"
-foreach {net first} {VDD 25.0 VSS 50.0} {
-  set points [strap_points $net $first]
-  set source_file $::env(OBJECTS_DIR)/ir_sources_$net.loc
-  set stream [open $source_file w]
-  set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  foreach point $points {
-    puts $stream "[lindex $point 0],[lindex $point 1],1.0,$voltage"
-  }
-  close $stream
-
-  set_pdnsim_net_voltage -net $net -voltage $voltage
-  utl::teeStringBegin
-  analyze_power_grid -net $net -corner typical -vsrc $source_file \
-    -voltage_file $::env(OBJECTS_DIR)/ir_voltage_$net.csv
-  set result [utl::teeStringEnd]
-  regexp {Worstcase IR drop: *(\S+)} $result -> worst
-  regexp {Average IR drop *: *(\S+)} $result -> average
-  puts $report [format "%s: %d source points, worst %.1f mV (%.2f%% of %.2f V, %.2f%% of 0.63 V), average %.1f mV" \
-    $net [llength $points] [expr {$worst * 1e3}] [expr {100 * $worst / $supply}] $supply \
-    [expr {100 * $worst / 0.63}] [expr {$average * 1e3}]]
-}
-close $report
+set ::env(IR_STAGE) solve
+exec [info nameofexecutable] -no_init -no_splash -threads 4 -exit [info script] >@ stdout 2>@ stderr

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # quendar_spe.toml  Sign-off configuration of the flat block
 # -----------------------------------------------------------------------------
-include  = "signoff/quendar_spe.limits.toml"
+include  = ["signoff/quendar_spe.limits.toml", "signoff/quendar_spe_bumps.toml"]
 design   = "design.json"
 patience = 4
 
