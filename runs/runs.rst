@@ -1,0 +1,19 @@
+=============
+Table of runs
+=============
+
+Each run that decided something has a record in this folder. Slack is setup
+at the SS corner with 3% uncertainty and 5% derates, with ideal clocks until
+a clock tree is built. Hold is at the FF corner. Area is the standard-cell
+area without macros.
+
+=====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
+Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)
+=====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
+001    first RTL, RULE_TERMS 3        synthesis         not timed    not timed   none       none      none   13,100
+002    first RTL                      detailed place    -116.7       not read    none       none      none   13,100
+002    RULE_TERMS 2, scan_en bounded  detailed place    +7.9         0           none       none      none   10,543
+003    frozen RTL, 643 rows           detailed place    -345.7       not read    none       none      none   9,937
+004    frozen RTL, 649 rows           detailed place    +10.2        0           none       none      none   9,915
+005    run 002 database, new grid     drop analysis     none         none        none       none      none   none
+=====  =============================  ================  ===========  ==========  =========  ========  =====  ===========

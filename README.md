@@ -12,36 +12,42 @@ clock.
 
 ![Placed block, cells coloured by unit](doc/images/quendar_spe_placed.png)
 
-The picture shows the trial placement (run 002): the synapse-bank row under
-the north edge, the post-trace banks in the south half, the row table and the
-pre-trace macro in the south-west corner. It is drawn by `make picture`
-(`scripts/picture.tcl` and `scripts/picture.py`) and reduced to 800 x 500
-pixels.
+The picture shows the trial placement of run 004, cells coloured by unit:
+lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
+synapse array blue, load port teal, mesh link yellow, registers brown. The
+eight synapse banks form the row under the north edge, the post-trace banks
+lie in the south half, the row table and the pre-trace macro in the
+south-west corner. It is drawn by `make picture` (`scripts/picture.tcl` and
+`scripts/picture.py`) and reduced to 800 x 500 pixels.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-self-checking testbench, the constraints of both modes and the flow through
-global placement are in place, and the block meets setup at 909 ps at the
-slow corner at placement. Clock trees, routing, GDS and the full sign-off run
-are not done yet. The figures below come from the runs recorded in `runs/`
-on commit `HEAD` of this file's history unless a run names another.
+The design is **not signed off**. The RTL is frozen for the trial layout.
+The reference model, the self-checking testbench, the constraints of both
+modes and the flow through detailed placement are in place, and the block
+meets setup at 909 ps at the slow corner with ideal clocks. Clock trees,
+routing, GDS and the whole sign-off run are not done, and the drop on VSS
+misses its limit. The figures below come from the runs recorded in `runs/`
+and were measured on the RTL of commit 7590854.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +8.0 ps at global placement, +64.0 ps at detailed placement (ideal clocks) | 002 |
-| Mesh clock setup | no violation | +95.4 ps at global placement | 002 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | not measured (no clock tree yet) | |
-| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench, `+test=workload` |
-| Synthesized cells | about 50,000 (limit 100,000 planned, 150,000 at synthesis) | 85,384 at RULE_TERMS = 2 | 001 |
-| SLVT share of cells | at most 32% | 29.3% of the synthesized cells | 002 |
-| Utilization, aspect ratio | 52%, 1.6:1 | 51.7% after placement, 288.144 x 180.090 um core (1.600:1) | 002 |
-| Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | fails: 28% worst on VDD in the early analysis | 002 |
+| Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +10.2 ps at detailed placement (ideal clocks) | 004 |
+| Mesh clock setup | no violation | +124.2 ps at detailed placement | 004 |
+| Register clock setup | no violation | +5,329.5 ps at detailed placement | 004 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | not measured (no clock tree) | |
+| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 003 |
+| SLVT share of cells | at most 32% | 26.2% of placed cells | 004 |
+| Utilization, aspect ratio | 52%, 1.6:1 | 52.0% at floorplan, core 280.368 x 175.230 um (1.600:1) | 004 |
+| Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | early analysis: VDD 1.36%, VSS 5.47% (fails) | 005 |
 | Idle and partial-load power | at most 15% and 35% of full load | not measured | |
-| Scan | 16 chains, full scan | flops swapped to scan flops; chains not stitched in the placed run | 002 |
+| Scan | 16 chains, full scan | 8,645 scan flops stitched into 16 chains after global placement; no shift simulation yet | 004 |
+| Mutants | 26 of 30, 14 of 20 | both draws pass | landing check |
+| Coverage | 90% of lines and branches | 99.4% and 99.2% (not yet in the landing check) | bench |
 
 ## Use
 
@@ -55,6 +61,8 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make place` | synthesis, floorplan with grid and scan swap, global and detailed placement under `build/pd/` |
 | `make ci-place` | placement plus the constraint and floorplan checks |
 | `make ci` | the landing check: bench with mutants, `ci-place`, and `signoff run --early` on the placed database |
+| `make ir-early` | the early drop analysis on the placed database, fed at the bump points of `signoff/quendar_spe_bumps.toml` |
+| `make bumps` | regenerates the bump feed points from the floorplan |
 | `make picture` | the layout picture of the placed database |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to
@@ -79,3 +87,21 @@ a cache folder; every result is rebuilt from committed files.
 ## Open items
 
 Each open item of the sign-off stands in `signoff/pending` with its figure.
+The main ones are below.
+
+* No clock tree, routing or GDS has been built on the frozen netlist, so
+  the layout, timing and deck checks have not run, and hold is untimed.
+* The drop on VSS reads 5.47% at full load against 2.4%, worst on the west
+  side, which has no VSS pad over it (run 005). The sign-off power check
+  also adds each macro's Liberty clock power to the stated figures, which
+  would read 10.2%.
+* The block is 73,693 cells against a planned 50,000. The remaining
+  difference lies in the per-term arithmetic of the eight lanes and in the
+  enable flops of the post-trace unit (run 001, run 003).
+* The mesh link's flops are not held to columns beside their edges, as the
+  plan asks.
+* Several mutants survive each draw although both draws pass their bars.
+  The survivors in the trace units' scrub and pending-entry logic change
+  only timing or idle outputs and have no better test yet.
+* Gate-level simulation, the scan shift simulation, the four-state reset
+  simulation and the power scripts are not written yet.
