@@ -90,7 +90,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database, in every mode and corner
 ci-early: place

@@ -65,13 +65,14 @@ dict for {inst_name net_name} $::macro_clock_nets {
 # Port registers near the mean arrival
 # Port budgets count from the mean clock arrival, and sign-off holds each
 # register on a port path to a few tens of ps of it. A register more than
-# 25 ps off moves to a leaf net within 40 um, under the same clock gate,
-# whose sinks arrive nearer the mean. A leaf takes at most four of them,
+# 25 ps off moves to a leaf net within 40 um, under the same clock gate and
+# on the same side of every macro, whose sinks arrive nearer the mean. A leaf takes at most four of them,
 # so that the added load does not make it late in turn.
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(QUENDAR_SDC)
+source flow/stage_report.tcl
 
 proc gate_of {net} {
   while {$net ne "NULL"} {
@@ -91,21 +92,33 @@ proc gate_of {net} {
   return ""
 }
 
-set port_registers {}
-set data_ports {nc_* ld_* mesh_* reg_*}
-foreach path [find_timing_paths -from [get_ports -filter "direction == input" $data_ports] \
-    -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-foreach path [find_timing_paths -to [get_ports -filter "direction == output" $data_ports] \
-    -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  if {![catch {get_cells -of_objects $start} cell]} {
-    dict set port_registers [get_full_name $cell] 1
-  }
-}
+set port_registers [port_registers]
 
 set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+
+# A move must not take a clock wire across a macro, where M2 to M4 are
+# blocked and M6 carries the mesh link
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses_macro {x0 y0 x1 y1} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  foreach box $::macro_boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
 set taken {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -148,7 +161,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         continue
       }
       lassign [[$driver getInst] getLocation] leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} {
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach || [crosses_macro $x $y $leaf_x $leaf_y]} {
         continue
       }
       if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= 4} {
@@ -183,5 +196,4 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-source flow/stage_report.tcl
 stage_report cts

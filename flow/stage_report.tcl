@@ -2,6 +2,28 @@
 # stage_report.tcl  Slack, clock arrival and cell counts of a stage
 # ---------------------------------------------------------------------------
 
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
+# Registers on port paths
+proc port_registers {} {
+  set found {}
+  set data_ports {nc_* ld_* mesh_* reg_*}
+  foreach path [find_timing_paths -from [get_ports -filter "direction == input" $data_ports] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output" $data_ports] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![catch {get_cells -of_objects $start} cell]} {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
 proc stage_report {stage} {
   set block [ord::get_db_block]
 
@@ -20,11 +42,28 @@ proc stage_report {stage} {
   report_tns -max -digits 1
   report_tns -min -digits 1
 
-  # Clock arrival at the registers
-  foreach corner {slow fast} {
-    report_clock_latency -scenes $corner -digits 1
-    report_clock_skew -setup -scenes $corner -digits 1
-    report_clock_skew -hold -scenes $corner -digits 1
+  # Register clock arrival, midway between early and late
+  set ports [port_registers]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner {slow fast} {
+      set times {}
+      set worst 0.0
+      dict for {pin corners} $pins {
+        lappend times [expr {[dict get $corners $corner] * 1e12}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict for {pin corners} $pins {
+        if {[dict exists $ports [sta::get_full_name [$pin instance]]]} {
+          set offset [expr {[dict get $corners $corner] * 1e12 - $mean}]
+          if {abs($offset) > abs($worst)} {
+            set worst $offset
+          }
+        }
+      }
+      puts [format "%s: arrival %-8s %-4s %5d registers, mean %6.1f, min %6.1f, max %6.1f, port registers at most %+6.1f ps off the mean" \
+        $stage $clock $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] $worst]
+    }
   }
 
   # Cells
@@ -46,10 +85,11 @@ proc stage_report {stage} {
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    set base [lindex [split [$inst getName] /] end]
+    if {[string match BUF* $name] && [string match hold* $base]} {
       incr hold_buffers
     }
-    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    if {[string match clkbuf_* $base] || [string match delaybuf_* $base]} {
       incr clock_buffers
     }
   }

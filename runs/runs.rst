@@ -16,4 +16,8 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 003    frozen RTL, 643 rows           detailed place    -345.7       not read    none       none      none   9,937
 004    frozen RTL, 649 rows           detailed place    +10.2        0           none       none      none   9,915
 005    run 002 database, new grid     drop analysis     none         none        none       none      none   none
+011    pre-freeze RTL                 global route      -7.5         -0.03       -84.1      0         none   11,823
+012    pre-freeze RTL                 clock tree        +1.3         0           +8.0       none      none   11,675
+013    pre-freeze RTL                 clock tree        +0.3         0           +9.7       none      none   11,560
+014    run 013, no repair             global route      -223.6       -39.3       -110.4     0         none   11,560
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========

@@ -47,7 +47,7 @@ figure.
 | Idle and partial-load power | at most 15% and 35% of full load | not measured | |
 | Scan | 16 chains, full scan | 8,645 scan flops stitched into 16 chains after global placement; no shift simulation yet | 004 |
 | Mutants | 26 of 30, 14 of 20 | both draws pass | landing check |
-| Coverage | 90% of lines and branches | 99.4% and 99.2% (not yet in the landing check) | bench |
+| Coverage | 90% of lines and branches | 99.4% and 99.2%, the collars' fail branch excluded | landing check |
 
 ## Use
 
@@ -60,7 +60,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make bench` | `signoff run --only lock,design,bench`: the twelve testbench runs on the RTL |
 | `make place` | synthesis, floorplan with grid and scan swap, global and detailed placement under `build/pd/` |
 | `make ci-place` | placement plus the constraint and floorplan checks |
-| `make ci` | the landing check: bench with mutants, `ci-place`, and `signoff run --early` on the placed database |
+| `make ci` | the landing check: bench with coverage and mutants, `ci-place`, and `signoff run --early` on the placed database |
 | `make ir-early` | the early drop analysis on the placed database, fed at the bump points of `signoff/quendar_spe_bumps.toml` |
 | `make bumps` | regenerates the bump feed points from the floorplan |
 | `make picture` | the layout picture of the placed database |
