@@ -40,3 +40,9 @@ At global placement, before the flow's repair, the same database read
 -132.1 ps on ``core_clk`` and -177.0 ps on ``mesh_clk``. Hold was not
 timed, since no clock tree is built in this run. The layout picture in the
 README comes from this run.
+
+The floorplan check was also run once on a bad input, the settings of
+``tests/cases/floorplan_bad_layer.mk`` (signals allowed up to M8), and
+failed as it should::
+
+  FAIL MAX_ROUTING_LAYER is M7 (M8)

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 011: first clock tree and global route
-=========================================
+==========================================
 
 The first clock tree was built on the placement of the pre-freeze netlist
 (84,137 cells, 9,494 flops), with the scan chains stitched after global
@@ -47,17 +47,17 @@ stopped.
 
 The table below gives the figures of this run.
 
-==============================  ==========  ===========  ============
-Figure                          Tree        Global route Limit
-==============================  ==========  ===========  ============
-setup WNS, slow                 -1.0 ps     -203.1 ps    0
-setup TNS                       -1.0 ps     -26.9 ns     0
-hold WNS, fast                  +4.7 ps     -84.1 ps     0
+==============================  ==========  ============  ======
+Figure                          Tree        Global route  Limit
+==============================  ==========  ============  ======
+setup WNS, slow                 -1.0 ps     -203.1 ps     0
+setup TNS                       -1.0 ps     -26.9 ns      0
+hold WNS, fast                  +4.7 ps     -84.1 ps      0
 hold buffers                    3,890       stopped
-overflow                                    0            0
+overflow                                    0             0
 cells                           90,107
 cell area                       11,823 um2
-==============================  ==========  ===========  ============
+==============================  ==========  ============  ======
 
 Runs 012 and 013 take the tree's figures further. The cause of the loss at
 global route is found in run 014.

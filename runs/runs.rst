@@ -20,4 +20,5 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 012    pre-freeze RTL                 clock tree        +1.3         0           +8.0       none      none   11,675
 013    pre-freeze RTL                 clock tree        +0.3         0           +9.7       none      none   11,560
 014    run 013, no repair             global route      -223.6       -39.3       -110.4     0         none   11,560
+015    frozen RTL, run 004 placement  clock tree        +1.0         0           -27.1      none      none   10,267
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========

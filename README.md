@@ -38,7 +38,7 @@ figure.
 | Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +10.2 ps at detailed placement (ideal clocks) | 004 |
 | Mesh clock setup | no violation | +124.2 ps at detailed placement | 004 |
 | Register clock setup | no violation | +5,329.5 ps at detailed placement | 004 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | not measured (no clock tree) | |
+| Hold at SS and FF, 8 ps uncertainty | no violation | after the clock tree: +10.1 ps at SS, -27.1 ps at FF on core_clk (fails); setup +1.0 ps | 015 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
 | Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 003 |
 | SLVT share of cells | at most 32% | 26.2% of placed cells | 004 |
@@ -89,8 +89,13 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* No clock tree, routing or GDS has been built on the frozen netlist, so
-  the layout, timing and deck checks have not run, and hold is untimed.
+* The clock tree of the frozen netlist (run 015) leaves 277.8 ps of hold
+  TNS at the fast corner, on scan paths from the ungated register tree into
+  lane leaves under the sweep gate. Global route of the earlier netlist
+  (runs 011 and 014) reached zero overflow, but clock nets that cross the
+  bank row detour around it and setup fell to -223.6 ps before repair. No
+  detailed route or GDS exists yet, so the layout, timing and deck checks
+  have not run.
 * The drop on VSS reads 5.47% at full load against 2.4%, worst on the west
   side, which has no VSS pad over it (run 005). The sign-off power check
   also adds each macro's Liberty clock power to the stated figures, which
