@@ -25,10 +25,12 @@ south-west corner. It is drawn by `make picture` (`scripts/picture.tcl` and
 The design is **not signed off**. The RTL is frozen for the trial layout.
 The reference model, the self-checking testbench, the constraints of both
 modes and the flow through detailed placement are in place, and the block
-meets setup at 909 ps at the slow corner with ideal clocks. Clock trees,
-routing, GDS and the whole sign-off run are not done, and the drop on VSS
-misses its limit. The figures below come from the runs recorded in `runs/`
-and were measured on the RTL of commit 7590854.
+meets setup at 909 ps at the slow corner with ideal clocks. A trial clock
+tree misses hold at the fast corner, routing, GDS and the whole sign-off
+run are not done, and the drop on VSS misses its limit. The figures below
+come from the runs recorded in `runs/`. Runs 004 and 015 were made on the
+RTL of commit 7590854, which is the RTL of this commit. The other runs name
+the netlists or databases that they used.
 
 The table below sets each target of the specification against its measured
 figure.
