@@ -96,4 +96,20 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: ci-function ci-place ci-early
+ci: ci-function reset-xcheck ci-place ci-early
+
+# ---------------------------------------------------------------------------
+# Reset X check and Vt mix
+# ---------------------------------------------------------------------------
+
+XCHECK_BENCH ?= tests/cases/reset_xcheck_tb.sv
+VT_DB        ?= $(RESULTS)/3_place.odb
+VT_LIMIT     ?= 32
+
+.PHONY: reset-xcheck vt-share
+
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh $(XCHECK_BENCH)
+
+vt-share:
+	VT_DB=$(VT_DB) VT_LIMIT=$(VT_LIMIT) openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl

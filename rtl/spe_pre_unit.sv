@@ -117,6 +117,7 @@ module spe_pre_unit
   logic       old_now;
   logic [3:0] op_epoch;
   logic       unit_busy;
+  logic       load_pending;
 
   assign epoch_step = (epoch != epoch_seen);
   assign old_now    = unit_old || epoch_step || (load_pending && (load_epoch != epoch));
@@ -159,7 +160,6 @@ module spe_pre_unit
   logic [6:0] scrub_next;
   logic [1:0] scrub_quarter_q;
   logic       scrub_in_flight;
-  logic       load_pending;
   logic       scrub_fill;
   logic       load_fill;
   logic       s0_load;

@@ -43,7 +43,7 @@ figure.
 | Hold at SS and FF, 8 ps uncertainty | no violation | after the clock tree: +10.1 ps at SS, -27.1 ps at FF on core_clk (fails); setup +1.0 ps | 015 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
 | Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 003 |
-| SLVT share of cells | at most 32% | 26.2% of placed cells | 004 |
+| SLVT share of cells | at most 32% | 26.2% of placed cells (`make vt-share`) | 004 |
 | Utilization, aspect ratio | 52%, 1.6:1 | 52.0% at floorplan, core 280.368 x 175.230 um (1.600:1) | 004 |
 | Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | early analysis: VDD 1.36%, VSS 5.47% (fails) | 005 |
 | Idle and partial-load power | at most 15% and 35% of full load | not measured | |
@@ -62,10 +62,12 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make bench` | `signoff run --only lock,design,bench`: the twelve testbench runs on the RTL |
 | `make place` | synthesis, floorplan with grid and scan swap, global and detailed placement under `build/pd/` |
 | `make ci-place` | placement plus the constraint and floorplan checks |
-| `make ci` | the landing check: bench with coverage and mutants, `ci-place`, and `signoff run --early` on the placed database |
+| `make ci` | the landing check: bench with coverage and mutants, `reset-xcheck`, `ci-place`, and `signoff run --early` on the placed database |
 | `make ir-early` | the early drop analysis on the placed database, fed at the bump points of `signoff/quendar_spe_bumps.toml` |
 | `make bumps` | regenerates the bump feed points from the floorplan |
 | `make picture` | the layout picture of the placed database |
+| `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
+| `make vt-share` | the Vt mix of a placed database against the 32% SLVT limit |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to
 a cache folder; every result is rebuilt from committed files.
@@ -110,5 +112,6 @@ The main ones are below.
 * Several mutants survive each draw although both draws pass their bars.
   The survivors in the trace units' scrub and pending-entry logic change
   only timing or idle outputs and have no better test yet.
-* Gate-level simulation, the scan shift simulation, the four-state reset
-  simulation and the power scripts are not written yet.
+* Gate-level simulation, the scan shift simulation and the power scripts
+  are not written yet. The four-state reset simulation (`make
+  reset-xcheck`, Icarus) runs on the RTL only.
