@@ -29,8 +29,9 @@ meets setup at 909 ps at the slow corner with ideal clocks. A trial clock
 tree misses hold at the fast corner, routing, GDS and the whole sign-off
 run are not done, and the drop on VSS misses its limit. The figures below
 come from the runs recorded in `runs/`. Runs 004 and 015 were made on the
-RTL of commit 7590854, which is the RTL of this commit. The other runs name
-the netlists or databases that they used.
+RTL of commit 7590854, which differs from this commit's RTL only by one
+declaration moved ahead of its use in `spe_pre_unit.sv`. The other runs
+name the netlists or databases that they used.
 
 The table below sets each target of the specification against its measured
 figure.
