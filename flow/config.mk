@@ -86,9 +86,12 @@ export POST_DETAIL_PLACE_TCL  = flow/post_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 15
-export CTS_CLUSTER_DIAMETER   = 30
+# Leaves of 15 sinks within 15 um, so that no leaf reaches across a bank
+# channel. -balance_levels gives the free branches as many levels as the
+# ones behind the sweep and link gates, whose gate adds one.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -sink_clustering_size 15 -sink_clustering_max_diameter 15 \
+                  -buf_list BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
@@ -96,10 +99,14 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ---------------------------------------------------------------------------
 
-export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/post_global_route.tcl
 
 # ---------------------------------------------------------------------------
 # Final report
 # ---------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = flow/post_final.tcl
+
+# The platform ships no layout for the fakerams, which stay black boxes
+export GDS_ALLOW_EMPTY = fakeram.*

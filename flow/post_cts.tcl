@@ -188,9 +188,14 @@ source flow/scan_reorder.tcl
 
 # Timing repair against the tree
 # Port budgets follow the built tree, so the constraints are read again.
+# The platform bars the HB delay cells with every *xp* cell. They give
+# hold repair four times the delay of a BUFx2 per site, so they are freed
+# for this repair alone.
 estimate_parasitics -placement
 read_sdc $::env(QUENDAR_SDC)
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
+source flow/hold_leftovers.tcl
 detailed_placement
 check_placement -verbose
 global_connect

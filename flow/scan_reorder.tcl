@@ -4,8 +4,12 @@
 # Chains keep the flops that stitching by location gave them. Once the tree
 # is built, each chain visits one leaf net's flops after another, so that
 # a shift path crosses between leaves only where the chain changes leaf.
-# A direct QN to SI path between two leaves fails hold on their skew, and
-# every such path would otherwise take hold buffers.
+# A direct QN to SI path from an early leaf into a late one fails hold on
+# their skew (the lanes' gated leaves arrive up to 90 ps after the ungated
+# register file's at the fast corner). Leaves are therefore visited from
+# the latest to the earliest in steps of 15 ps, and south to north within
+# a step, so that almost every change of leaf launches late and captures
+# early, which costs setup only a little of a 909 ps period.
 
 set reorder_block [ord::get_db_block]
 
@@ -42,30 +46,52 @@ proc reorder_next_scan_pin {net} {
   return ""
 }
 
-# Port or buffer pin that feeds a scan output, on the chain's last net
+# The last flop's output net of a chain, and the pin that joins it to the
+# scan output. Repair can hang functional loads on a buffer of the scan
+# output's path, so the join moves back only over buffers that drive
+# nothing else.
 proc reorder_tail {port} {
   set net [$port getNet]
   set attach $port
+  set attach_net $net
+  set shared 0
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return [list $net $attach]
+      break
     }
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [list $net $attach]
+      break
     }
-    set attach [$inst findITerm A]
-    set net [$attach getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      set shared 1
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {!$shared} {
+      set attach $input
+      set attach_net $net
+    }
+  }
+  return [list $net $attach $attach_net]
+}
+
+# Fast-corner clock arrival of every register
+set reorder_arrival {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    dict set reorder_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners fast]
   }
 }
+set reorder_step 15e-12
 
 set reordered 0
 set touched {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_in [$reorder_block findBTerm "scan_in\[$chain\]"]
   set scan_out [$reorder_block findBTerm "scan_out\[$chain\]"]
-  lassign [reorder_tail $scan_out] tail_net tail_pin
+  lassign [reorder_tail $scan_out] tail_net tail_pin tail_attach_net
 
   # Walk the chain as stitched
   set first [reorder_next_scan_pin [$scan_in getNet]]
@@ -85,7 +111,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     error "scan_reorder: chain $chain does not end on scan_out\[$chain\]"
   }
 
-  # Group by leaf net, leaves from south to north, flops west to east
+  # Group by leaf net, leaves late to early then south to north, flops west to east
   set groups {}
   foreach inst $flops {
     dict lappend groups [[$inst findITerm CLK] getNet] $inst
@@ -93,15 +119,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set keyed {}
   dict for {leaf members} $groups {
     set sum 0
+    set time 0.0
     foreach inst $members {
       incr sum [lindex [$inst getLocation] 1]
+      set time [expr {$time + [dict get $reorder_arrival [$inst getName]]}]
     }
-    lappend keyed [list [expr {$sum / [llength $members]}] $leaf]
+    set count [llength $members]
+    set step [expr {int(floor($time / $count / $reorder_step))}]
+    lappend keyed [list $step [expr {$sum / $count}] $leaf]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 $keyed] {
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
     set members {}
-    foreach inst [dict get $groups [lindex $entry 1]] {
+    foreach inst [dict get $groups [lindex $entry 2]] {
       lappend members [list {*}[$inst getLocation] $inst]
     }
     foreach member [lsort -integer -index 0 $members] {
@@ -124,7 +154,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {$previous ne $tail_net} {
     $tail_pin disconnect
     $tail_pin connect $previous
-    dict set touched $tail_net 1
+    dict set touched $tail_attach_net 1
   }
   incr reordered [llength $ordered]
   puts "scan_reorder: chain $chain, [llength $ordered] flops on [dict size $groups] leaves"
