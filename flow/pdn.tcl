@@ -36,7 +36,9 @@ set m9_spacing  [expr {$m9_pitch / 2 - $m9_width}]
 # M8 runs parallel to the rails, and a strap over a rail would cut the
 # stacks of that rail where its net differs. So each gap between two rails
 # holds one strap, VDD below each VDD rail and VSS above it, as wide as the
-# deck's 0.04 um to the stacks' M8 landings on both rails allows.
+# deck's 0.04 um to the stacks' M8 landings on both rails allows. pdngen
+# builds no stack whose M8 landing touches a strap of its own net, so the
+# straps can neither cover the rails nor reach their landings.
 set row_height    0.27
 set stack_landing 0.04
 set m8_width      [expr {$row_height - $stack_landing - 2 * 0.04}]
@@ -70,30 +72,51 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ---------------------------------------------------------------------------
 # Every fakeram has its supply rails on M4 across its width, VSS from its
-# origin and VDD 0.384 um above, each net at a 0.768 um pitch, and they meet
-# the M9 straps through stacks two cuts wide, which leaves most M5 to M7
-# tracks over the macros to the link. As over the rows, each gap between
-# two rails holds one M8 strap (VSS above each VSS rail, VDD above each VDD
-# rail), so the lateral feed runs on across the macros.
+# origin and VDD 0.384 um above, each net at a 0.768 um pitch. Over each
+# macro an M7 stripe of each net lies under every M9 strap, and each rail
+# climbs to the stripe of its net through a stack two cuts wide; the
+# stripe meets the core grid's M8 straps of its net wherever it crosses
+# them.
+#
+# A macro grid must stop at M7. One whose stacks reach M9 takes M8 over
+# the macro and its halo away from the core grid, and M8 is the only layer
+# that carries current sideways: the feed then broke at every macro edge,
+# and a macro with one strap of a net over it got no M8 of that net at all.
+# So the core grid's M8 runs on across the macros and their halos.
+#
+# The grid's halo is 0.2 um short of the rows' halo. At the full halo
+# pdngen dropped the stacks of the rails along the halo's edge and of the
+# M9 straps that reach into it (about 1,100 stacks); the rails still stop
+# at the rows' halo.
 
-set macro_rail_pitch  0.768
-set macro_vdd_offset  0.384
-set macro_rail_height 0.096
-set macro_m8_width    0.2
-set macro_m8_offset   [expr {$macro_rail_height / 2 + $macro_vdd_offset / 2}]
-set halo_y $::env(MACRO_ROWS_HALO_Y)
-set halo "$::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y"
+set m7_width      0.16
+set halo_trim     0.2
+set macro_halo_x  [expr {$::env(MACRO_ROWS_HALO_X) - $halo_trim}]
+set macro_halo_y  [expr {$::env(MACRO_ROWS_HALO_Y) - $halo_trim}]
+set macro_halo    [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 
-set macro_names {}
+# One grid a macro, so that its stripes line up with the M9 straps. Note
+# that -instances takes a regular expression, and the names hold brackets.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_names [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-}
+  set macro_x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set m7_offset [expr {fmod($bump_x - $macro_x0, $m9_pitch)}]
+  if {$m7_offset < 0} {
+    set m7_offset [expr {$m7_offset + $m9_pitch}]
+  }
+  set m7_first POWER
+  if {$m7_offset >= $m9_pitch / 2} {
+    set m7_offset [expr {$m7_offset - $m9_pitch / 2}]
+    set m7_first GROUND
+  }
+  set pattern ^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$
+  set grid_name macro_[$inst getId]
 
-define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -unique $macro_names] -halo $halo
-add_pdn_stripe -grid macro_grid -layer M8 -width $macro_m8_width \
-  -spacing [expr {$macro_vdd_offset - $macro_m8_width}] -pitch $macro_rail_pitch \
-  -offset $macro_m8_offset -starts_with GROUND
-add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -instances [list $pattern] -halo $macro_halo
+  add_pdn_stripe -grid $grid_name -layer M7 -width $m7_width -spacing [expr {$m9_pitch / 2 - $m7_width}] \
+    -pitch $m9_pitch -offset $m7_offset -starts_with $m7_first
+  add_pdn_connect -grid $grid_name -layers {M4 M7} -max_columns 2 -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid $grid_name -layers {M7 M8} -cut_pitch {0.114 0.114}
+}

@@ -142,4 +142,5 @@ puts $summary [format "  standard cells  %6.1f mW (activity %.2f, %.1f mW of clo
 close $summary
 
 set ::env(IR_STAGE) solve
-exec [info nameofexecutable] -no_init -no_splash -threads 4 -exit [info script] >@ stdout 2>@ stderr
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script] >@ stdout 2>@ stderr
