@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # quendar_spe.toml  Sign-off configuration of the flat block
 # -----------------------------------------------------------------------------
-include  = ["signoff/quendar_spe.limits.toml", "signoff/quendar_spe_bumps.toml"]
+include  = ["signoff/quendar_spe.limits.toml", "signoff/quendar_spe_bumps.toml", "signoff/quendar_spe_logic.toml"]
 design   = "design.json"
 patience = 4
 
