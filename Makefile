@@ -113,3 +113,68 @@ reset-xcheck:
 
 vt-share:
 	VT_DB=$(VT_DB) VT_LIMIT=$(VT_LIMIT) openroad -no_init -no_splash -threads 1 -exit scripts/vt_share.tcl
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+# Every check runs even when one before it fails, and the target fails if
+# any did.
+
+FINAL_DB = $(RESULTS)/6_final.odb
+
+.PHONY: layout signoff signoff-run signoff-scripts check-final
+
+# Timing repair on the routed database, then fill, final report and GDS.
+# Each step runs again only when the one before it is newer.
+layout: route
+	test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_3_fillcell.odb || \
+	  { $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_4_eco.done; }
+	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_4_eco.done || $(ORFS) do-finish do-gds
+
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff/full
+
+signoff-scripts: reset-xcheck check-final scan-shift power-loads
+	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB)
+
+check-final:
+	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final CHECK_CONFIG=flow/config.mk \
+	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
+	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+
+SCAN_DB  ?= $(RESULTS)/6_final.odb
+SCAN_DIR ?= build/scan_shift
+
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) scripts/scan_shift.sh
+
+scan-shift-bad: scan-shift
+	FLOW_HOME=$(FLOW_HOME) SCAN_DB=$(SCAN_DB) SCAN_GOOD_DIR=$(SCAN_DIR) SCAN_BAD_DIR=$(SCAN_DIR)_bad \
+	  tests/cases/scan_shift_bad.sh
+
+# ---------------------------------------------------------------------------
+# Power at the three loads
+# ---------------------------------------------------------------------------
+
+POWER_DB    ?= $(RESULTS)/6_final.odb
+POWER_SPEF  ?= $(RESULTS)/6_final.spef
+POWER_DIR   ?= build/power_loads
+POWER_LOADS ?=
+
+.PHONY: power-loads
+
+power-loads:
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_LOADS=$(POWER_LOADS) \
+	  FLOW_HOME=$(FLOW_HOME) scripts/power_loads.sh

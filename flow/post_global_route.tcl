@@ -1,6 +1,26 @@
 # ---------------------------------------------------------------------------
-# post_global_route.tcl  Slack and clocks at global route
+# post_global_route.tcl  Repair on global-route parasitics
 # ---------------------------------------------------------------------------
+# The stock repair after global routing (SKIP_INCREMENTAL_REPAIR = 0) bars
+# the HB delay cells, and its hold repair took 20 minutes to stop 100 ps
+# short on scan paths. The same steps run here with the delay cells freed.
+
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+repair_timing_helper
+set ::leftover_parasitics -global_routing
+source flow/hold_leftovers.tcl
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
 
 source flow/stage_report.tcl
 stage_report grt

@@ -105,7 +105,7 @@ dict for {clock range} $stitch_chains {
         if {[string match TIE* [[$driver getMaster] getName]]} {
           set used 0
           foreach other [$driver getITerms] {
-            if {[$other getNet] ne "NULL"} {
+            if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
               set used 1
             }
           }

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.tcl  Floorplan, pin, scan and layer targets
 # ---------------------------------------------------------------------------
-# Run in openroad with CHECK_DB, CHECK_STAGE (floorplan or place),
+# Run in openroad with CHECK_DB, CHECK_STAGE (floorplan, place or final),
 # CHECK_CONFIG and CHECK_SYNCHRONIZERS set. Exits 1 on any miss.
 
 set failures 0
@@ -59,14 +59,20 @@ foreach inst [$block getInsts] {
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
 if {$::env(CHECK_STAGE) eq "floorplan"} {
   check [expr {abs($utilization - 52.0) <= 1.0}] [format "utilization %.1f%% at floorplan (52 +/- 1)" $utilization]
 } else {
-  check [expr {$utilization <= 60.0}] [format "utilization %.1f%% after placement (at most 60)" $utilization]
+  check [expr {$utilization <= 60.0}] [format "utilization %.1f%% at %s, fill aside (at most 60)" $utilization $::env(CHECK_STAGE)]
 }
+
+puts [format "outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, utilization %.1f%%" \
+  [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] [um [$core dx]] [um [$core dy]] $utilization]
 
 set die_ratio  [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
