@@ -18,7 +18,7 @@ RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
 LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final gds clean-flow ci-place check-constraints check-floorplan report-place ir-early bumps picture
+.PHONY: synth floorplan place cts grt route final gds clean-flow ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -53,6 +53,15 @@ check-floorplan: place
 	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_place
 
 ci-place: check-constraints check-floorplan
+
+# Bad input: an M7 supply stripe outside the macros must fail the check
+check-floorplan-stray: place
+	mkdir -p build/stray
+	STRAY_IN=$(RESULTS)/3_place.odb STRAY_OUT=build/stray/3_place_stray.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_stray_m7.tcl
+	! CHECK_DB=build/stray/3_place_stray.odb CHECK_STAGE=place CHECK_CONFIG=flow/config.mk \
+	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 # ---------------------------------------------------------------------------
 # Reports, early analysis and pictures
@@ -178,3 +187,18 @@ POWER_LOADS ?=
 power-loads:
 	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_LOADS=$(POWER_LOADS) \
 	  FLOW_HOME=$(FLOW_HOME) scripts/power_loads.sh
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: handoff
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_DIR)/
+	cp constraints/quendar_spe_common.sdc constraints/quendar_spe_func.sdc constraints/quendar_spe_shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) run RUN_SCRIPT=scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) run RUN_SCRIPT=scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast

@@ -265,20 +265,43 @@ foreach bterm [$block getBTerms] {
 set high_pins [lsearch -all -inline -regexp [dict keys $pin_layers] {^M[89]$|^Pad$}]
 check [expr {![llength $high_pins]}] "signal pins on M7 or below ([dict keys $pin_layers])"
 
-# Straps are supply shapes longer than 5 um; via stacks leave short pads only
+# Straps are supply shapes longer than 5 um; via stacks leave short pads only.
+# The macro grids join each macro's M4 rails to M8 through M7 stripes, which
+# must lie within the macro's keep-out.
+proc inside_macro {box} {
+  set grow_x [expr {round($::halo_x * $::dbu)}]
+  set grow_y [expr {round($::halo_y * $::dbu)}]
+  foreach macro $::macros {
+    set outline [$macro getBBox]
+    if {[$box xMin] >= [$outline xMin] - $grow_x && [$box xMax] <= [$outline xMax] + $grow_x
+        && [$box yMin] >= [$outline yMin] - $grow_y && [$box yMax] <= [$outline yMax] + $grow_y} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set strap_layers {}
+set macro_stripe_area 0.0
+set stray_stripes 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
+      if {[$box isVia] || max([$box getDX], [$box getDY]) <= 5 * $dbu} {
         continue
       }
-      if {max([$box getDX], [$box getDY]) > 5 * $dbu} {
-        dict set strap_layers [[$box getTechLayer] getName] 1
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M7" && [inside_macro $box]} {
+        set macro_stripe_area [expr {$macro_stripe_area + [um [$box getDX]] * [um [$box getDY]]}]
+        continue
       }
+      if {$layer eq "M7"} {
+        incr stray_stripes
+      }
+      dict set strap_layers $layer 1
     }
   }
 }
@@ -286,6 +309,8 @@ set strap_layers [lsort [dict keys $strap_layers]]
 set stray [lsearch -all -inline -not -regexp $strap_layers {^M[1289]$}]
 check [expr {![llength $stray] && "M8" in $strap_layers && "M9" in $strap_layers}] \
   "supply straps on M8 and M9 only above the rails ($strap_layers)"
+check [expr {$stray_stripes == 0}] \
+  [format "M7 supply stripes only over macros and their keep-outs (%.1f um2, %d outside)" $macro_stripe_area $stray_stripes]
 
 puts "check_floorplan: $failures failure(s)"
 exit [expr {$failures ? 1 : 0}]
