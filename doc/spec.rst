@@ -684,7 +684,20 @@ Die width x height          core plus margin    291.600 x 182.250 um
 Utilization after placing   52%                 51.7%
 ==========================  ==================  ==========================
 
-The figures of the frozen netlist are recorded in runs/.
+The RTL is frozen at commit 3d1c1ae. Its netlist has 73,693 cells and set
+the outline below, which the layout keeps. A later change of the RTL needs a
+reason from a report, a review finding or a failing test, and resizes the
+die by the rule above only if its cell area moves the row count.
+
+==========================  ========================
+Outline                     Frozen RTL, run 004
+==========================  ========================
+Die width x height          283.824 x 177.390 um
+Die area                    50,347.5 um2
+Core width x height         280.368 x 175.230 um
+Rows ``N``                  649
+Utilization at floorplan    52.0%
+==========================  ========================
 
 The bank row needs nine channels of at least 14 um (section 8.3), a core
 width of 8 x 16.72 + 9 x 14 = 259.8 um. The rule gives that width for any
@@ -822,9 +835,14 @@ bank row.
 ---------------
 
 The flow builds one tree per clock. The core tree carries the core flops, the
-clock gates and the ``clk`` pins of all twelve macros, which hang on the
-ungated part of the tree. The macros are not gated, because each is used by
-several units and an idle macro draws little with ``ce_in`` at 0. The mesh
+clock gates and the ``clk`` pins of all twelve macros. The tree builder
+would put the macros on a tree of their own, clocked well ahead of the
+flops, so their clock pins are taken off before the tree is built and
+hung afterwards on the leaf nearest to each, below the gate that clocks
+the macro's unit. Leaves take at most 15 sinks within 15 um, so that few
+leaves reach across a synapse bank. Each macro takes the gated clock of the
+unit that owns it (sweep, post or pre), so it sees no edge while that unit
+is idle. The mesh
 tree feeds the two link columns at the west and east edges and is not gated,
 since the link words carry no valid bit that the block may interpret. The
 register tree is small and sits along the south edge. Sink counts come from
@@ -899,10 +917,18 @@ between the synapse banks. Each M9 strap drops a via stack, two cuts wide,
 to every rail of its net that it crosses. M3 to M7 carry no grid outside the
 macros, so the signals keep them.
 
-Over a macro the grid drops from the M9 straps to the macro's M4 supply
-pins through narrow stacks, one per rail and strap, so that the link keeps
-its M6 tracks. The bank row is 84 um high and has about 1,310 M6 tracks
-across it, of which the link needs 288.
+Over each macro the grid adds an M7 stripe of each net under every M9
+strap. The macro's M4 rails climb to the stripe of their net through
+stacks two cuts wide, and the stripes meet the M8 straps of their net
+wherever they cross them. The macro grid stops at M7, so the M8 straps of
+the standard-cell grid run on across every macro and its halo. M8 is the
+only layer that carries current sideways, and a grid that stacked the
+macro rails straight up to M9 broke that feed at every macro edge: the
+drop on VSS then read 5.8% beside the pre-trace macro, which has a single
+VSS strap and no VSS bump over it. These M7 stripes are the only grid
+shapes below M8 apart from the via stacks. The bank row is 84 um high and
+has about 1,310 M6 tracks across it, of which the link needs 288, and the
+grid takes none of them.
 
 The static drop must stay within 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so the limit at full-load power is
@@ -916,11 +942,22 @@ comes from the workload run and is to be measured. The drop analysis runs
 on the placed floorplan, before routing, and feeds each bump at points
 across its pad on the M9 straps.
 
-The early analysis on the trial placement of run 002 failed, with a worst
-drop of 196 mV on VDD and 167 mV on VSS at 0.7 V. The narrow M8 straps,
-broken over the macros, carry almost no current sideways, so the M9 straps
-away from the pads are fed poorly. The strap widths of the final grid and
-its drop figures are recorded in runs/.
+The early analysis (``make ir-early``) on the placement of run 016 reads
+the figures below at 0.7 V, with 39.1 mW of standard-cell power at an
+activity of 0.2 and the stated macro figures. The second pair adds each
+macro's Liberty power to its stated figure, as the sign-off power check
+does.
+
+=================================  ==========  ==========
+Case                               VDD         VSS
+=================================  ==========  ==========
+Stated macro figures, old grid     1.33%       5.80%
+Stated macro figures, this grid    0.65%       0.90%
+Liberty power added, old grid      2.33%       11.05%
+Liberty power added, this grid     1.27%       1.63%
+=================================  ==========  ==========
+
+The drop at sign-off is recorded in runs/.
 
 
 11 Test
@@ -934,15 +971,20 @@ listed below. Chain lengths come from the stitched netlist.
 =======  ==========  =========================================  ===============
 Chains   Clock       Contents                                   Length
 =======  ==========  =========================================  ===============
-0-12     core_clk    all core flops, balanced                   to be measured
+0-12     core_clk    all core flops, balanced                   614 or 615
 13-14    mesh_clk    the 576 link flops, one half each           288
-15       reg_clk     register front end                         to be measured
+15       reg_clk     register front end                         79
 =======  ==========  =========================================  ===============
 
 The flops of ``spe_sync`` and ``spe_reset_sync``, the reset-bit flop
 included, stay off the chains, so a shift never disturbs a synchronizer or a
 reset bit. The synchronizers are identified at synthesis, and the flow writes
-their list. The resets are held inactive during shift. The RTL ties
+their list. Once the clock tree is built, each chain is reordered to visit
+its flops leaf by leaf, from the latest leaf to the earliest in steps of
+15 ps, so that a shift path between leaves launches late and captures
+early and needs no hold repair. The resets are held inactive during shift.
+``make scan-shift`` flushes a pattern through every chain of a database's
+netlist in simulation. The RTL ties
 ``scan_out`` to 0, and the flow connects the chains. ``scan_en`` is the test
 enable of every clock gate, so every gate passes the clock during shift.
 

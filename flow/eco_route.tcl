@@ -10,9 +10,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source flow/stage_report.tcl
 
+# Extracted parasitics reach the timer only through a SPEF, one a corner
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extraction 5_4_eco_before
 stage_report route
 
 # Pins and places of every signal net
@@ -34,6 +43,9 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair
+# The routed wires leave global routing no room to meet its congestion
+# limit on the changed nets, so the incremental step allows it; detailed
+# routing then finds its own way.
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
@@ -42,7 +54,7 @@ set ::leftover_parasitics none
 source flow/hold_leftovers.tcl
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Wires of the changed nets are routed again
 set changed 0
@@ -71,7 +83,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_extraction 5_4_eco_after
 stage_report eco
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -21,4 +21,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 013    pre-freeze RTL                 clock tree        +0.3         0           +9.7       none      none   11,560
 014    run 013, no repair             global route      -223.6       -39.3       -110.4     0         none   11,560
 015    frozen RTL, run 004 placement  clock tree        +1.0         0           -27.1      none      none   10,267
+016    frozen RTL, clean synthesis    clock tree        +0.6         0           +10.0      none      none   10,245
+017    run 016 tree                   global route      -101.1       -6.99       -17.6      0         none   10,391
+018    run 017, new grid              final             -117.6       -12.74      -21.9      0         0      10,393
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========

@@ -10,45 +10,48 @@ the mesh router's 144-bit east-west link across its area. The block is one
 flat ASAP7 level, `quendar_spe`, with twelve SRAM macros and a 1.1 GHz core
 clock.
 
-![Placed block, cells coloured by unit](doc/images/quendar_spe_placed.png)
+![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the trial placement of run 004, cells coloured by unit:
+The picture shows the final database of run 018, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
-synapse array blue, load port teal, mesh link yellow, registers brown. The
-eight synapse banks form the row under the north edge, the post-trace banks
-lie in the south half, the row table and the pre-trace macro in the
-south-west corner. It is drawn by `make picture` (`scripts/picture.tcl` and
-`scripts/picture.py`) and reduced to 800 x 500 pixels.
+synapse array blue, load port teal, mesh link yellow, registers brown,
+macros dark grey. The eight synapse banks form the row under the north
+edge, the two post-trace banks lie in the south half, the row table and
+the pre-trace macro in the south-west corner. It is drawn by
+`scripts/picture.tcl` and `scripts/picture.py` (`make picture` draws the
+placed database) and reduced to 800 x 500 pixels.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen for the trial layout.
-The reference model, the self-checking testbench, the constraints of both
-modes and the flow through detailed placement are in place, and the block
-meets setup at 909 ps at the slow corner with ideal clocks. A trial clock
-tree misses hold at the fast corner, routing, GDS and the whole sign-off
-run are not done, and the drop on VSS misses its limit. The figures below
-come from the runs recorded in `runs/`. Runs 004 and 015 were made on the
-RTL of commit 7590854, which differs from this commit's RTL only by one
-declaration moved ahead of its use in `spe_pre_unit.sv`. The other runs
-name the netlists or databases that they used.
+The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
+whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
+(50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
+floorplan. A later RTL change needs a reason from a report, a review
+finding or a failing test. The frozen RTL has been placed, given clock
+trees and scan, and routed globally (runs 016 and 017); the detailed
+route, the final database and the sign-off run on it are recorded in
+runs/ as they complete. The figures below name their runs. Runs 016 and
+017 were made on the RTL of this commit; their flow scripts are this
+commit's but for two steps on the global-route database described in run
+017.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +10.2 ps at detailed placement (ideal clocks) | 004 |
-| Mesh clock setup | no violation | +124.2 ps at detailed placement | 004 |
-| Register clock setup | no violation | +5,329.5 ps at detailed placement | 004 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | after the clock tree: +10.1 ps at SS, -27.1 ps at FF on core_clk (fails); setup +1.0 ps | 015 |
+| Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +0.6 ps after the clock tree; -101.1 ps at global route (fails) | 016, 017 |
+| Mesh clock setup | no violation | +27.7 ps at global route | 017 |
+| Register clock setup | no violation | +5,009.9 ps at global route | 017 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | +10.0 ps at FF after the clock tree; -17.6 ps at FF at global route (fails) | 016, 017 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period or 30 ps | core_clk -41.2 ps, mesh_clk -88.2 ps at global route (mesh fails) | 017 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 003 |
-| SLVT share of cells | at most 32% | 26.2% of placed cells (`make vt-share`) | 004 |
-| Utilization, aspect ratio | 52%, 1.6:1 | 52.0% at floorplan, core 280.368 x 175.230 um (1.600:1) | 004 |
-| Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | early analysis: VDD 1.36%, VSS 5.47% (fails) | 005 |
-| Idle and partial-load power | at most 15% and 35% of full load | not measured | |
-| Scan | 16 chains, full scan | 8,645 scan flops stitched into 16 chains after global placement; no shift simulation yet | 004 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 016 |
+| SLVT share of cells | at most 32% | 25.6% at global route | 017 |
+| Utilization, aspect ratio | 52%, 1.6:1 | 52.0% at floorplan, core 280.368 x 175.230 um (1.600:1) | 016 |
+| Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | early analysis: VDD 0.65%, VSS 0.90%; 1.27% and 1.63% with each macro's Liberty power added | early analysis on run 016's placement |
+| Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 15.3% on the placed netlist with placement estimates (not signed off: no clock tree, no extraction) | `make power-loads` on run 016's placement |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains (13 x 614 or 615, 2 x 288, 79); `make scan-shift` flushes all 16 on the placed database | 016 |
 | Mutants | 26 of 30, 14 of 20 | both draws pass | landing check |
 | Coverage | 90% of lines and branches | 99.4% and 99.2%, the collars' fail branch excluded | landing check |
 
@@ -68,7 +71,13 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make bumps` | regenerates the bump feed points from the floorplan |
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
-| `make vt-share` | the Vt mix of a placed database against the 32% SLVT limit |
+| `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
+| `make layout` | route, timing repair on the routed database (`flow/eco_route.tcl`), fill, final report and GDS |
+| `make signoff` | `make layout`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
+| `make scan-shift` | flushes a pattern through all 16 chains of a database's netlist (`SCAN_DB`) in Icarus |
+| `make power-loads` | standard-cell power at full, partial and idle load from the bench runs on the final netlist, with the two ratios |
+| `make check-final` | outline, utilization, pin sides, scan and layer checks on the final database |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty view for each corner in `build/handoff/` |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to
 a cache folder; every result is rebuilt from committed files.
