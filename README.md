@@ -103,17 +103,26 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* The clock tree of the frozen netlist (run 015) leaves 277.8 ps of hold
-  TNS at the fast corner, on scan paths from the ungated register tree into
-  lane leaves under the sweep gate. Global route of the earlier netlist
-  (runs 011 and 014) reached zero overflow, but clock nets that cross the
-  bank row detour around it and setup fell to -223.6 ps before repair. No
-  detailed route or GDS exists yet, so the layout, timing and deck checks
-  have not run.
-* The drop on VSS reads 5.47% at full load against 2.4%, worst on the west
-  side, which has no VSS pad over it (run 005). The sign-off power check
-  also adds each macro's Liberty clock power to the stated figures, which
-  would read 10.2%.
+* Timing is not met on the routed database (run 019). Setup misses by
+  117.6 ps at the slow corner on 437 endpoints, mostly paths into the
+  synapse banks' write data that carry HB4 hold cells placed before
+  routing, which take about 250 ps each at the slow corner. Hold misses by
+  21.9 ps at the fast corner on 9 endpoints, and 145 pins exceed the
+  320 ps slew limit at the slow corner. The repair on the routed database
+  (`flow/eco_route.tcl`, `make layout ECO=1`) stops in the resizer
+  (RSZ-0074) and is not yet part of the flow.
+* The port registers of `mesh_clk` lie up to 80.6 ps from their clock's
+  mean arrival at the slow corner in the final database (run 018); the
+  `core_clk` ones up to 40.1 ps.
+* `make signoff` has not yet run from a clean checkout. The database of
+  run 018 was made by this commit's flow with two steps on the
+  global-route database (run 017): a fix of one scan join that the chain
+  reordering had made on a shared buffer, now fixed in the script, and the
+  grid of this commit built in place of the floorplan's.
+* The grid puts M7 stripes over the macros, where the specification puts
+  the grid on M8 and M9 alone (`grid_layers`).
+* Detailed routing took 1 h 52 min on 12 threads, three quarters of it in
+  the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
@@ -122,6 +131,9 @@ The main ones are below.
 * Several mutants survive each draw although both draws pass their bars.
   The survivors in the trace units' scrub and pending-entry logic change
   only timing or idle outputs and have no better test yet.
-* Gate-level simulation, the scan shift simulation and the power scripts
-  are not written yet. The four-state reset simulation (`make
-  reset-xcheck`, Icarus) runs on the RTL only.
+* An access abandoned by a register-clock reset relies on the reset
+  lasting more than two core cycles; no check covers that case.
+* The scan shift simulation runs without cell delays and adds 100 ps from
+  clock to output on the scan flops, so it proves the chains' connection,
+  not their timing. The power script's activity also comes from runs
+  without delays, so glitch power is left out.
