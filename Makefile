@@ -157,8 +157,16 @@ signoff: layout
 signoff-run:
 	$(SIGNOFF) --out build/signoff/full
 
-signoff-scripts: reset-xcheck check-final scan-shift power-loads
+signoff-scripts: reset-xcheck check-final scan-shift power-loads ir-margin
 	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB)
+
+# Drop per rail at 1.25 times full load, from the whole run's drop results
+IR_RUN ?= build/signoff/full
+
+.PHONY: ir-margin
+
+ir-margin:
+	python3 scripts/ir_margin.py $(IR_RUN)
 
 check-final:
 	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final CHECK_CONFIG=flow/config.mk \

@@ -27,33 +27,40 @@ The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
 whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
 (50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
 floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test. The frozen RTL has been placed, given clock
-trees and scan, and routed globally (runs 016 and 017); the detailed
-route, the final database and the sign-off run on it are recorded in
-runs/ as they complete. The figures below name their runs. Runs 016 and
-017 were made on the RTL of this commit; their flow scripts are this
-commit's but for two steps on the global-route database described in run
-017.
+finding or a failing test. The frozen RTL has been taken to a routed
+database and GDS (runs 016 to 018) and through every check of the
+sign-off command (run 019, in six groups side by side). Function, logic,
+layout, drop and LVS checks pass; setup, hold, port-register skew, clock
+slew and data slew miss, and each miss stands in `signoff/pending`. The
+figures below name their runs, all made on the RTL of this commit. Run
+018's database comes from this commit's flow with two steps on the
+global-route database that run 017 describes. `make signoff` has not yet
+been run from a clean checkout.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +0.6 ps after the clock tree; -101.1 ps at global route (fails) | 016, 017 |
-| Mesh clock setup | no violation | +27.7 ps at global route | 017 |
-| Register clock setup | no violation | +5,009.9 ps at global route | 017 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | +10.0 ps at FF after the clock tree; -17.6 ps at FF at global route (fails) | 016, 017 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period or 30 ps | core_clk -41.2 ps, mesh_clk -88.2 ps at global route (mesh fails) | 017 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -117.6 ps on core_clk, 437 endpoints (fails); mesh_clk and reg_clk met | 019 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -21.9 ps at FF, -4.2 ps at TT, 9 endpoints (fails) | 019 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 109.3 ps, mesh_clk 80.6 ps at SS (fails) | 019 |
+| Clock pin slew | 60 ps at TT | 377.4 ps, 26 of 8,658 pins over (fails) | 019 |
+| Slew and capacitance | Liberty and SDC limits | 145 pins over 320 ps at SS (fails) | 019 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,693 at RULE_TERMS = 2 (109,932 at 3 before trimming) | 001, 016 |
-| SLVT share of cells | at most 32% | 25.6% at global route | 017 |
-| Utilization, aspect ratio | 52%, 1.6:1 | 52.0% at floorplan, core 280.368 x 175.230 um (1.600:1) | 016 |
-| Static IR drop at full load | at most 2.4% per rail (3% at 1.25x) | early analysis: VDD 0.65%, VSS 0.90%; 1.27% and 1.63% with each macro's Liberty power added | early analysis on run 016's placement |
-| Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 15.3% on the placed netlist with placement estimates (not signed off: no clock tree, no extraction) | `make power-loads` on run 016's placement |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains (13 x 614 or 615, 2 x 288, 79); `make scan-shift` flushes all 16 on the placed database | 016 |
-| Mutants | 26 of 30, 14 of 20 | both draws pass | landing check |
-| Coverage | 90% of lines and branches | 99.4% and 99.2%, the collars' fail branch excluded | landing check |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 019 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 019 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count (73,693 in the synthesis report) | 019, 016 |
+| SLVT share of cells | at most 32% | 25.6% (`make vt-share`) | 018 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.0% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 018 |
+| Routing | M1 to M7, no violation | zero router violations, 828,956 um of wire; routing and LVS checks pass | 018, 019 |
+| DRC | no class beyond a stock block's | see run 019 | 019 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | 1.45% (10.2 mV) at full load, fed at the bump points; at 1.25 times VDD 1.48%, VSS 1.82% (`make ir-margin`) | 019 |
+| Idle and partial-load power | at most 15% and 35% of full load | 11.8% and 21.4% (standard cells 4.40, 8.01 and 37.44 mW, extracted parasitics) | 018 (`make power-loads`) |
+| Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.6 mW, adding each macro's Liberty power to them | 018, 019 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains (13 x 614 or 615, 2 x 288, 79); all 16 flushed on the final netlist (`make scan-shift`) | 018 |
+| Mutants | 26 of 30, 14 of 20 | both draws pass | 019 |
+| Coverage | 90% of lines and branches | 99.4% and 99.2%, the collars' fail branch excluded | 019 |
 
 ## Use
 
@@ -76,6 +83,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make signoff` | `make layout`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make scan-shift` | flushes a pattern through all 16 chains of a database's netlist (`SCAN_DB`) in Icarus |
 | `make power-loads` | standard-cell power at full, partial and idle load from the bench runs on the final netlist, with the two ratios |
+| `make ir-margin` | drop per rail at 1.25 times full load from a sign-off run's drop results (`IR_RUN`), at most 3% |
 | `make check-final` | outline, utilization, pin sides, scan and layer checks on the final database |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty view for each corner in `build/handoff/` |
 
