@@ -38,9 +38,9 @@ the design, the test or run that covers each and its status.
        driven to X after an edge without ``ce_in``. An unknown ``we_in`` or
        ``addr_in`` corrupts no word.
      - load step 1 (ones then zeros in one word of every macro), bist
-       steps 1 and 2 (BIST_FAIL 0, every word 0). Gate-level simulation of
-       the final netlist is not run yet.
-     - open
+       steps 1 and 2 (BIST_FAIL 0, every word 0), on the RTL and on the
+       synthesized and final netlists (run 019, gatesim)
+     - closed
    * - R2
      - Group 21 reuses the last word of post bank 0 while a queued spike
        reads row 9 of that bank in the same cycle, so synapse word 1 is
@@ -113,9 +113,10 @@ the design, the test or run that covers each and its status.
      - The reset bit forces every clock gate open, and a reset lasts at
        least three cycles of its clock.
      - the ports stay low through the clear in every reset test, reset_core
-       step 2 (synapse readback after a reset in mid-sweep). Gate-level runs
-       from random flop states are not run yet.
-     - open
+       step 2 (synapse readback after a reset in mid-sweep), every run on
+       both netlists from three random flop states and from all ones
+       (run 019, gatesim)
+     - closed
    * - R8
      - A spike accepted one cycle before the epoch handshake is written after
        the counter steps and is stamped one epoch late, so under a table
@@ -154,9 +155,9 @@ the design, the test or run that covers each and its status.
      - Channels of at least 14 um, about 17 um as placed. Bank buses may
        rise to M5 over their own bank, and the link stays on M6.
      - channel width in the floorplan check (run 002, passed), global route
-       after the clock tree with no M3 or M5 overflow in the channels (not
-       run yet)
-     - open
+       after the clock tree with no overflow on any layer (run 017), detailed
+       route with no violation (run 018)
+     - closed
    * - R12
      - The packed bank row draws 40 mW at 1.25 times full load over
        15,268 um2 (2.6 W/mm2). With one feed point per bump the static drop
@@ -166,8 +167,8 @@ the design, the test or run that covers each and its status.
        bump at points across its pad.
      - early drop analysis on the placed floorplan (run 002, failed with
        196 mV on VDD and 167 mV on VSS at 0.7 V), then the sign-off ``ir``
-       check (not run yet)
-     - open
+       check (run 019, 1.45% at full load, 1.82% on VSS at 1.25 times)
+     - closed
    * - R13
      - With ``scan_en`` held at 1 in the flow's shift constraints, the timer
        passes no edge through the clock gates, so about 3,900 gated flops
@@ -177,8 +178,10 @@ the design, the test or run that covers each and its status.
        maximum delay of 6,360 ps. Only the sign-off shift mode sets it
        to 1.
      - flow constraints with ``scan_en`` free (run 002, done), sign-off
-       shift mode with hold at FF (not run yet)
-     - open
+       shift mode with hold at FF (run 019: no shift path misses; the nine
+       misses are functional D and macro input paths, which the shift mode
+       also times)
+     - closed
 
 
 2 Cases that held
