@@ -135,8 +135,8 @@ FINAL_DB = $(RESULTS)/6_final.odb
 
 # Timing repair on the routed database (with ECO=1), then fill, final
 # report and GDS. Each step runs again only when the one before it is
-# newer. The repair stops in resizer's tree building (RSZ-0074) on this
-# database, so it is left out unless asked for.
+# newer. The repair fails in the resizer on this database (RSZ-0074, or a
+# crash in its unbuffer move), so it is left out unless asked for.
 ECO ?= 0
 
 layout: route

@@ -43,18 +43,21 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair
-# The routed wires leave global routing no room to meet its congestion
-# limit on the changed nets, so the incremental step allows it; detailed
-# routing then finds its own way.
+# Not yet working on this database. With incremental global routing open,
+# the resizer built its estimates from routes it had not loaded (RSZ-0074);
+# without it, its unbuffer move crashed in the router's pin lookup
+# (signal 11 in makeBufferedNetGroute). This version times on the SPEF
+# alone and routes every net globally again after the repair; the routed
+# wires leave no room to meet the congestion limit, which detailed routing
+# does not need.
 remove_fillers
-global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 set ::leftover_parasitics none
 source flow/hold_leftovers.tcl
 detailed_placement
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Wires of the changed nets are routed again
 set changed 0

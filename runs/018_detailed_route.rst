@@ -35,7 +35,12 @@ part of this run. Its first trial stopped at the incremental global route
 database without parasitics, because ``extract_parasitics`` alone does
 not annotate the timer. Both are fixed in the script: the incremental
 route allows congestion, and each extraction is written and read back as
-a SPEF for both corners.
+a SPEF for both corners. Two later trials still failed in the resizer:
+with the incremental global route open it stopped on RSZ-0074 (``Failed
+to build tree from global routes``), and with the global route run after
+the repair instead, its unbuffer move crashed (signal 11 in
+``makeBufferedNetGroute``). ``make layout`` therefore leaves the step out
+unless ``ECO=1`` is given.
 
 =================================  ============
 Figure                             Run 018

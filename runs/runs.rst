@@ -24,5 +24,5 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 016    frozen RTL, clean synthesis    clock tree        +0.6         0           +10.0      none      none   10,245
 017    run 016 tree                   global route      -101.1       -6.99       -17.6      0         none   10,391
 018    run 017, new grid              final             -117.6       -12.74      -21.9      0         0      10,393
-019    run 018 final database         sign-off          -117.6       -12.74      -21.9      0         DRCX   10,393
+019    run 018 final database         sign-off          -117.6       -12.74      -21.9      0         0      10,393
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========

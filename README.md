@@ -30,7 +30,7 @@ floorplan. A later RTL change needs a reason from a report, a review
 finding or a failing test. The frozen RTL has been taken to a routed
 database and GDS (runs 016 to 018) and through every check of the
 sign-off command (run 019, in six groups side by side). Function, logic,
-layout, drop and LVS checks pass; setup, hold, port-register skew, clock
+layout, drop, DRC and LVS checks pass; setup, hold, port-register skew, clock
 slew and data slew miss, and each miss stands in `signoff/pending`. The
 figures below name their runs, all made on the RTL of this commit. Run
 018's database comes from this commit's flow with two steps on the
@@ -54,7 +54,7 @@ figure.
 | SLVT share of cells | at most 32% | 25.6% (`make vt-share`) | 018 |
 | Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.0% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 018 |
 | Routing | M1 to M7, no violation | zero router violations, 828,956 um of wire; routing and LVS checks pass | 018, 019 |
-| DRC | no class beyond a stock block's | see run 019 | 019 |
+| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 019 |
 | Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | 1.45% (10.2 mV) at full load, fed at the bump points; at 1.25 times VDD 1.48%, VSS 1.82% (`make ir-margin`) | 019 |
 | Idle and partial-load power | at most 15% and 35% of full load | 11.8% and 21.4% (standard cells 4.40, 8.01 and 37.44 mW, extracted parasitics) | 018 (`make power-loads`) |
 | Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.6 mW, adding each macro's Liberty power to them | 018, 019 |
@@ -79,7 +79,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
-| `make layout` | route, timing repair on the routed database (`flow/eco_route.tcl`), fill, final report and GDS |
+| `make layout` | route, fill, final report and GDS; with `ECO=1` also the timing repair on the routed database (`flow/eco_route.tcl`), which does not yet work |
 | `make signoff` | `make layout`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make scan-shift` | flushes a pattern through all 16 chains of a database's netlist (`SCAN_DB`) in Icarus |
 | `make power-loads` | standard-cell power at full, partial and idle load from the bench runs on the final netlist, with the two ratios |
@@ -117,8 +117,9 @@ The main ones are below.
   routing, which take about 250 ps each at the slow corner. Hold misses by
   21.9 ps at the fast corner on 9 endpoints, and 145 pins exceed the
   320 ps slew limit at the slow corner. The repair on the routed database
-  (`flow/eco_route.tcl`, `make layout ECO=1`) stops in the resizer
-  (RSZ-0074) and is not yet part of the flow.
+  (`flow/eco_route.tcl`, `make layout ECO=1`) fails in the resizer
+  (RSZ-0074, or a crash in its unbuffer move) and is not yet part of the
+  flow.
 * The port registers of `mesh_clk` lie up to 80.6 ps from their clock's
   mean arrival at the slow corner in the final database (run 018); the
   `core_clk` ones up to 40.1 ps.
