@@ -79,4 +79,6 @@ flushed all 16 chains (1,294 cycles), ``make power-loads`` read 37.44,
 8.01 and 4.40 mW of standard-cell power at full, partial and idle load
 (21.4% and 11.8%), ``make ir-margin`` VDD 1.48% and VSS 1.82% at 1.25
 times full load, ``make vt-share`` 25.6% SLVT, ``make check-final`` no
-failure, and ``make reset-xcheck`` passed in the landing check.
+failure, and ``make reset-xcheck`` passed in the landing check. ``make
+handoff`` wrote the LEF abstract and the slow and fast Liberty views
+beside the GDS, netlist, SPEF and SDC.
