@@ -33,9 +33,10 @@ sign-off command (run 019, in six groups side by side). Function, logic,
 layout, drop, DRC and LVS checks pass; setup, hold, port-register skew, clock
 slew and data slew miss, and each miss stands in `signoff/pending`. The
 figures below name their runs, all made on the RTL of this commit. Run
-018's database comes from this commit's flow with two steps on the
-global-route database that run 017 describes. `make signoff` has not yet
-been run from a clean checkout.
+018's database comes from this commit's flow, except that its clock-tree
+step ran before the fix of the scan join in `flow/scan_reorder.tcl` and
+its grid was rebuilt on the global-route database; run 017 describes
+both. `make signoff` has not yet been run from a clean checkout.
 
 The table below sets each target of the specification against its measured
 figure.
