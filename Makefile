@@ -18,7 +18,7 @@ RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
 LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final gds clean-flow ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
+.PHONY: synth floorplan place cts grt route final gds clean-flow clock-drift ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -71,6 +71,12 @@ check-floorplan-stray: place
 report-place: place
 	REPORT_DB=$(RESULTS)/3_3_place_gp.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
 	  $(ORFS) run RUN_SCRIPT=scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Leaf arrivals at placement and at global-route estimates, one thread
+clock-drift:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=1 DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  run RUN_SCRIPT=scripts/clock_drift.tcl RUN_LOG_NAME_STEM=clock_drift
 
 ir-early: place
 	IR_DB=$(RESULTS)/3_place.odb IR_SDC=$(RESULTS)/3_place.sdc IR_REPORT=$(REPORTS)/ir_early.rpt \
@@ -135,8 +141,10 @@ FINAL_DB = $(RESULTS)/6_final.odb
 
 # Timing repair on the routed database (with ECO=1), then fill, final
 # report and GDS. Each step runs again only when the one before it is
-# newer. The repair fails in the resizer on this database (RSZ-0074, or a
-# crash in its unbuffer move), so it is left out unless asked for.
+# newer. The repair's netlist edits (flow/eco_hold_cells.tcl) also run at
+# the tree and global-route stages; its detailed routing works on the
+# whole block and takes about as long as routing from scratch, and it has
+# not yet run to its end, so it is left out unless asked for.
 ECO ?= 0
 
 layout: route

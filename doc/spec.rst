@@ -837,9 +837,13 @@ bank row.
 The flow builds one tree per clock. The core tree carries the core flops, the
 clock gates and the ``clk`` pins of all twelve macros. The tree builder
 would put the macros on a tree of their own, clocked well ahead of the
-flops, so their clock pins are taken off before the tree is built and
-hung afterwards on the leaf nearest to each, below the gate that clocks
-the macro's unit. Leaves take at most 15 sinks within 15 um, so that few
+flops, so their clock pins are taken off before the tree is built. After
+the tree, each macro's clock pin gets a BUFx12 buffer of its own, driven
+by the net that drives the buffer of the leaf nearest to the pin, below
+the gate that clocks the macro's unit; the macro then arrives with that
+leaf's registers without loading them with its 25 fF pin. A leaf net
+drives registers and no buffer: registers that the tree builder leaves
+on a net that also drives buffers move to the nearest leaf below it. Leaves take at most 15 sinks within 15 um, so that few
 leaves reach across a synapse bank. Each macro takes the gated clock of the
 unit that owns it (sweep, post or pre), so it sees no edge while that unit
 is idle. The mesh
@@ -847,6 +851,17 @@ tree feeds the two link columns at the west and east edges and is not gated,
 since the link words carry no valid bit that the block may interpret. The
 register tree is small and sits along the south edge. Sink counts come from
 synthesis.
+
+Registers at ports are held near their clock's mean arrival (section 9.3).
+They are the registers that sign-off counts: each register that captures
+a path from an input other than a clock source, paths under
+``set_max_delay`` left out, and each startpoint in the fan-in of an output
+with an output delay. After the tree, a leaf that arrives more than 35 ps
+after its clock's mean and clocks such a register hangs its buffer one
+level higher where that level's driver lies within 60 um, and a register
+more than 25 ps off the mean moves to a leaf within 40 um, under the same
+gate and on the same side of every macro, whose registers arrive nearer
+the mean.
 
 9.2 Clock gates
 ---------------

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # eco_route.tcl  Timing repair on the routed database
 # ---------------------------------------------------------------------------
-# Reads 5_route.odb with extracted parasitics, repairs setup and hold, and
-# routes again only the nets whose pins were added, removed or moved. The
+# Reads 5_route.odb with extracted parasitics, repairs setup, hold and
+# slew, and routes again only the nets whose pins were added, removed,
+# moved or given another master. The
 # result replaces 5_route.odb; 5_3_fillcell.odb keeps the routed database
 # as it was.
 
@@ -34,7 +35,7 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -42,22 +43,48 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Repair
-# Not yet working on this database. With incremental global routing open,
-# the resizer built its estimates from routes it had not loaded (RSZ-0074);
-# without it, its unbuffer move crashed in the router's pin lookup
-# (signal 11 in makeBufferedNetGroute). This version times on the SPEF
-# alone and routes every net globally again after the repair; the routed
-# wires leave no room to meet the congestion limit, which detailed routing
-# does not need.
+# Detailed routing then works on the whole block, not only on the changed
+# nets: on run 018's database with three threads its pin access took 24
+# minutes and the first tenth of its first iteration 12 minutes (16.7 GB),
+# about as long as routing from scratch, so the same edits also run after
+# the hold repair of the clock-tree and global-route stages, where they
+# cost no routing.
+#
+# Repair by netlist edits checked on the timer, without the resizer's
+# repair: with incremental global routing open it built its estimates from
+# routes it had not loaded (RSZ-0074), and without it its unbuffer move
+# crashed in the router's pin lookup (signal 11 in makeBufferedNetGroute).
+# The edits are described in eco_hold_cells.tcl. Then the endpoints still
+# short of hold get a delay cell each, and cells are legalized with every
+# unchanged cell held in place.
+source flow/eco_hold_cells.tcl
 remove_fillers
+set existing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set existing [$inst getName] 1
+}
+global_route -start_incremental
+eco_unshare_hold_cells
+eco_shrink_hold_cells
+eco_upsize_slew
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
-repair_timing_helper
 set ::leftover_parasitics none
 source flow/hold_leftovers.tcl
+
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_touched [$inst getName]]
+      && [dict exists $existing [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+stage_report eco_placed
 
 # Wires of the changed nets are routed again
 set changed 0
@@ -72,6 +99,7 @@ dict for {name terms} [net_pins] {
   }
 }
 puts "eco_route: $changed nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {

@@ -8,6 +8,14 @@
 set leftover_cell   HB4xp67_ASAP7_75t_L
 set leftover_setup  100
 set leftover_count  0
+# Names go on from the highest already in the database, since the script
+# runs at several stages
+set leftover_next 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {hold_leftover_([0-9]+)$} [$inst getName] -> number] && $number > $leftover_next} {
+    set leftover_next $number
+  }
+}
 if {![info exists ::leftover_parasitics]} {
   set ::leftover_parasitics -placement
 }
@@ -34,8 +42,9 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     incr leftover_count
+    incr leftover_next
     insert_buffer -buffer_cell $leftover_cell -load_pins $pin \
-      -buffer_name hold_leftover_$leftover_count -net_name hold_leftover_net_$leftover_count
+      -buffer_name hold_leftover_$leftover_next -net_name hold_leftover_net_$leftover_next
     incr inserted
   }
   puts "hold_leftovers: round $round, [llength $paths] endpoints, $inserted delay cells"

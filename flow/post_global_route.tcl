@@ -16,6 +16,16 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 set ::leftover_parasitics -global_routing
 source flow/hold_leftovers.tcl
+
+# Delay cells shared with loads that do not need them, and delay cells on
+# failing setup paths, as described in eco_hold_cells.tcl; then the
+# estimates are made again and any endpoint left short of hold gets a
+# delay cell of its own
+source flow/eco_hold_cells.tcl
+eco_unshare_hold_cells
+eco_shrink_hold_cells
+estimate_parasitics -global_routing
+source flow/hold_leftovers.tcl
 global_route -start_incremental
 detailed_placement
 global_connect

@@ -6,19 +6,44 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 
-# Registers on port paths
+# Registers on port paths, as sign-off counts them: the capturing register
+# of every max path from an input that is not a clock source (paths under
+# set_max_delay left out), and every startpoint in the fan-in of an output
+# with an output delay
 proc port_registers {} {
   set found {}
-  set data_ports {nc_* ld_* mesh_* reg_*}
-  foreach path [find_timing_paths -from [get_ports -filter "direction == input" $data_ports] \
-      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_sources [get_full_name $source] 1
+    }
   }
-  foreach path [find_timing_paths -to [get_ports -filter "direction == output" $data_ports] \
-      -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {![catch {get_cells -of_objects $start} cell]} {
-      dict set found [get_full_name $cell] 1
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {![dict exists $clock_sources [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if {[$path is_path_delay] || [get_property $end is_port]} {
+      continue
+    }
+    dict set found [get_full_name [get_cells -of_objects $end]] 1
+  }
+  set outputs {}
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$path is_output_delay]} {
+      lappend outputs [get_property $path endpoint]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [get_cells -of_objects $pin]] 1
+      }
     }
   }
   return $found
