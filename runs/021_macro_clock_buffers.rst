@@ -98,3 +98,13 @@ The gated branch has two levels above its leaves, and one level-1 buffer
 drives eleven leaf buffers across 93 um; that net alone takes 127 ps at
 the slow corner. The next tree is to give such branches more levels or
 buffers along their long nets, and to judge the result at global route.
+
+The same edits first ran as the repair on the routed database of run 018
+(``flow/eco_route.tcl`` on three threads, extracted parasitics at both
+corners). They moved 114 loads back before their delay cells and removed
+18 cells, among them both cells on run 019's worst path, and resized 37
+drivers on nets over the slew limit. Its detailed routing was stopped by
+hand: pin access took 24 minutes and the first tenth of the first
+iteration 12 minutes at 16.7 GB, as long as routing the block from
+scratch, so the edits now run at the tree and global-route stages
+instead, where they need no detailed routing.
