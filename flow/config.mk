@@ -87,8 +87,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 # Leaves of 15 sinks within 15 um, so that no leaf reaches across a bank
-# channel. -balance_levels gives the free branches as many levels as the
-# ones behind the sweep and link gates, whose gate adds one.
+# channel. This OpenROAD takes -balance_levels as obsolete (CTS-0132) and
+# does nothing with it. -distance_between_buffers 30 moved each tree's
+# buffer count by two to four and changed no tree's levels (run 021), so
+# it is not set.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -sink_clustering_size 15 -sink_clustering_max_diameter 15 \
                   -buf_list BUFx12_ASAP7_75t_L

@@ -98,6 +98,10 @@ The gated branch has two levels above its leaves, and one level-1 buffer
 drives eleven leaf buffers across 93 um; that net alone takes 127 ps at
 the slow corner. The next tree is to give such branches more levels or
 buffers along their long nets, and to judge the result at global route.
+A tree built with ``-distance_between_buffers 30`` added to the tree
+builder's arguments moved each tree's buffer count by two to four and
+left every tree's number of levels as it was (load_clk's still one
+above its leaves); it was stopped after the tree step.
 
 The same edits first ran as the repair on the routed database of run 018
 (``flow/eco_route.tcl`` on three threads, extracted parasitics at both
