@@ -1020,32 +1020,33 @@ it. The sign-off modes hold ``scan_en`` at 0 in ``func`` and at 1 in
 
 The targets of the block and the margins that this plan derives are
 collected below with the measured figures and the runs that made them.
-Run 019 is the sign-off run on the final database of run 018.
+Run 020 is ``make signoff`` from a clean checkout: the routed database,
+the whole sign-off run and the project's scripts.
 
 ==========================================  ====================  ==========================  ==============
 Item                                        Target or plan        Measured                    Source
 ==========================================  ====================  ==========================  ==============
-Setup at SS 0.63 V 100 C, 5% OCV            no violation          core_clk -117.6 ps,         run 019
-                                                                  437 endpoints
-Hold at SS, TT and FF, 8 ps uncertainty     no violation          -21.9 ps at FF,             run 019
-                                                                  9 endpoints
+Setup at SS 0.63 V 100 C, 5% OCV            no violation          core_clk -43.4 ps,          run 020
+                                                                  122 endpoints
+Hold at SS, TT and FF, 8 ps uncertainty     no violation          -22.2 ps at FF,             run 020
+                                                                  10 endpoints
 Synthesized cells, trial                    about 50,000          85,384                      run 001
 Synthesized cells, RTL as built             about 50,000          73,693                      run 016
 Sweep of a full table, rated post spikes    at most 2,080 cycles  2,065                       testbench,
                                                                                               workload
 Post queue depth                            80 (73 needed)        by design
 Read-to-writeback window                    8 cycles              by design
-SLVT share of cells                         at most 32%           25.6%                       run 018
-Idle standard-cell power                    at most 15% of full   11.8% (4.40 of 37.44 mW)    run 018,
+SLVT share of cells                         at most 32%           25.8%                       run 020
+Idle standard-cell power                    at most 15% of full   12.0% (4.47 of 37.31 mW)    run 020,
                                                                                               power-loads
-Partial-load standard-cell power            at most 35% of full   21.4% (8.01 of 37.44 mW)    run 018,
+Partial-load standard-cell power            at most 35% of full   21.6% (8.05 of 37.31 mW)    run 020,
                                                                                               power-loads
-Static IR drop at full load, per rail       at most 2.4%          1.45% (10.2 mV)             run 019
-Utilization and aspect ratio                52%, 1.6 to 1         52.0% at floorplan, 53.0%   run 018
+Static IR drop at full load, per rail       at most 2.4%          1.45% (10.2 mV)             run 020
+Utilization and aspect ratio                52%, 1.6 to 1         52.0% at floorplan, 53.1%   run 020
                                                                   final, 1.600 to 1
-Channel width                               at least 14 um        16.11 to 16.54 um           run 018
-Pins north, west, east, south               313, 290, 288, 114    every pin on its edge       run 018,
+Channel width                               at least 14 um        16.11 to 16.54 um           run 020
+Pins north, west, east, south               313, 290, 288, 114    every pin on its edge       run 020,
                                                                                               check-final
-Scan chains                                 16 (13, 2, 1)         16 (13, 2, 1), all flushed  run 018,
+Scan chains                                 16 (13, 2, 1)         16 (13, 2, 1), all flushed  run 020,
                                                                                               scan-shift
 ==========================================  ====================  ==========================  ==============

@@ -12,7 +12,7 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 018, cells coloured by unit:
+The picture shows the final database of run 020, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -27,41 +27,40 @@ The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
 whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
 (50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
 floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test. The frozen RTL has been taken to a routed
-database and GDS (runs 016 to 018) and through every check of the
-sign-off command (run 019, in six groups side by side). Function, logic,
-layout, drop, DRC and LVS checks pass; setup, hold, port-register skew, clock
-slew and data slew miss, and each miss stands in `signoff/pending`. The
-figures below name their runs, all made on the RTL of this commit. Run
-018's database comes from this commit's flow, except that its clock-tree
-step ran before the fix of the scan join in `flow/scan_reorder.tcl` and
-its grid was rebuilt on the global-route database; run 017 describes
-both. `make signoff` has not yet been run from a clean checkout.
+finding or a failing test. `make signoff` has run once from a clean
+checkout of commit 2725028 (run 020): it rebuilt the routed database and
+GDS from the committed files, ran every check of the sign-off command in
+both modes at every corner, and ran the project's scripts. Function,
+logic, layout, drop, DRC and LVS checks pass; setup, hold at FF,
+port-register skew, clock slew and data slew miss, and each miss stands
+in `signoff/pending`. This commit's flow adds the clock-tree and
+delay-cell changes of run 021, which were judged at global route only
+and have not yet been routed or signed off.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -117.6 ps on core_clk, 437 endpoints (fails); mesh_clk and reg_clk met | 019 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -21.9 ps at FF, -4.2 ps at TT, 9 endpoints (fails) | 019 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 109.3 ps, mesh_clk 80.6 ps at SS (fails) | 019 |
-| Clock pin slew | 60 ps at TT | 377.4 ps, 26 of 8,658 pins over (fails) | 019 |
-| Slew and capacitance | Liberty and SDC limits | 145 pins over 320 ps at SS (fails) | 019 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -43.4 ps on core_clk, 122 endpoints, and -22.7 ps on the output nc_pre_ready (fails); met at TT and FF, and on mesh_clk and reg_clk | 020 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -22.2 ps at FF, 10 endpoints (fails); +12.7 ps at TT, +19.4 ps at SS | 020 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 112.8 ps (56 of 525 over), mesh_clk 89.5 ps (48 of 577 over) at SS (fails) | 020 |
+| Clock pin slew | 60 ps at TT | 288.3 ps, 21 of 8,658 pins over (fails) | 020 |
+| Slew and capacitance | Liberty and SDC limits | 70 pins over 320 ps at SS, one pin 0.06 fF over its capacitance limit (fails) | 020 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 019 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 019 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count (73,693 in the synthesis report) | 019, 016 |
-| SLVT share of cells | at most 32% | 25.6% (`make vt-share`) | 018 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.0% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 018 |
-| Routing | M1 to M7, no violation | zero router violations, 828,956 um of wire; routing and LVS checks pass | 018, 019 |
-| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 019 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | 1.45% (10.2 mV) at full load, fed at the bump points; at 1.25 times VDD 1.48%, VSS 1.82% (`make ir-margin`) | 019 |
-| Idle and partial-load power | at most 15% and 35% of full load | 11.8% and 21.4% (standard cells 4.40, 8.01 and 37.44 mW, extracted parasitics) | 018 (`make power-loads`) |
-| Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.6 mW, adding each macro's Liberty power to them | 018, 019 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains (13 x 614 or 615, 2 x 288, 79); all 16 flushed on the final netlist (`make scan-shift`) | 018 |
-| Mutants | 26 of 30, 14 of 20 | both draws pass | 019 |
-| Coverage | 90% of lines and branches | 99.4% and 99.2%, the collars' fail branch excluded | 019 |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 020 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 020 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside | 020 |
+| SLVT share of cells | at most 32% | 25.8% (`make vt-share`) | 020 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.1% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 020 |
+| Routing | M1 to M7, no violation | zero router violations, 822,087 um of wire; routing and LVS checks pass | 020 |
+| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 020 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 1.45% (10.2 mV), VDD 1.35% at full load, fed at the bump points; at 1.25 times VDD 1.69%, VSS 1.82% (`make ir-margin`) | 020 |
+| Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.47, 8.05 and 37.31 mW, extracted parasitics) | 020 (`make power-loads`) |
+| Total power at full load | estimate | 81.3 mW with the stated SRAM figures (44 mW); sign-off reads 109.5 mW, adding each macro's Liberty power to them | 020 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 020 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 14 of 20 | 020 |
+| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 020 |
 
 ## Use
 
@@ -113,27 +112,31 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Timing is not met on the routed database (run 019). Setup misses by
-  117.6 ps at the slow corner on 437 endpoints, mostly paths into the
-  synapse banks' write data that carry HB4 hold cells placed before
-  routing, which take about 250 ps each at the slow corner. Hold misses by
-  21.9 ps at the fast corner on 9 endpoints, and 145 pins exceed the
-  320 ps slew limit at the slow corner. The repair on the routed database
-  (`flow/eco_route.tcl`, `make layout ECO=1`) fails in the resizer
-  (RSZ-0074, or a crash in its unbuffer move) and is not yet part of the
-  flow.
-* The port registers of `mesh_clk` lie up to 80.6 ps from their clock's
-  mean arrival at the slow corner in the final database (run 018); the
-  `core_clk` ones up to 40.1 ps.
-* `make signoff` has not yet run from a clean checkout. The database of
-  run 018 was made by this commit's flow with two steps on the
-  global-route database (run 017): a fix of one scan join that the chain
-  reordering had made on a shared buffer, now fixed in the script, and the
-  grid of this commit built in place of the floorplan's.
+* Timing is not met on the routed database of run 020. Setup misses by
+  43.4 ps at the slow corner on 122 endpoints, and the output
+  `nc_pre_ready` by 22.7 ps; hold misses by 22.2 ps at the fast corner on
+  10 endpoints; 70 pins exceed the 320 ps slew limit at the slow corner.
+  Nothing repairs the routed database yet: the repair
+  (`flow/eco_route.tcl`, `make layout ECO=1`) made its netlist edits on
+  run 018's database, but its detailed routing works on the whole block,
+  took as long as routing from scratch, and was stopped before its end
+  (run 021).
+* The flow of this commit undoes delay cells that hold repair shared with
+  loads that did not need them, and gives each macro clock pin its own
+  buffer (run 021: setup at global route -25.5 ps against -101.1 ps on the
+  same placement). These changes have not yet been routed.
+* Port registers lie up to 112.8 ps (core_clk) and 89.5 ps (mesh_clk) from
+  their clock's mean arrival at the slow corner (run 020), against 45.5
+  and 50 ps. The tree's placement estimates put the late branches over
+  100 ps earlier than global routing does: one level-1 buffer of the load
+  port's gated clock drives eleven leaf buffers across 93 um (run 021).
+  `make clock-drift` lists the leaves that move most.
+* 21 register clock pins exceed the 60 ps clock slew limit at TT (run
+  020, worst 288.3 ps).
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
-* Detailed routing took 1 h 52 min on 12 threads, three quarters of it in
-  the first three iterations.
+* Detailed routing took 2 h 04 min on 12 threads in run 020 (1 h 52 min
+  in run 018), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
