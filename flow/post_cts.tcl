@@ -4,13 +4,13 @@
 
 set block [ord::get_db_block]
 
-# Macro clock pins
-# Each goes onto the leaf net, below its old net, whose driver is nearest.
-# Only buffers are followed, so a macro never lands behind an inverter. A
-# leaf net drives sinks and no buffer: the tree builder leaves a register
-# or two on nets that also drive a level of buffers, where the wire is
-# long and the slew high (run 019: 377 ps at TT on a register on a
-# fifth-level net of sweep_clk), and such nets are not used.
+# Leaf nets
+# The leaves below a net are found by following buffers only, so a macro
+# or a register never lands behind an inverter. A leaf net drives sinks
+# and no buffer: the tree builder leaves a register or two on nets that
+# also drive a level of buffers, where the wire is long and the slew high
+# (run 019: 377 ps at TT on a register on a fifth-level net of
+# sweep_clk), and such nets are not used.
 proc buffer_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
