@@ -3,10 +3,12 @@
 # ---------------------------------------------------------------------------
 # repair_timing -hold can stop with a few endpoints short (RSZ-0064). Each
 # one left gets an HB4 delay cell in front of its pin, as long as the pin
-# keeps 100 ps of setup slack at the slow corner.
+# keeps 260 ps of setup slack. HB4xp67 cells took 241 and 269 ps at the
+# slow corner on run 019's worst setup path (R flavour, extracted), so the
+# 100 ps of the first version could turn a hold miss into a setup miss.
 
 set leftover_cell   HB4xp67_ASAP7_75t_L
-set leftover_setup  100
+set leftover_setup  260
 set leftover_count  0
 # Names go on from the highest already in the database, since the script
 # runs at several stages
