@@ -4,74 +4,9 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets
-# The leaves below a net are found by following buffers only, so a macro
-# or a register never lands behind an inverter. A leaf net drives sinks
-# and no buffer: the tree builder leaves a register or two on nets that
-# also drive a level of buffers, where the wire is long and the slew high
-# (run 019: 377 ps at TT on a register on a fifth-level net of
-# sweep_clk), and such nets are not used.
-proc buffer_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc leaf_nets {net} {
-  set leaves {}
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach current $front {
-      set has_sinks 0
-      set has_buffers 0
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match {BUF*} [$master getName]]} {
-          set has_buffers 1
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } else {
-          set has_sinks 1
-        }
-      }
-      if {$has_sinks && !$has_buffers} {
-        lappend leaves $current
-      }
-    }
-    set front $next
-  }
-  return $leaves
-}
-
-proc nearest_leaf {net x y} {
-  set best ""
-  set best_distance inf
-  foreach leaf [leaf_nets $net] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  return $best
-}
+# Leaf nets, clock gates, macro crossings and the balance of port
+# registers: clock_balance.tcl
+source flow/clock_balance.tcl
 
 # Registers on nets that also drive buffers move to the nearest leaf net
 # below them
@@ -137,60 +72,15 @@ dict for {inst_name net_name} $::macro_clock_nets {
 
 # Port registers near the mean arrival
 # Port budgets count from the mean clock arrival, and sign-off holds each
-# register on a port path to a few tens of ps of it. A register more than
-# 25 ps off moves to a leaf net within 40 um, under the same clock gate and
-# on the same side of every macro, whose sinks arrive nearer the mean. A leaf takes at most four of them,
-# so that the added load does not make it late in turn.
+# register on a port path to a few tens of ps of it: late leaves first,
+# then single registers (balance_registers in clock_balance.tcl).
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(QUENDAR_SDC)
 source flow/stage_report.tcl
 
-proc gate_of {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
-      return [$cell getName]
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-
 set ::port_registers [port_registers]
-
-set reach [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-
-# A move must not take a clock wire across a macro, where M2 to M4 are
-# blocked and M6 carries the mesh link
-set ::macro_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc crosses_macro {x0 y0 x1 y1} {
-  set left [expr {min($x0, $x1)}]
-  set right [expr {max($x0, $x1)}]
-  set bottom [expr {min($y0, $y1)}]
-  set top [expr {max($y0, $y1)}]
-  foreach box $::macro_boxes {
-    lassign $box box_left box_bottom box_right box_top
-    if {$left < $box_right && $right > $box_left && $bottom < $box_top && $top > $box_bottom} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Late leaves
 # A leaf net whose sinks arrive over 35 ps after the mean and which clocks
@@ -202,27 +92,6 @@ proc crosses_macro {x0 y0 x1 y1} {
 # no earlier leaf within reach of their registers.
 set lifted_leaves 0
 set lift_reach [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-# {mean, {leaf net {arrivals}}, {leaf net with a port register 1}} of one
-# clock's registers at the slow corner
-proc leaf_arrivals {pins} {
-  set sum 0.0
-  set leaves {}
-  set has_port {}
-  dict for {pin corners} $pins {
-    set time [dict get $corners slow]
-    set sum [expr {$sum + $time}]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      set net [[$inst findITerm CLK] getNet]
-      dict lappend leaves $net $time
-      if {[dict exists $::port_registers [sta::get_full_name [$pin instance]]]} {
-        dict set has_port $net 1
-      }
-    }
-  }
-  return [list [expr {$sum / [dict size $pins]}] $leaves $has_port]
-}
-
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   lassign [leaf_arrivals $pins] mean leaves has_port
   dict for {net times} $leaves {
@@ -260,62 +129,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 puts "leaf: $lifted_leaves late leaves lifted a level"
 estimate_parasitics -placement
 
-set moved 0
-set taken {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  # Mean arrival, and the arrival of each leaf net, at the slow corner
-  lassign [leaf_arrivals $pins] mean leaves
-  set leaf_times {}
-  dict for {net times} $leaves {
-    if {[buffer_loads $net] == 0} {
-      dict set leaf_times $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-  }
-
-  dict for {pin corners} $pins {
-    set offset [expr {[dict get $corners slow] - $mean}]
-    set name [sta::get_full_name [$pin instance]]
-    if {abs($offset) < 25e-12 || ![dict exists $::port_registers $name]} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    set gate [gate_of $net]
-    lassign [$inst getLocation] x y
-    set best $net
-    set best_offset [expr {abs($offset)}]
-    dict for {leaf time} $leaf_times {
-      set driver [$leaf getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach || [crosses_macro $x $y $leaf_x $leaf_y]} {
-        continue
-      }
-      if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= 4} {
-        continue
-      }
-      if {abs($time - $mean) < $best_offset - 10e-12 && [gate_of $leaf] eq $gate} {
-        set best $leaf
-        set best_offset [expr {abs($time - $mean)}]
-      }
-    }
-    if {$best ne $net} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-      dict incr taken $best
-      incr moved
-      puts [format "balance: %s from %.1f to %.1f ps off the %s mean, on %s" [$inst getName] \
-        [expr {$offset * 1e12}] [expr {([dict get $leaf_times $best] - $mean) * 1e12}] $clock [$best getName]]
-    }
-  }
-}
-puts "balance: $moved port registers moved"
+balance_registers balance
 
 source flow/scan_reorder.tcl
 
@@ -340,3 +154,6 @@ global_connect
 
 estimate_parasitics -placement
 stage_report cts
+
+# Port registers balanced again on global-route estimates
+source flow/balance_grt.tcl

@@ -6,7 +6,11 @@
 # short on scan paths. The same steps run here with the delay cells freed.
 
 estimate_parasitics -global_routing
-repair_design_helper
+
+# Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
+# slew limit at SS after extraction, most of them by 5 to 15%, and one
+# output 0.06 fF over its capacitance limit
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
