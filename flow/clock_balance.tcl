@@ -478,3 +478,30 @@ proc delay_leaves {threshold tag} {
   puts "$tag: $inserted delay buffers put in"
   return $inserted
 }
+
+# The balance on global-route estimates, with the block routed globally:
+# leaf buffers moved or delayed until their port registers lie within 20
+# ps of the mean at both corners, in up to eight rounds, each rerouting
+# the nets it changed, then single registers moved to nearer leaves
+proc balance_rounds {tag} {
+  for {set round 0} {$round < 8} {incr round} {
+    global_route -start_incremental
+    set moved [balance_leaves 20.0 ${tag}_leaves]
+    set inserted 0
+    if {$moved == 0} {
+      set inserted [delay_leaves 20.0 ${tag}_leaves]
+      if {$inserted} {
+        detailed_placement
+      }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$moved == 0 && $inserted == 0} {
+      break
+    }
+  }
+  global_route -start_incremental
+  balance_registers ${tag}_registers
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}

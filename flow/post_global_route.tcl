@@ -7,6 +7,33 @@
 
 estimate_parasitics -global_routing
 
+# Port registers balanced again on this global route, which repair and
+# detailed routing follow (clock_balance.tcl). The tree stage balanced
+# them on a global route of its own, but the route made afresh here
+# differs on the long clock nets: in run 022 the port registers went from
+# 29.6 ps (core_clk) and 28.0 ps (mesh_clk) off the mean at the end of the
+# tree stage to 62.4 and 80.4 ps at the end of this stage, the mesh
+# clock's leaves by the west edge by some 50 ps. After the balance's
+# database edits the resizer's commands stop with EST-0104 (inconsistent
+# parasitics state) until the estimates are made from placement and then
+# from the global route again.
+#
+# This balance runs only with GRT_BALANCE=1 on make's command line. It
+# has run, on a global route of run 022's tree, up to the start of the
+# repair that follows it, and left the port registers at most 45.4 ps
+# (core_clk) and 23.7 ps (mesh_clk) off the mean at the slow corner
+# (run 022's own stage ended at 62.4 and 80.4 ps without it); no database
+# made with it has been routed yet.
+source flow/stage_report.tcl
+if {[info exists ::env(GRT_BALANCE)] && $::env(GRT_BALANCE) eq "1"} {
+  source flow/clock_balance.tcl
+  set ::port_registers [port_registers]
+  balance_rounds grt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  stage_report grt_balanced
+}
+
 # Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
 # slew limit at SS after extraction, most of them by 5 to 15%, and one
 # output 0.06 fF over its capacitance limit
