@@ -12,7 +12,7 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 020, cells coloured by unit:
+The picture shows the final database of run 022, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -30,23 +30,27 @@ floorplan. A later RTL change needs a reason from a report, a review
 finding or a failing test. `make signoff` has run once from a clean
 checkout of commit 2725028 (run 020): it rebuilt the routed database and
 GDS from the committed files, ran every check of the sign-off command in
-both modes at every corner, and ran the project's scripts. Function,
-logic, layout, drop, DRC and LVS checks pass; setup, hold at FF,
-port-register skew, clock slew and data slew miss, and each miss stands
-in `signoff/pending`. This commit's flow adds the clock-tree and
-delay-cell changes of run 021, which were judged at global route only
-and have not yet been routed or signed off.
+both modes at every corner, and ran the project's scripts. Run 022 routed
+the flow of commit c55cb92, which balances the port registers on
+global-route estimates at the end of the tree stage, and ran the whole
+sign-off command and the project's scripts on it; its tree stage's last
+step ran in a session of its own on the saved tree database (see its
+record). Function, logic, layout, drop, DRC and LVS checks pass; setup,
+hold, port-register skew, one clock pin's slew and data slew miss, and
+each miss stands in `signoff/pending`. This commit's flow is that of run
+022, with a second balance at the global-route stage behind
+`GRT_BALANCE=1`, not yet routed.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -43.4 ps on core_clk, 122 endpoints, and -22.7 ps on the output nc_pre_ready (fails); met at TT and FF, and on mesh_clk and reg_clk | 020 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -22.2 ps at FF, 10 endpoints (fails); +12.7 ps at TT, +19.4 ps at SS | 020 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 112.8 ps (56 of 525 over), mesh_clk 89.5 ps (48 of 577 over) at SS (fails) | 020 |
-| Clock pin slew | 60 ps at TT | 288.3 ps, 21 of 8,658 pins over (fails) | 020 |
-| Slew and capacitance | Liberty and SDC limits | 70 pins over 320 ps at SS, one pin 0.06 fF over its capacitance limit (fails) | 020 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -49.8 ps on core_clk, 90 endpoints, and -21.4 ps on the output ld_rsp_valid (fails); met at TT and FF, and on mesh_clk and reg_clk | 022 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -15.6 ps at FF, 30 endpoints; -3.3 ps at SS and -2.2 ps at TT on two input-port paths (fails) | 022 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 55.1 ps (22 of 527 over), mesh_clk 67.9 ps (21 of 577 over) at SS (fails; run 020: 112.8 and 89.5 ps) | 022 |
+| Clock pin slew | 60 ps at TT | 60.9 ps, 1 of 8,658 pins over (fails; run 020: 288.3 ps, 21 pins) | 022 |
+| Slew and capacitance | Liberty and SDC limits | 10 pins over 320 ps at SS (worst 736.1 ps), one pin 0.88 fF over its capacitance limit (fails; run 020: 70 pins) | 022 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
 | Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 020 (gatesim) |
 | Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 020 |
@@ -112,31 +116,30 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Timing is not met on the routed database of run 020. Setup misses by
-  43.4 ps at the slow corner on 122 endpoints, and the output
-  `nc_pre_ready` by 22.7 ps; hold misses by 22.2 ps at the fast corner on
-  10 endpoints; 70 pins exceed the 320 ps slew limit at the slow corner.
-  Nothing repairs the routed database yet: the repair
-  (`flow/eco_route.tcl`, `make layout ECO=1`) made its netlist edits on
-  run 018's database, but its detailed routing works on the whole block,
-  took as long as routing from scratch, and was stopped before its end
-  (run 021).
-* The flow of this commit undoes delay cells that hold repair shared with
-  loads that did not need them, and gives each macro clock pin its own
-  buffer (run 021: setup at global route -25.5 ps against -101.1 ps on the
-  same placement). These changes have not yet been routed.
-* Port registers lie up to 112.8 ps (core_clk) and 89.5 ps (mesh_clk) from
-  their clock's mean arrival at the slow corner (run 020), against 45.5
-  and 50 ps. The tree's placement estimates put the late branches over
-  100 ps earlier than global routing does: one level-1 buffer of the load
-  port's gated clock drives eleven leaf buffers across 93 um (run 021).
-  `make clock-drift` lists the leaves that move most.
-* 21 register clock pins exceed the 60 ps clock slew limit at TT (run
-  020, worst 288.3 ps).
+* Timing is not met on the routed database of run 022. Setup misses by
+  49.8 ps at the slow corner on 90 endpoints, and the output
+  `ld_rsp_valid` by 21.4 ps; hold misses by 15.6 ps at the fast corner on
+  30 endpoints that hold repair left for their tight setup, and by 3.3 ps
+  at SS on two input-port paths; 10 pins exceed the 320 ps slew limit
+  (worst 736.1 ps on a mesh link flop's D pin). Nothing repairs the
+  routed database yet: the repair (`flow/eco_route.tcl`, `make layout
+  ECO=1`) made its netlist edits on run 018's database, but its detailed
+  routing works on the whole block, took as long as routing from
+  scratch, and was stopped before its end (run 021).
+* Port registers lie up to 55.1 ps (core_clk) and 67.9 ps (mesh_clk) from
+  their clock's mean arrival at the slow corner (run 022), against 45.5
+  and 50 ps. The tree stage balances them on a global route of its own
+  (29.6 and 28.0 ps there), but the global-route stage routes afresh and
+  the long clock nets take other paths (62.4 and 80.4 ps at its end). A
+  second balance on that stage's own route (`GRT_BALANCE=1`) left 45.4
+  and 23.7 ps before repair and has not been routed; the core clock's
+  latest leaves have no earlier net within reach.
+* One register clock pin exceeds the 60 ps clock slew limit at TT by
+  0.9 ps (run 022).
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
-* Detailed routing took 2 h 04 min on 12 threads in run 020 (1 h 52 min
-  in run 018), most of it in the first three iterations.
+* Detailed routing took 1 h 54 min on 12 threads in run 022 (2 h 04 min
+  in run 020), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
