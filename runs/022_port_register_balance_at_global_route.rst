@@ -118,11 +118,19 @@ electrical     70 slew pins at SS, worst        10 slew pins at SS, worst
                its capacitance limit            D); one pin 0.88 fF over
 =============  ===============================  ===============================
 
-The other checks that had finished when this record was written passed:
-design, bench, coverage, equiv, size, structure, placement, parasitics,
-grid, corners, crossings, gatesim (both netlists, BIST of all twelve
-macros), power, lvs, ir, macros, exceptions, constrained and sdc. The
-project's scripts passed: reset-xcheck, check-final (0 failures, M7 supply
+The run took 28 minutes and ended::
+
+  SIGNOFF OPEN quendar_spe (not signed off): 25 passed; open: slack,
+  clocks, electrical, record; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+Passed: lock, design, bench, coverage, mutants, gatesim (both netlists,
+BIST of all twelve macros), size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power (109.7 mW), ir, lvs, drc (105 of
+522 windows), corners, parasitics, sdc, constrained, exceptions and goals
+(2,065 sweep cycles). ``make ir-margin`` on its drop results passed (VDD
+1.65%, VSS 1.82% at 1.25 times full load). The project's other scripts
+passed: reset-xcheck, check-final (0 failures, M7 supply
 stripes only over the macros, 677.9 um2), scan-shift (16 chains in 1,294
 cycles), power-loads (standard cells 37.58 mW full, 8.11 mW partial
 (21.6%), 4.52 mW idle (12.0%); 81.6 mW with the stated SRAM figures,

@@ -59,7 +59,7 @@ figure.
 | Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.1% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 020 |
 | Routing | M1 to M7, no violation | zero router violations, 822,087 um of wire; routing and LVS checks pass | 020 |
 | DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 020 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 1.45% (10.2 mV), VDD 1.35% at full load, fed at the bump points; at 1.25 times VDD 1.69%, VSS 1.82% (`make ir-margin`) | 020 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 10.2 mV, VDD 9.3 mV at full load, fed at the bump points; at 1.25 times VDD 1.65%, VSS 1.82% (`make ir-margin`) | 022 |
 | Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.47, 8.05 and 37.31 mW, extracted parasitics) | 020 (`make power-loads`) |
 | Total power at full load | estimate | 81.3 mW with the stated SRAM figures (44 mW); sign-off reads 109.5 mW, adding each macro's Liberty power to them | 020 |
 | Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 020 |
