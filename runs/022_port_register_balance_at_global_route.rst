@@ -160,7 +160,24 @@ a fresh global route of that stage's database or of the tree database:
   off the mean, and ``repair_design`` ran. The run was stopped there to
   leave the cores to detailed routing.
 
-The flow keeps this second balance behind ``GRT_BALANCE=1`` until a
-database made with it has been routed. The core clock's last late leaves
+The whole global-route stage with ``GRT_BALANCE=1`` then ran on run
+022's tree (``make grt FLOW_VARIANT=r023 NUM_CORES=3 GRT_BALANCE=1``,
+80 min beside detailed routing and sign-off). Its balance made 22 leaf
+moves, three delay buffers and 17 register moves, and the stage ended:
+
+=====================================  ==================  ==================
+Figure                                 Run 022 (without)   With GRT_BALANCE=1
+=====================================  ==================  ==================
+Setup, core_clk                        -23.7 ps            -29.7 ps
+TNS                                    -1.03 ns            -0.30 ns
+Hold at FF, core_clk                   -11.0 ps            -28.1 ps
+Port registers, core_clk (SS / FF)     +62.4 / +52.6 ps    +29.5 / +22.1 ps
+Port registers, mesh_clk (SS / FF)     +80.4 / +73.8 ps    +32.6 / +25.3 ps
+Cells                                  76,465              76,575
+=====================================  ==================  ==================
+
+It has not been routed. The flow keeps this second balance behind
+``GRT_BALANCE=1`` until a database made with it has been routed and
+extracted. The core clock's last late leaves
 (``core_clk_regs``) have no earlier net within 60 um, so the balance
 alone leaves them near the bound.

@@ -131,9 +131,9 @@ The main ones are below.
   and 50 ps. The tree stage balances them on a global route of its own
   (29.6 and 28.0 ps there), but the global-route stage routes afresh and
   the long clock nets take other paths (62.4 and 80.4 ps at its end). A
-  second balance on that stage's own route (`GRT_BALANCE=1`) left 45.4
-  and 23.7 ps before repair and has not been routed; the core clock's
-  latest leaves have no earlier net within reach.
+  second balance on that stage's own route (`GRT_BALANCE=1`) ended the
+  global-route stage at 29.5 and 32.6 ps, with setup -29.7 ps and hold
+  -28.1 ps at FF there (run 022's record); it has not been routed.
 * One register clock pin exceeds the 60 ps clock slew limit at TT by
   0.9 ps (run 022).
 * The grid puts M7 stripes over the macros, where the specification puts
