@@ -162,8 +162,8 @@ a fresh global route of that stage's database or of the tree database:
 
 The whole global-route stage with ``GRT_BALANCE=1`` then ran on run
 022's tree (``make grt FLOW_VARIANT=r023 NUM_CORES=3 GRT_BALANCE=1``,
-80 min beside detailed routing and sign-off). Its balance made 22 leaf
-moves, three delay buffers and 17 register moves, and the stage ended:
+80 min beside detailed routing and sign-off). Its balance made 17 leaf
+moves, seven delay buffers and 17 register moves, and the stage ended:
 
 =====================================  ==================  ==================
 Figure                                 Run 022 (without)   With GRT_BALANCE=1
