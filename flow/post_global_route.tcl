@@ -34,6 +34,15 @@ if {[info exists ::env(GRT_BALANCE)] && $::env(GRT_BALANCE) eq "1"} {
   stage_report grt_balanced
 }
 
+# Port budgets count from the register nearest its clock's mean arrival,
+# which the SDC chooses on the tree it finds; it is read again on this
+# route. The tree stage's choice (g_lane[0].u_lane/product_s3[0][21])
+# stayed in run 022's database to the end, where sign-off chose
+# u_regs/pre_decay[71]: sign-off read hold at SS -3.3 ps from scan_in[5],
+# and the flow's final report no hold under +23.8 ps at the slow corner.
+set ::clock_tree_built 1
+read_sdc $::env(QUENDAR_SDC)
+
 # Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
 # slew limit at SS after extraction, most of them by 5 to 15%, and one
 # output 0.06 fF over its capacitance limit
@@ -57,6 +66,16 @@ eco_unshare_hold_cells
 eco_shrink_hold_cells
 estimate_parasitics -global_routing
 source flow/hold_leftovers.tcl
+
+# Slew and capacitance once more: setup repair removes buffers without
+# regard to the slew it leaves. In run 022 it removed place10960 from a
+# 208 um net along the mesh link's row, and its BUFx3 then drove the
+# link flop w_out[72] directly: 736 ps at the D pin at SS against the
+# 320 ps limit, the worst slew of the block. In run 024's global-route
+# stage this repair found 10 nets over the limit and put in 15 buffers.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_connect
