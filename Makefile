@@ -145,6 +145,10 @@ FINAL_DB = $(RESULTS)/6_final.odb
 # the tree and global-route stages; its detailed routing works on the
 # whole block and takes about as long as routing from scratch, and it has
 # not yet run to its end, so it is left out unless asked for.
+#
+# Threshold-voltage swaps on the routed database (flow/eco_vt.tcl) run in
+# every layout: they change masters only, within one footprint, so no
+# wire is routed again.
 ECO ?= 0
 
 layout: route
@@ -154,7 +158,10 @@ layout: route
 	else \
 	  touch -r $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.done; \
 	fi
-	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_4_eco.done || $(ORFS) do-finish do-gds
+	test $(RESULTS)/5_5_eco_vt.done -nt $(RESULTS)/5_4_eco.done || \
+	  { $(ORFS) run RUN_SCRIPT=flow/eco_vt_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract && \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && touch $(RESULTS)/5_5_eco_vt.done; }
+	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_5_eco_vt.done || $(ORFS) do-finish do-gds
 
 signoff: layout
 	status=0; \

@@ -1,0 +1,252 @@
+# ---------------------------------------------------------------------------
+# eco_vt.tcl  Threshold-voltage swaps on the routed database
+# ---------------------------------------------------------------------------
+# Reads 5_route.odb with its extracted parasitics (eco_vt_extract.tcl)
+# and swaps cells on failing
+# paths for another flavour of the same cell: SLVT on setup misses, RVT on
+# hold misses. The three flavours of an ASAP7 cell share footprint, pins
+# and routing, so no wire changes and no routing runs again; only the
+# masters change, which the final stage's GDS then streams.
+#
+# Each swap is kept only if the timer, at both corners, still finds the
+# other check met through the swapped cell's output: hold at least
+# eco_vt_hold_margin for a swap to SLVT, setup at least
+# eco_vt_setup_margin for a swap to RVT. Cells of the clock network,
+# macros, taps and fill are never swapped, and swaps to SLVT stop before
+# the SLVT share passes eco_vt_slvt_limit (the specification allows 32%).
+#
+# On run 023's routed database (the flow's own extraction) it took setup
+# at the slow corner from -42.7 to +5.1 ps with 111 cells to SLVT (share
+# 25.7 to 25.8%), and hold at the fast corner from -11.9 to -8.2 ps with
+# 10 cells to RVT; an input-port hold path (scan_in[5], -5.0 ps at the
+# slow corner) has no cell left to slow down.
+# The result replaces 5_route.odb; 5_3_fillcell.odb keeps the routed
+# database as it was.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source flow/stage_report.tcl
+
+set ::eco_vt_setup_margin 5.0
+set ::eco_vt_hold_margin  5.0
+set ::eco_vt_slvt_limit   30.0
+set ::eco_vt_rounds       6
+
+# Parasitics extracted by eco_vt_extract.tcl in a session of its own
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_vt.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_5_eco_vt.spef
+
+# The SDC chooses the register that port budgets count from on the tree
+# it finds, so it is read again on the extracted tree, as in
+# post_global_route.tcl
+set ::clock_tree_built 1
+read_sdc $::env(QUENDAR_SDC)
+stage_report eco_vt_before
+
+# Flavour counts as scripts/vt_share.tcl makes them
+proc eco_vt_counts {} {
+  set counts [dict create SL 0 L 0 R 0 other 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+        || [string match TAPCELL* $name] || [string match FILLER* $name]
+        || [string match DECAP* $name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+      dict incr counts $flavour
+    } else {
+      dict incr counts other
+    }
+  }
+  return $counts
+}
+
+proc eco_vt_share {counts} {
+  return [expr {100.0 * [dict get $counts SL] / [tcl::mathop::+ {*}[dict values $counts]]}]
+}
+
+# Instances of the clock network: cells that drive a net the tree builder
+# marked as a clock net, clock gates, and the tree's buffers by name
+set ::eco_vt_clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set clock [expr {[string match ICG* [[$inst getMaster] getName]]
+    || [regexp {^(clkbuf|clkload|delaybuf)} [lindex [split $name /] end]]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
+    dict set ::eco_vt_clock_cells $name 1
+  }
+}
+puts "eco_vt: [dict size $::eco_vt_clock_cells] cells of the clock network left alone"
+
+# The cell of another flavour, or "" if the library has none
+proc eco_vt_target {inst flavour} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem current] || $current eq $flavour} {
+    return ""
+  }
+  set target "$stem$flavour"
+  if {[llength [get_lib_cells -quiet */$target]] == 0} {
+    return ""
+  }
+  return $target
+}
+
+# Cells that drive the data path of a timing path, with their stage delay
+# (ps), largest first
+proc eco_vt_path_cells {path} {
+  set cells {}
+  set last ""
+  set start [get_full_name [get_property $path startpoint]]
+  set data 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {!$data} {
+      set data [expr {[get_full_name $pin] eq $start}]
+    } elseif {[get_property $pin direction] eq "output"} {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {![dict exists $::eco_vt_clock_cells [$db_inst getName]] && ![[$db_inst getMaster] isBlock]} {
+        lappend cells [list $name $pin [expr {$arrival - $last}]]
+      }
+    }
+    set last $arrival
+  }
+  return [lsort -real -decreasing -index 2 $cells]
+}
+
+# Swap, and undo unless the other check keeps its margin at the output
+proc eco_vt_try {name pin flavour} {
+  set inst [get_cells $name]
+  set target [eco_vt_target $inst $flavour]
+  if {$target eq ""} {
+    return 0
+  }
+  set old [get_property $inst ref_name]
+  if {$flavour eq "SL"} {
+    set before [get_property $pin slack_min]
+  } else {
+    set before [get_property $pin slack_max]
+  }
+  replace_cell $inst $target
+  if {$flavour eq "SL"} {
+    set after [get_property $pin slack_min]
+    set margin $::eco_vt_hold_margin
+  } else {
+    set after [get_property $pin slack_max]
+    set margin $::eco_vt_setup_margin
+  }
+  if {$after < $margin && $after < $before} {
+    replace_cell $inst $old
+    return 0
+  }
+  puts "eco_vt: $name $old -> $target"
+  regexp {_(SL|L|R)$} $old -> from
+  dict incr ::eco_vt_flavours $from -1
+  dict incr ::eco_vt_flavours $flavour
+  return 1
+}
+
+proc eco_vt_endpoint_slack {end delay} {
+  lassign $end name is_port
+  set object [expr {$is_port ? [get_ports $name] : [get_pins $name]}]
+  if {$delay eq "max"} {
+    return [get_property $object slack_max]
+  }
+  return [get_property $object slack_min]
+}
+
+# Failing paths as endpoint names and cell lists: a path goes stale with
+# the first swap, so everything is read from it first.
+proc eco_vt_failing {delay limit} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $limit \
+      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_property $path endpoint]
+    set cells {}
+    foreach cell [eco_vt_path_cells $path] {
+      lassign $cell name pin
+      lappend cells [list $name [get_full_name $pin]]
+    }
+    lappend found [list [list [get_full_name $end] [get_property $end is_port]] $cells]
+  }
+  return $found
+}
+
+set ::eco_vt_flavours [eco_vt_counts]
+puts [format "eco_vt: SLVT share %.1f%% before" [eco_vt_share $::eco_vt_flavours]]
+
+# Setup misses: cells on each failing path to SLVT, largest stage first,
+# until the path's endpoint keeps the margin
+set ::eco_vt_to_sl 0
+for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
+  set failing [eco_vt_failing max $::eco_vt_setup_margin]
+  set swapped 0
+  set full 0
+  foreach entry $failing {
+    lassign $entry end cells
+    if {[eco_vt_share $::eco_vt_flavours] >= $::eco_vt_slvt_limit} {
+      set full 1
+      break
+    }
+    foreach cell $cells {
+      if {[eco_vt_endpoint_slack $end max] >= $::eco_vt_setup_margin} {
+        break
+      }
+      lassign $cell name pin
+      incr swapped [eco_vt_try $name [get_pins $pin] SL]
+    }
+  }
+  incr ::eco_vt_to_sl $swapped
+  puts "eco_vt: setup round $round, [llength $failing] endpoints under the margin, $swapped cells to SLVT"
+  if {$swapped == 0 || $full} {
+    break
+  }
+}
+
+# Hold misses: cells on each failing path to RVT, largest stage first
+set ::eco_vt_to_r 0
+for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
+  set failing [eco_vt_failing min 0]
+  set swapped 0
+  foreach entry $failing {
+    lassign $entry end cells
+    foreach cell $cells {
+      if {[eco_vt_endpoint_slack $end min] >= 0} {
+        break
+      }
+      lassign $cell name pin
+      incr swapped [eco_vt_try $name [get_pins $pin] R]
+    }
+  }
+  incr ::eco_vt_to_r $swapped
+  puts "eco_vt: hold round $round, [llength $failing] endpoints short, $swapped cells to RVT"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+set counts [eco_vt_counts]
+puts [format "eco_vt: %d cells to SLVT, %d to RVT, SLVT share %.1f%%" \
+  $::eco_vt_to_sl $::eco_vt_to_r [eco_vt_share $counts]]
+
+# In a trial on run 022's routed database, the incremental timing after
+# the swaps read a setup TNS of -3.82 ns while every clock's worst setup
+# slack was positive, and a session of its own on the result read 0; the
+# report therefore follows a full update
+report_tns -max -digits 1
+sta::find_timing -full_update
+stage_report eco_vt
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

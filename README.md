@@ -84,7 +84,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
-| `make layout` | route, fill, final report and GDS; with `ECO=1` also the timing repair on the routed database (`flow/eco_route.tcl`), whose detailed routing has not yet run to its end |
+| `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS; with `ECO=1` also the timing repair by new cells on the routed database (`flow/eco_route.tcl`), whose detailed routing has not yet run to its end |
 | `make signoff` | `make layout`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make scan-shift` | flushes a pattern through all 16 chains of a database's netlist (`SCAN_DB`) in Icarus |
 | `make power-loads` | standard-cell power at full, partial and idle load from the bench runs on the final netlist, with the two ratios |
