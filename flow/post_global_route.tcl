@@ -18,14 +18,14 @@ estimate_parasitics -global_routing
 # parasitics state) until the estimates are made from placement and then
 # from the global route again.
 #
-# This balance runs only with GRT_BALANCE=1 on make's command line. It
-# has run, on a global route of run 022's tree, up to the start of the
-# repair that follows it, and left the port registers at most 45.4 ps
-# (core_clk) and 23.7 ps (mesh_clk) off the mean at the slow corner
-# (run 022's own stage ended at 62.4 and 80.4 ps without it); no database
-# made with it has been routed yet.
+# On run 022's tree, this stage ended with the port registers at most
+# 29.5 ps (core_clk) and 32.6 ps (mesh_clk) off the mean at the slow
+# corner, and the routed, extracted database of run 023 at 26.5 and
+# 37.0 ps, within sign-off's 45.5 and 50 ps (run 022, without this
+# balance: 55.1 and 67.9 ps). GRT_BALANCE=0 on make's command line leaves
+# it out.
 source flow/stage_report.tcl
-if {[info exists ::env(GRT_BALANCE)] && $::env(GRT_BALANCE) eq "1"} {
+if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   source flow/clock_balance.tcl
   set ::port_registers [port_registers]
   balance_rounds grt
