@@ -28,4 +28,5 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 020    frozen RTL, clean checkout     sign-off          -43.4        -1.80       -22.2      0         0      10,437
 021    run 016 placement, new tree    global route      -25.5        -0.15       +1.5       0         none   10,358
 022    tree balanced at global route  sign-off          -49.8        -0.93       -15.6      0         0      10,442
+023    run 022 tree, balance at GRT   final, Vt swaps   +5.1         0           -8.2       0         0      10,457
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
