@@ -8,12 +8,31 @@
 # port registers lie within 20 ps of the mean at both corners, in up to
 # eight rounds, and single registers then move to nearer leaves. The
 # global-route stage routes again from scratch, which undoes part of the
-# balance on the long clock nets (run 022); with GRT_BALANCE=1 it balances
-# once more on its own route (post_global_route.tcl).
+# balance on the long clock nets (run 022), so it balances once more on
+# its own route (post_global_route.tcl).
 
+# The flow passes the routing layers to the routing stages only: the
+# tree stage of commit c55cb92 stopped here ("can't read
+# ::env(MIN_ROUTING_LAYER)") when it first ran whole (run 025), since
+# run 022 had run this step in a session of its own
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $::env(QUENDAR_$name)
+  }
+}
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
+# With CLOCK_SPLIT=1, long clock nets whose far end is slow get a buffer
+# there first (clock_split.tcl), so that the balance sees the tree it
+# will keep. Tried once (run 025): ten buffers, after which the balance
+# left a core_clk port register 106.1 ps off the mean (run 022's tree
+# stage, without the split: 29.6 ps); the cause is not yet found, so the
+# split is not on by default.
+if {[info exists ::env(CLOCK_SPLIT)] && $::env(CLOCK_SPLIT) eq "1"} {
+  source flow/clock_split.tcl
+  split_round 200
+}
 stage_report cts_grt
 balance_rounds grt
 stage_report cts_balanced

@@ -69,6 +69,12 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# The tree stage routes globally at its end (balance_grt.tcl), where the
+# flow passes no routing layers; they go there under the project's names
+export QUENDAR_MIN_ROUTING_LAYER     = $(MIN_ROUTING_LAYER)
+export QUENDAR_MAX_ROUTING_LAYER     = $(MAX_ROUTING_LAYER)
+export QUENDAR_MIN_CLK_ROUTING_LAYER = $(MIN_CLK_ROUTING_LAYER)
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
