@@ -27,6 +27,11 @@ estimate_parasitics -global_routing
 source flow/stage_report.tcl
 if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   source flow/clock_balance.tcl
+  # Long clock nets with a slow far end, on request (balance_grt.tcl)
+  if {[info exists ::env(CLOCK_SPLIT)] && $::env(CLOCK_SPLIT) eq "1"} {
+    source flow/clock_split.tcl
+    split_round 200
+  }
   set ::port_registers [port_registers]
   balance_rounds grt
   estimate_parasitics -placement
