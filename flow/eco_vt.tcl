@@ -29,6 +29,13 @@ source flow/stage_report.tcl
 
 set ::eco_vt_setup_margin 5.0
 set ::eco_vt_hold_margin  5.0
+# Hold endpoints are mended up to this slack (ps): on run 024 the flow's
+# final report read +1.6 ps at the fast corner and sign-off -0.97 ps on
+# one endpoint (g_lane[3].u_lane/product_s3[0][6]). Tried on run 024's
+# final database, the 3 ps target put 7 more cells to RVT and left two
+# endpoints under it (fast-corner hold +1.7 ps), which only a delay cell
+# would mend.
+set ::eco_vt_hold_target  3.0
 set ::eco_vt_slvt_limit   30.0
 set ::eco_vt_rounds       6
 
@@ -214,15 +221,16 @@ for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
   }
 }
 
-# Hold misses: cells on each failing path to RVT, largest stage first
+# Hold misses and near misses: cells on each path under the target to
+# RVT, largest stage first
 set ::eco_vt_to_r 0
 for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
-  set failing [eco_vt_failing min 0]
+  set failing [eco_vt_failing min $::eco_vt_hold_target]
   set swapped 0
   foreach entry $failing {
     lassign $entry end cells
     foreach cell $cells {
-      if {[eco_vt_endpoint_slack $end min] >= 0} {
+      if {[eco_vt_endpoint_slack $end min] >= $::eco_vt_hold_target} {
         break
       }
       lassign $cell name pin

@@ -12,7 +12,7 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 022, cells coloured by unit:
+The picture shows the final database of run 024, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -30,41 +30,49 @@ floorplan. A later RTL change needs a reason from a report, a review
 finding or a failing test. `make signoff` has run once from a clean
 checkout of commit 2725028 (run 020): it rebuilt the routed database and
 GDS from the committed files, ran every check of the sign-off command in
-both modes at every corner, and ran the project's scripts. Run 022 routed
-the flow of commit c55cb92, which balances the port registers on
-global-route estimates at the end of the tree stage, and ran the whole
-sign-off command and the project's scripts on it; its tree stage's last
-step ran in a session of its own on the saved tree database (see its
-record). Function, logic, layout, drop, DRC and LVS checks pass; setup,
-hold, port-register skew, one clock pin's slew and data slew miss, and
-each miss stands in `signoff/pending`. This commit's flow is that of run
-022, with a second balance at the global-route stage behind
-`GRT_BALANCE=1`, not yet routed.
+both modes at every corner, and ran the project's scripts.
+
+Run 024 is the latest signed-off database: run 022's tree, balanced again
+on the global-route stage's own route, repaired there with hold cells
+sized to their setup room and a second slew repair, routed, and given
+threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`). The
+whole sign-off command and the project's scripts ran on it. Function,
+logic, layout, clocks (port-register skew and clock pin slew included),
+drop, DRC and LVS checks pass, and setup is met at every corner. Open:
+hold misses by 0.97 ps at FF on one endpoint, two sweep-clock leaf
+buffers see 356.6 ps of input slew against 320, and one output is
+0.21 fF over its capacitance limit; each stands in `signoff/pending`.
+The figures below come from run 024 unless the Run column names another:
+run 022's tree (commit c55cb92's flow), the global-route stage of commit
+1c72565 and the layout steps of commit bb4cc73. This commit's flow is
+run 024's, with the tree stage's global route given its routing layers
+(run 025), the Vt swaps mending hold up to +3 ps, and the clock-net
+split of `flow/clock_split.tcl` available behind `CLOCK_SPLIT=1`.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | -49.8 ps on core_clk, 90 endpoints, and -21.4 ps on the output ld_rsp_valid (fails); met at TT and FF, and on mesh_clk and reg_clk | 022 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -15.6 ps at FF, 30 endpoints; -3.3 ps at SS and -2.2 ps at TT on two input-port paths (fails) | 022 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | core_clk 55.1 ps (22 of 527 over), mesh_clk 67.9 ps (21 of 577 over) at SS (fails; run 020: 112.8 and 89.5 ps) | 022 |
-| Clock pin slew | 60 ps at TT | 60.9 ps, 1 of 8,658 pins over (fails; run 020: 288.3 ps, 21 pins) | 022 |
-| Slew and capacitance | Liberty and SDC limits | 10 pins over 320 ps at SS (worst 736.1 ps), one pin 0.88 fF over its capacitance limit (fails; run 020: 70 pins) | 022 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.8 ps at SS, +157.2 ps at TT, +231.2 ps at FF in the functional mode; +721.8 ps at SS in shift (passes; run 022: -49.8 ps, 90 endpoints) | 024 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -0.97 ps at FF on 1 of 19,038 endpoints, in both modes (fails); +12.7 ps at SS, +6.2 ps at TT (run 022: -15.6 ps at FF, 30 endpoints) | 024 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | 41.2 ps worst at SS (mesh_clk; core_clk 26.0 ps in the flow's final report), within bound (passes; run 022: 55.1 and 67.9 ps) | 024 |
+| Clock pin slew | 60 ps at TT | 59.6 ps (passes; run 022: 60.9 ps on one pin) | 024 |
+| Slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at every corner, the inputs of two sweep-clock leaf buffers (356.6 ps at SS); one pin 0.21 fF over its capacitance limit (fails; run 022: 10 pins, worst 736.1 ps) | 024 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 020 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 020 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside | 020 |
-| SLVT share of cells | at most 32% | 25.8% (`make vt-share`) | 020 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.1% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 020 |
-| Routing | M1 to M7, no violation | zero router violations, 822,087 um of wire; routing and LVS checks pass | 020 |
-| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 020 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 10.2 mV, VDD 9.3 mV at full load, fed at the bump points; at 1.25 times VDD 1.65%, VSS 1.82% (`make ir-margin`) | 022 |
-| Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.47, 8.05 and 37.31 mW, extracted parasitics) | 020 (`make power-loads`) |
-| Total power at full load | estimate | 81.3 mW with the stated SRAM figures (44 mW); sign-off reads 109.5 mW, adding each macro's Liberty power to them | 020 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 020 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 14 of 20 | 020 |
-| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 020 |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 024 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 024 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside | 024 |
+| SLVT share of cells | at most 32% | 25.8% (`make vt-share`) | 024 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.2% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 024 |
+| Routing | M1 to M7, no violation | zero router violations, 824,617 um of wire, 970,855 vias; routing and LVS checks pass | 024 |
+| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 024 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 10.18 mV, VDD 9.82 mV at full load, fed at the bump points; at 1.25 times VDD 1.75%, VSS 1.82% (`make ir-margin`) | 024 |
+| Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.53, 8.12 and 37.65 mW, extracted parasitics) | 024 (`make power-loads`) |
+| Total power at full load | estimate | 81.6 mW with the stated SRAM figures (44 mW); sign-off reads 109.7 mW, adding each macro's Liberty power to them | 024 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 024 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 14 of 20 | 024 |
+| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 024 |
 
 ## Use
 
@@ -116,30 +124,29 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Timing is not met on the routed database of run 022. Setup misses by
-  49.8 ps at the slow corner on 90 endpoints, and the output
-  `ld_rsp_valid` by 21.4 ps; hold misses by 15.6 ps at the fast corner on
-  30 endpoints that hold repair left for their tight setup, and by 3.3 ps
-  at SS on two input-port paths; 10 pins exceed the 320 ps slew limit
-  (worst 736.1 ps on a mesh link flop's D pin). Nothing repairs the
-  routed database yet: the repair (`flow/eco_route.tcl`, `make layout
-  ECO=1`) made its netlist edits on run 018's database, but its detailed
-  routing works on the whole block, took as long as routing from
-  scratch, and was stopped before its end (run 021).
-* Port registers lie up to 55.1 ps (core_clk) and 67.9 ps (mesh_clk) from
-  their clock's mean arrival at the slow corner (run 022), against 45.5
-  and 50 ps. The tree stage balances them on a global route of its own
-  (29.6 and 28.0 ps there), but the global-route stage routes afresh and
-  the long clock nets take other paths (62.4 and 80.4 ps at its end). A
-  second balance on that stage's own route (`GRT_BALANCE=1`) ended the
-  global-route stage at 29.5 and 32.6 ps, with setup -29.7 ps and hold
-  -28.1 ps at FF there (run 022's record); it has not been routed.
-* One register clock pin exceeds the 60 ps clock slew limit at TT by
-  0.9 ps (run 022).
+* Hold misses by 0.97 ps at FF on one endpoint of run 024
+  (`g_lane[3].u_lane/product_s3[0][6]`), where the flow's final report,
+  from one extraction for both corners, read +1.6 ps. The Vt swaps on
+  the routed database have no cell left to slow on that path; a delay
+  cell after detailed routing needs the routing repair
+  (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed routing
+  works on the whole block and has not yet run to its end.
+* Two leaf buffers of the sweep clock (`clkbuf_leaf_116` and
+  `clkbuf_leaf_119_sweep_clk`) see 356.6 ps of input slew at SS against
+  320 ps, at the far end of a 244 um tree net, and one output
+  (`u_post_unit/_14496_/Y`) is 0.21 fF over its capacitance limit.
+  `flow/clock_split.tcl` buffers such far ends (22 ps at those inputs on
+  run 023's global route), but runs only with `CLOCK_SPLIT=1`: in its one
+  trial in the tree stage (run 025) the balance after it left a core_clk
+  port register 106.1 ps off the mean, cause not yet found.
+* The flow of this commit has not run whole from a clean checkout: run
+  024 reused run 022's tree, and the tree stage's last step had only run
+  in a session of its own until run 025, where it stopped for want of
+  the routing layers (mended in this commit's `flow/config.mk`).
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
-* Detailed routing took 1 h 54 min on 12 threads in run 022 (2 h 04 min
-  in run 020), most of it in the first three iterations.
+* Detailed routing took 2 h 22 min on 11 threads in run 024 (1 h 54 min
+  on 12 in run 022), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
