@@ -28,6 +28,16 @@ What it found
   late was not among the leaves it reported, and the cause is not yet
   found. Setup before repair at this point: -122.3 ps.
 
-The global-route stage of this run was still running when this record
-was written; it is not judged here. The split stays behind
-``CLOCK_SPLIT=1`` until the late register is understood.
+* The global-route stage (1 h 31 min on three threads, with the split
+  and the balance) left the port registers at +22.8 ps (core_clk) and
+  +22.9 ps (mesh_clk) after its balance, but its end report, after
+  repair, read +68.5 ps on core_clk at nearly the same mean arrival
+  (513.0 and 513.2 ps) and +23.3 ps on mesh_clk; setup -11.8 ps, hold
+  -2.6 ps at FF, 76,420 cells. Between the balance and the end report
+  either the registers counted as port registers or their arrivals
+  changed; the cause is not yet found. The stage reads the SDC again
+  after the balance, and the balance works on the set of port registers
+  found before it. Not routed.
+
+The split stays behind ``CLOCK_SPLIT=1`` until the late registers are
+understood.

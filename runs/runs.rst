@@ -30,5 +30,5 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 022    tree balanced at global route  sign-off          -49.8        -0.93       -15.6      0         0      10,442
 023    run 022 tree, balance at GRT   final, Vt swaps   +5.1         0           -8.2       0         0      10,457
 024    run 023, GRT repair steps      sign-off          +5.8         0           -1.0       0         0      10,461
-025    run 022 placement, split tree  clock tree        -122.3       not read    not read   none      none   not read
+025    run 022 placement, split tree  global route      -11.8        -0.04       -2.6       0         none   10,442
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
