@@ -7,6 +7,21 @@ WORK_HOME    ?= build/pd
 FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 
+# The platform's fast RVT library for XOR2, XNOR2 and HAxp5 has an
+# unconditional non-unate arc that its slow library lacks (STA-1111 in
+# every session's log). With the slow corner loaded first (CORNERS in
+# flow/config.mk), the timer takes the fast corner's arcs of those cells
+# from the slow library's set: on run 024's final database it read hold
+# on g_lane[3].u_lane/product_s3[0][6] at +1.6 ps where a session with only
+# the fast corner, like sign-off's, read -0.97 ps (XNOR2x2 _3881_ at 23.9 ps
+# against 18.1). Loaded fast first, the same database read -0.97 ps at the
+# fast corner and the same worst setup (+5.8 ps) at the slow one; its
+# slow-corner hold through that cell read 68.0 ps against 111.3, the
+# pessimistic side. The steps from the global route on, where hold is
+# repaired last, load the corners in that order; placement and the clock
+# tree keep the slow corner first.
+LATE_CORNERS = fast slow
+
 # The platform assigns its own list, so the whole list goes on the command line
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -24,8 +39,17 @@ LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 # Flow stages
 # ---------------------------------------------------------------------------
 
-synth floorplan place cts grt route final gds:
+synth floorplan place cts:
 	$(ORFS) $@
+
+# From the global route on, the fast corner is loaded first (LATE_CORNERS,
+# above); each step runs after the one before it, so that the earlier
+# stages keep the slow corner first
+grt: cts
+route: grt
+final gds: route
+grt route final gds:
+	$(ORFS) CORNERS='$(LATE_CORNERS)' $@
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/quendar_spe/$(FLOW_VARIANT)
@@ -154,14 +178,14 @@ ECO ?= 0
 layout: route
 	if [ "$(ECO)" = 1 ]; then \
 	  test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_3_fillcell.odb || \
-	  { $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_4_eco.done; }; \
+	  { $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_4_eco.done; }; \
 	else \
 	  touch -r $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.done; \
 	fi
 	test $(RESULTS)/5_5_eco_vt.done -nt $(RESULTS)/5_4_eco.done || \
-	  { $(ORFS) run RUN_SCRIPT=flow/eco_vt_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && touch $(RESULTS)/5_5_eco_vt.done; }
-	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_5_eco_vt.done || $(ORFS) do-finish do-gds
+	  { $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_vt_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract && \
+	    $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && touch $(RESULTS)/5_5_eco_vt.done; }
+	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_5_eco_vt.done || $(ORFS) CORNERS='$(LATE_CORNERS)' do-finish do-gds
 
 signoff: layout
 	status=0; \

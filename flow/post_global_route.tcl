@@ -50,8 +50,12 @@ read_sdc $::env(QUENDAR_SDC)
 
 # Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
 # slew limit at SS after extraction, most of them by 5 to 15%, and one
-# output 0.06 fF over its capacitance limit
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# output 0.06 fF over its capacitance limit. With a capacitance margin of
+# 10%, run 024 still ended with u_post_unit/_14496_/Y at 23.25 fF against
+# 23.04 after extraction, so the estimate on that net was at least 11%
+# low; the margin is 25%.
+set ::grt_cap_margin 25
+repair_design -slew_margin 20 -cap_margin $::grt_cap_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
@@ -80,7 +84,7 @@ source flow/hold_leftovers.tcl
 # stage this repair found 10 nets over the limit and put in 15 buffers.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin $::grt_cap_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_connect
