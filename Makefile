@@ -33,7 +33,7 @@ RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
 LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final gds clean-flow clock-drift ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
+.PHONY: synth floorplan place cts grt route final gds plain-cts-sdc clean-flow clock-drift ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -45,11 +45,22 @@ synth floorplan place cts:
 # From the global route on, the fast corner is loaded first (LATE_CORNERS,
 # above); each step runs after the one before it, so that the earlier
 # stages keep the slow corner first
-grt: cts
+grt: plain-cts-sdc
 route: grt
 final gds: route
 grt route final gds:
 	$(ORFS) CORNERS='$(LATE_CORNERS)' $@
+
+# The global-route stage reads the SDC again after its balance, and
+# OpenSTA crashes in its next arrival search once an input delay with a
+# reference pin is replaced (run 026: signal 11 in
+# enqueueRefPinInputDelays). The tree stage's SDC, which that stage
+# loads, is kept without reference pins; each budget then counts from
+# its clock's edge until the stage reads the SDC.
+plain-cts-sdc: cts
+	if grep -q -- -reference_pin $(RESULTS)/4_cts.sdc; then \
+	  sed -i -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(RESULTS)/4_cts.sdc; \
+	fi
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/quendar_spe/$(FLOW_VARIANT)

@@ -54,11 +54,21 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram_256x64} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets count from the mean clock arrival at the registers. OpenSTA
+# crashes in its next arrival search once an input delay with a reference
+# pin is replaced, so a flow session that reads these constraints more
+# than once sets plain_budgets for every read but the last, which then
+# replaces only delays without one.
 source /opt/signoff/sdc.tcl
-set core_side [at_mean_arrival core_clk]
-set mesh_side [at_mean_arrival mesh_clk]
-set reg_side  [at_mean_arrival reg_clk]
+if {[info exists ::plain_budgets] && $::plain_budgets} {
+  set core_side {-clock core_clk}
+  set mesh_side {-clock mesh_clk}
+  set reg_side  {-clock reg_clk}
+} else {
+  set core_side [at_mean_arrival core_clk]
+  set mesh_side [at_mean_arrival mesh_clk]
+  set reg_side  [at_mean_arrival reg_clk]
+}
 
 # ---------------------------------------------------------------------------
 # Neuron core and load ports (core_clk)

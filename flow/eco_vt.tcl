@@ -23,8 +23,18 @@
 # The result replaces 5_route.odb; 5_3_fillcell.odb keeps the routed
 # database as it was.
 
+# The SDC is read again below on the extracted tree, so the routed
+# database's constraints are loaded without their reference pins
+# (quendar_spe_common.sdc)
+set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text {} sdc_text
+set sdc_file [open $::env(RESULTS_DIR)/5_route_plain.sdc w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb 5_route_plain.sdc
 source flow/stage_report.tcl
 
 set ::eco_vt_setup_margin 5.0

@@ -75,9 +75,13 @@ dict for {inst_name net_name} $::macro_clock_nets {
 # register on a port path to a few tens of ps of it: late leaves first,
 # then single registers (balance_registers in clock_balance.tcl).
 
+# Plain budgets here, since the constraints are read once more after the
+# balance (quendar_spe_common.sdc)
 estimate_parasitics -placement
 set ::clock_tree_built 1
+set ::plain_budgets 1
 read_sdc $::env(QUENDAR_SDC)
+set ::plain_budgets 0
 source flow/stage_report.tcl
 
 set ::port_registers [port_registers]

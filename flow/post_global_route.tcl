@@ -73,6 +73,10 @@ source flow/hold_leftovers.tcl
 source flow/eco_hold_cells.tcl
 eco_unshare_hold_cells
 eco_shrink_hold_cells
+# The removals above are database edits outside an incremental route,
+# after which the estimates from the global route alone stop with
+# EST-0104 (run 026's tree, nine delay cells removed)
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 source flow/hold_leftovers.tcl
 

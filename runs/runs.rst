@@ -31,4 +31,8 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 023    run 022 tree, balance at GRT   final, Vt swaps   +5.1         0           -8.2       0         0      10,457
 024    run 023, GRT repair steps      sign-off          +5.8         0           -1.0       0         0      10,461
 025    run 022 placement, split tree  global route      -11.8        -0.04       -2.6       0         none   10,442
+026    frozen RTL, clean checkout     global route (1)  -446.1       not read    -91.6      0         none   10,255
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
+
+(1) The stage stopped with a timer crash after its port-register balance;
+its figures are from that point, before repair.

@@ -1,0 +1,97 @@
+=====================================================================
+Run 026: clean checkout, stopped by a crash in the global-route stage
+=====================================================================
+
+Run 026 is ``make signoff NUM_CORES=12`` from a clean clone of commit
+566798e, the flow of run 024 with the fast corner loaded first from the
+global route on. It rebuilt synthesis, floorplan, placement and the tree
+stage from the committed files, and stopped 21 minutes into the
+global-route stage, right after that stage's port-register balance.
+
+Stages and times
+================
+
+The table below gives each stage's wall time on 12 threads.
+
+===========================  ===========  ===============================
+Stage                        Time         Result
+===========================  ===========  ===============================
+Synthesis                    5 min 7 s    netlist
+Floorplan and grid           3 min 15 s   floorplan database
+Placement                    16 min 41 s  25,579 um2, 52% utilization
+Tree stage                   24 min 0 s   75,090 cells
+Global-route stage           21 min 15 s  signal 11, no database
+===========================  ===========  ===============================
+
+The crash
+=========
+
+The stage's log ends::
+
+  grt_balanced: 75103 cells, 10255.2 um2, SLVT 25.8%, 8 hold buffers, 864 clock buffers
+  Signal 11 received
+   3# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+   4# sta::ArrivalVisitor::seedArrivals(sta::Vertex*)
+
+The stage loads the tree stage's SDC, which OpenSTA wrote with a
+reference pin on every port delay, and reads the project's SDC again
+after its balance. That second read gives the same ports delays from
+another reference register, and OpenSTA deletes the old delays without
+taking them out of its list of delays by reference pin. The next arrival
+search then reads a freed delay. A session of its own on the tree
+database reproduced it at once: with the clock wires made slower so that
+another register lay nearest the mean, the read stopped the first search
+after it (ORD-2018 from ``enqueueRefPinInputDelays``, 8 threads), and so
+did a read over the database's own SDC with no change. Loaded from a copy
+of that SDC without reference pins, the same read and four rounds of
+estimates and timing after it ran clean (4 threads). Runs 022 to 024 had
+read the SDC again in the same places without a crash; the freed memory
+had not yet been reused there.
+
+The flow now loads only constraints without reference pins wherever it
+reads the SDC again later in the same session:
+
+* the tree stage reads the SDC with plain clock edges for its balance
+  (``plain_budgets`` in ``constraints/quendar_spe_common.sdc``) and with
+  reference pins once, before its repair;
+* ``make grt`` strips the reference pins from the tree stage's SDC
+  before the global-route stage loads it (``plain-cts-sdc``);
+* ``flow/eco_vt.tcl`` loads a stripped copy of the routed SDC.
+
+The tree
+========
+
+The tree stage ended far from run 022's tree. Its own global route
+(``flow/balance_grt.tcl``) put the core clock's latest registers 160 ps
+later than the placement estimates did, and its balance could not take
+that up.
+
+=========================================  ============  ============  ==============
+Figure (slow corner)                       Tree, placed  Tree, routed  After balance
+=========================================  ============  ============  ==============
+Setup, core_clk                            0.0 ps        -332.7 ps     -363.3 ps
+core_clk arrival, min to max               439.1-527.3   469.3-687.2   464.6-687.2
+Port registers off the mean, core_clk      +64.6 ps      +170.2 ps     +168.7 ps
+Port registers off the mean, mesh_clk      +32.3 ps      not read      +27.5 ps
+=========================================  ============  ============  ==============
+
+The global-route stage's own balance brought the core clock's port
+registers to +57.2 ps and the mesh clock's to +46.9 ps (bounds 45.5 and
+50 ps), with setup at -446.1 ps before repair.
+
+The latest registers all hang on one leaf, ``clknet_leaf_132_sweep_clk``
+(15 sinks near (174, 142) um: ``u_syn_array/bank_wdata_q[65..94]`` and
+lane registers). Its buffer is driven by ``clkbuf_5_27__f_sweep_clk`` at
+(92.6, 77.5) um over ``clknet_5_27__leaf_sweep_clk``, 267 um of global
+route on M4 to M6 for 11 loads. Read in a session of its own on that
+route, the slew at the leaf buffer's input was 391 ps at SS (196.6 ps on
+placement estimates), and the leaf's sinks arrived at 640.3 ps (early)
+and 737.6 ps (late) against 486.0 and 555.9 ps at a register of the same
+clock elsewhere. The same far-end slew is behind run 024's two leaf-slew
+misses, on ``clknet_5_13__leaf_sweep_clk`` (244 um).
+
+What was not run
+================
+
+Detailed routing, the layout steps, sign-off and the project's scripts
+did not run. No figure of this run stands in the README's table.
