@@ -27,8 +27,8 @@ estimate_parasitics -global_routing
 source flow/stage_report.tcl
 if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   source flow/clock_balance.tcl
-  # Long clock nets with a slow far end, on request (balance_grt.tcl)
-  if {[info exists ::env(CLOCK_SPLIT)] && $::env(CLOCK_SPLIT) eq "1"} {
+  # Long clock nets with a slow far end (balance_grt.tcl)
+  if {![info exists ::env(CLOCK_SPLIT)] || $::env(CLOCK_SPLIT) ne "0"} {
     source flow/clock_split.tcl
     split_round 200
   }

@@ -90,6 +90,78 @@ and 737.6 ps (late) against 486.0 and 555.9 ps at a register of the same
 clock elsewhere. The same far-end slew is behind run 024's two leaf-slew
 misses, on ``clknet_5_13__leaf_sweep_clk`` (244 um).
 
+The tree database shows how the net got so long. The eight synapse
+banks fill the row from y = 79.9 to 163.9 um, and the sweep clock's
+upper tree buffers stand in the channel below it, at y = 76.7 to
+78.8 um, whatever their loads. ``clkbuf_5_27__f_sweep_clk`` at
+(92.6, 77.5) drives leaves at x = 170 to 176 um and y = 101 to 144 um,
+in the 16.6 um channel between banks 4 and 5, and its parent
+``clkbuf_4_13_0`` at (114.2, 77.5) lies 60 um from there as well. The
+tree builder ran without ``-obstruction_aware`` or
+``-no_obstruction_aware``; which of the two placed these buffers, and
+whether the other places them nearer their loads, has not been tried.
+
+Trials on run 026's placement and tree
+======================================
+
+Each trial ran in a session of its own beside the others, on six
+threads unless stated.
+
+* The global-route stage on run 026's tree, with the constraints loaded
+  without reference pins (``make grt``): it passed the read of the SDC
+  and its repairs, and stopped with EST-0104 after the hold-cell
+  clean-up had removed nine delay cells, since the estimates after it
+  were made from the global route alone. The stage now makes them from
+  placement first, as after the balance, and then ran to its end in
+  57 minutes.
+* The tree stage from run 026's placement with the clock-net split
+  (``CLOCK_SPLIT=1``), then the global-route stage with it. The split
+  put ten buffers in the tree stage and nine in the global-route stage.
+  The tree stage ended as run 025 had, to the tenth of a picosecond.
+* The tree builder alone, from run 026's placement, with
+  ``-obstruction_aware`` and with ``-no_obstruction_aware`` (two
+  threads each), then a global route. The first gave run 026's tree.
+
+The table below sets the two global-route stages side by side. The
+figures are the stage's own end report.
+
+=========================================  ===================  ===================
+Figure                                     Without the split    With the split
+=========================================  ===================  ===================
+Tree stage: port registers, core_clk       +168.7 ps (run 026)  +106.1 ps
+Tree stage: setup, core_clk (routed)       -363.3 ps (run 026)  -122.3 ps
+Setup at SS, core_clk                      -22.2 ps             -15.0 ps
+Setup TNS at SS                            -55.3 ps             -23.4 ps
+Hold at FF, core_clk                       -2.0 ps              -1.9 ps
+Port registers at SS, core_clk             +68.3 ps             -22.4 ps
+Port registers at SS, mesh_clk             +56.8 ps             +53.8 ps
+Port registers at FF, core_clk             +56.0 ps             +18.7 ps
+core_clk arrival at SS, min to max         459.4-628.1 ps       462.5-631.8 ps
+Cells                                      76,269               76,252
+=========================================  ===================  ===================
+
+With the split the core clock's port registers end within sign-off's
+bound (45.5 ps), and the split is now on by default (``CLOCK_SPLIT=0``
+leaves it out). The mesh clock's stay over their 50 ps bound at SS in
+both. Run 025's jump of the core clock's port registers between the
+balance (+22.8 ps) and the stage's end (+68.5 ps) did not come back:
+here the balance left +19.6 ps and the end read -22.4 ps.
+
+The tree builder's two settings, on placement estimates and then on the
+global route, before any of the flow's balance:
+
+=========================================  ===================  ======================
+Figure (slow corner)                       -obstruction_aware   -no_obstruction_aware
+=========================================  ===================  ======================
+core_clk arrival, placed                   407.9-524.6 ps       409.4-488.6 ps
+core_clk arrival, global route             422.2-638.3 ps       437.5-621.0 ps
+mesh_clk arrival, global route             386.6-519.3 ps       362.5-485.3 ps
+Tree buffers with a load over 100 um away  8 (2 of sweep_clk)   4 (none of sweep_clk)
+=========================================  ===================  ======================
+
+The flow does not yet set ``-no_obstruction_aware``; its tree stage and
+global-route stage have not run with it.
+
 What was not run
 ================
 

@@ -27,10 +27,14 @@ The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
 whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
 (50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
 floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test. `make signoff` has run once from a clean
-checkout of commit 2725028 (run 020): it rebuilt the routed database and
-GDS from the committed files, ran every check of the sign-off command in
-both modes at every corner, and ran the project's scripts.
+finding or a failing test. `make signoff` has run once to its end from a
+clean checkout, of commit 2725028 (run 020): it rebuilt the routed
+database and GDS from the committed files, ran every check of the
+sign-off command in both modes at every corner, and ran the project's
+scripts. A second clean-checkout run, of commit 566798e (run 026),
+rebuilt synthesis, placement and the tree and stopped in the global-route
+stage with a crash of the timer, which this commit's flow avoids; it
+reached neither routing nor sign-off.
 
 Run 024 is the latest signed-off database: run 022's tree, balanced again
 on the global-route stage's own route, repaired there with hold cells
@@ -46,8 +50,14 @@ The figures below come from run 024 unless the Run column names another:
 run 022's tree (commit c55cb92's flow), the global-route stage of commit
 1c72565 and the layout steps of commit bb4cc73. This commit's flow is
 run 024's, with the tree stage's global route given its routing layers
-(run 025), the Vt swaps mending hold up to +3 ps, and the clock-net
-split of `flow/clock_split.tcl` available behind `CLOCK_SPLIT=1`.
+(run 025), the Vt swaps mending hold up to +3 ps, the clock-net split of
+`flow/clock_split.tcl` on by default, the fast corner loaded first from
+the global route on, a capacitance margin of 25% in the global-route
+repair, and constraints loaded without reference pins wherever a session
+reads the SDC again (run 026). On run 026's placement its tree and
+global-route stages ran to their end in sessions of their own (the trials
+of run 026's record); detailed routing and the steps after it have not
+run on this flow.
 
 The table below sets each target of the specification against its measured
 figure.
@@ -60,7 +70,7 @@ figure.
 | Clock pin slew | 60 ps at TT | 59.6 ps (passes; run 022: 60.9 ps on one pin) | 024 |
 | Slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at every corner, the inputs of two sweep-clock leaf buffers (356.6 ps at SS); one pin 0.21 fF over its capacitance limit (fails; run 022: 10 pins, worst 736.1 ps) | 024 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass, BIST of all twelve macros included | 024 (gatesim) |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with run 024's bench, BIST of all twelve macros included; the bench of commit 0b77d51 has not run on a netlist | 024 (gatesim) |
 | Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 024 |
 | Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside | 024 |
 | SLVT share of cells | at most 32% | 25.8% (`make vt-share`) | 024 |
@@ -71,8 +81,8 @@ figure.
 | Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.53, 8.12 and 37.65 mW, extracted parasitics) | 024 (`make power-loads`) |
 | Total power at full load | estimate | 81.6 mW with the stated SRAM figures (44 mW); sign-off reads 109.7 mW, adding each macro's Liberty power to them | 024 |
 | Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 024 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 14 of 20 | 024 |
-| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 024 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (run 024's bench: 28 and 14) | bench of commit 0b77d51 |
+| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | bench of commit 0b77d51 |
 
 ## Use
 
@@ -130,19 +140,39 @@ The main ones are below.
   the routed database have no cell left to slow on that path; a delay
   cell after detailed routing needs the routing repair
   (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed routing
-  works on the whole block and has not yet run to its end.
+  works on the whole block and has not yet run to its end. The flow's
+  sessions had the slow corner loaded first, which gives the fast
+  corner the slow library's arcs of XOR2, XNOR2 and HAxp5; this commit
+  loads the fast corner first from the global route on. In a trial of
+  the Vt swaps in that order on run 024's filled database, a session
+  with the fast corner alone read hold at +1.71 ps (core_clk) and
+  +3.70 ps (mesh_clk), and setup at +5.8 ps.
 * Two leaf buffers of the sweep clock (`clkbuf_leaf_116` and
   `clkbuf_leaf_119_sweep_clk`) see 356.6 ps of input slew at SS against
   320 ps, at the far end of a 244 um tree net, and one output
   (`u_post_unit/_14496_/Y`) is 0.21 fF over its capacitance limit.
   `flow/clock_split.tcl` buffers such far ends (22 ps at those inputs on
-  run 023's global route), but runs only with `CLOCK_SPLIT=1`: in its one
-  trial in the tree stage (run 025) the balance after it left a core_clk
-  port register 106.1 ps off the mean, cause not yet found.
-* The flow of this commit has not run whole from a clean checkout: run
-  024 reused run 022's tree, and the tree stage's last step had only run
-  in a session of its own until run 025, where it stopped for want of
-  the routing layers (mended in this commit's `flow/config.mk`).
+  run 023's global route) and is now on by default; no routed database
+  has been made with it yet.
+* The flow of this commit has not run whole from a clean checkout. Run
+  026 stopped in the global-route stage with a crash of the timer when
+  the SDC was read again (mended here), and its tree stage left the core
+  clock's port registers 168.7 ps off the mean on that stage's global
+  route. The cause is one sweep-clock net of 267 um
+  (`clknet_5_27__leaf_sweep_clk`) whose far leaf the global route makes
+  160 ps later than the placement estimates do (391 ps of slew at its
+  input). Run 024 reused run 022's tree, whose tree stage had run its
+  last step in a session of its own. The tree builder places that net's
+  driver in the channel under the synapse banks, 150 um from its
+  farthest load. Built again from run 026's placement in a session of
+  its own with `-no_obstruction_aware`, no sweep-clock buffer had a load
+  over 100 um away and the core clock's latest register on the global
+  route came 17 ps earlier (621.0 against 638.3 ps at SS, before any
+  balance); the flow does not use that option yet. With the clock-net
+  split, the global-route stage on run 026's placement ended with the
+  core clock's port registers -22.4 ps and the mesh clock's +53.8 ps off
+  the mean at SS (bounds 45.5 and 50 ps), setup at -15.0 ps and hold at
+  FF at -1.9 ps, before routing.
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
 * Detailed routing took 2 h 22 min on 11 threads in run 024 (1 h 54 min
@@ -152,11 +182,20 @@ The main ones are below.
   enable flops of the post-trace unit (run 001, run 003).
 * The mesh link's flops are not held to columns beside their edges, as the
   plan asks.
-* Several mutants survive each draw although both draws pass their bars.
-  The survivors in the trace units' scrub and pending-entry logic change
-  only timing or idle outputs and have no better test yet.
+* Five mutants survive the two draws (2 of 30 and 3 of 20), with the
+  bench of commit 0b77d51. One changes the post bank collar's fail flag,
+  which the plain-overwrite models never raise; one changes how load
+  operations count in the pre unit's pending flag, which the load port's
+  busy signal already covers; two change the scrub-in-flight flags of
+  both trace units, which no order of inputs exposes since the scrub
+  always runs alone; one starts the first synapse issue a cycle earlier,
+  which the specification allows (`nc_sweep_busy` falls a cycle
+  sooner). For the other four, no output differed from the RTL's in any
+  cycle of the twelve runs.
 * An access abandoned by a register-clock reset relies on the reset
-  lasting more than two core cycles; no check covers that case.
+  lasting more than two core cycles. The `reset_reg` run holds the reset
+  for exactly three register-clock cycles over a read and a write in
+  flight; this has run on the RTL only, not on a netlist.
 * The scan shift simulation runs without cell delays and adds 100 ps from
   clock to output on the scan flops, so it proves the chains' connection,
   not their timing. The power script's activity also comes from runs
