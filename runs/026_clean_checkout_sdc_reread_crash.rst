@@ -36,17 +36,17 @@ The stage's log ends::
 The stage loads the tree stage's SDC, which OpenSTA wrote with a
 reference pin on every port delay, and reads the project's SDC again
 after its balance. That second read gives the same ports delays from
-another reference register, and OpenSTA deletes the old delays without
-taking them out of its list of delays by reference pin. The next arrival
-search then reads a freed delay. A session of its own on the tree
+another reference register. The trace and the tests below fit OpenSTA
+deleting the old delays without taking them out of its list of delays
+by reference pin, so that the next arrival search reads a freed delay;
+OpenSTA's source was not read. A session of its own on the tree
 database reproduced it at once: with the clock wires made slower so that
 another register lay nearest the mean, the read stopped the first search
 after it (ORD-2018 from ``enqueueRefPinInputDelays``, 8 threads), and so
 did a read over the database's own SDC with no change. Loaded from a copy
 of that SDC without reference pins, the same read and four rounds of
 estimates and timing after it ran clean (4 threads). Runs 022 to 024 had
-read the SDC again in the same places without a crash; the freed memory
-had not yet been reused there.
+read the SDC again in the same places without a crash.
 
 The flow now loads only constraints without reference pins wherever it
 reads the SDC again later in the same session:
