@@ -158,7 +158,7 @@ The main ones are below.
   026 stopped in the global-route stage with a crash of the timer when
   the SDC was read again (mended here), and its tree stage left the core
   clock's port registers 168.7 ps off the mean on that stage's global
-  route. The cause is one sweep-clock net of 267 um
+  route. The late registers hang on one sweep-clock net of 267 um
   (`clknet_5_27__leaf_sweep_clk`) whose far leaf the global route makes
   160 ps later than the placement estimates do (391 ps of slew at its
   input). Run 024 reused run 022's tree, whose tree stage had run its
@@ -187,8 +187,8 @@ The main ones are below.
   which the plain-overwrite models never raise; one changes how load
   operations count in the pre unit's pending flag, which the load port's
   busy signal already covers; two change the scrub-in-flight flags of
-  both trace units, which no order of inputs exposes since the scrub
-  always runs alone; one starts the first synapse issue a cycle earlier,
+  both trace units, which no run exposes since the scrub always runs
+  alone; one starts the first synapse issue a cycle earlier,
   which the specification allows (`nc_sweep_busy` falls a cycle
   sooner). For the other four, no output differed from the RTL's in any
   cycle of the twelve runs.
