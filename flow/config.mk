@@ -96,10 +96,16 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # channel. This OpenROAD takes -balance_levels as obsolete (CTS-0132) and
 # does nothing with it. -distance_between_buffers 30 moved each tree's
 # buffer count by two to four and changed no tree's levels (run 021), so
-# it is not set.
+# it is not set. Built without -no_obstruction_aware, the sweep clock's
+# upper buffers stood in the channel under the synapse banks, one 150 um
+# from its farthest load (run 026). With it none of them had a load over
+# 100 um away, and on run 026's placement the global-route stage ended
+# with the port registers +31.6 ps (core_clk) and -37.5 ps (mesh_clk) off
+# the mean and hold met at FF, against -22.4 ps, +53.8 ps and -1.9 ps;
+# setup read -27.1 ps against -15.0 (run 026's trials).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
                   -sink_clustering_size 15 -sink_clustering_max_diameter 15 \
-                  -buf_list BUFx12_ASAP7_75t_L
+                  -buf_list BUFx12_ASAP7_75t_L -no_obstruction_aware
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

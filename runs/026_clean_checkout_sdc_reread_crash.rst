@@ -159,8 +159,31 @@ mesh_clk arrival, global route             386.6-519.3 ps       362.5-485.3 ps
 Tree buffers with a load over 100 um away  8 (2 of sweep_clk)   4 (none of sweep_clk)
 =========================================  ===================  ======================
 
-The flow does not yet set ``-no_obstruction_aware``; its tree stage and
-global-route stage have not run with it.
+The tree stage and the global-route stage then ran from run 026's
+placement with ``-no_obstruction_aware`` and the split (24 min 50 s and
+50 min 20 s on six threads). The split put three buffers in the tree
+stage and eight in the global-route stage. The table below sets the
+global-route stage's end report beside the split alone.
+
+=========================================  ===================  ======================
+Figure                                     Split alone          -no_obstruction_aware
+=========================================  ===================  ======================
+Tree stage (placed): port registers, core  +64.6 ps             -30.4 ps
+Tree stage (routed): port registers, core  +106.1 ps            +53.8 ps
+Setup at SS, core_clk                      -15.0 ps             -27.1 ps
+Setup TNS at SS                            -23.4 ps             -288.4 ps
+Hold at FF, core_clk                       -1.9 ps              +10.0 ps
+Port registers at SS, core_clk             -22.4 ps             +31.6 ps
+Port registers at SS, mesh_clk             +53.8 ps             -37.5 ps
+Port registers at FF, core / mesh          +18.7 / +23.1 ps     +34.3 / -25.5 ps
+core_clk arrival at SS, min to max         462.5-631.8 ps       454.8-565.6 ps
+Cells                                      76,252               75,591
+=========================================  ===================  ======================
+
+Both clocks' port registers end within sign-off's bounds and hold is met
+at both corners, for 12 ps of worst setup and 265 ps more TNS, so the
+flow's tree builder now runs
+with ``-no_obstruction_aware``. Neither variant has been routed.
 
 What was not run
 ================

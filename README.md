@@ -51,7 +51,8 @@ run 022's tree (commit c55cb92's flow), the global-route stage of commit
 1c72565 and the layout steps of commit bb4cc73. This commit's flow is
 run 024's, with the tree stage's global route given its routing layers
 (run 025), the Vt swaps mending hold up to +3 ps, the clock-net split of
-`flow/clock_split.tcl` on by default, the fast corner loaded first from
+`flow/clock_split.tcl` on by default, the tree built with
+`-no_obstruction_aware`, the fast corner loaded first from
 the global route on, a capacitance margin of 25% in the global-route
 repair, and constraints loaded without reference pins wherever a session
 reads the SDC again (run 026). On run 026's placement its tree and
@@ -168,11 +169,12 @@ The main ones are below.
   its own with `-no_obstruction_aware`, no sweep-clock buffer had a load
   over 100 um away and the core clock's latest register on the global
   route came 17 ps earlier (621.0 against 638.3 ps at SS, before any
-  balance); the flow does not use that option yet. With the clock-net
-  split, the global-route stage on run 026's placement ended with the
-  core clock's port registers -22.4 ps and the mesh clock's +53.8 ps off
-  the mean at SS (bounds 45.5 and 50 ps), setup at -15.0 ps and hold at
-  FF at -1.9 ps, before routing.
+  balance). The flow now builds the tree with that option and the
+  clock-net split: on run 026's placement its global-route stage ended
+  with the core clock's port registers +31.6 ps and the mesh clock's
+  -37.5 ps off the mean at SS (bounds 45.5 and 50 ps), hold met at both
+  corners, and setup at -27.1 ps (TNS -288.4 ps), before routing. No
+  database has been routed with it.
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
 * Detailed routing took 2 h 22 min on 11 threads in run 024 (1 h 54 min
