@@ -33,7 +33,7 @@ RESULTS = $(WORK_HOME)/results/asap7/quendar_spe/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/quendar_spe/$(FLOW_VARIANT)
 LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts grt route final gds plain-cts-sdc clean-flow clock-drift ci-place check-constraints check-floorplan check-floorplan-stray report-place ir-early bumps picture
+.PHONY: synth floorplan place cts grt route final gds plain-cts-sdc clean-flow clock-drift ci-place check-constraints check-floorplan check-floorplan-stray check-mesh-stray report-place ir-early bumps picture
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -89,14 +89,24 @@ check-floorplan: place
 
 ci-place: check-constraints check-floorplan
 
-# Bad input: an M7 supply stripe outside the macros must fail the check
-check-floorplan-stray: place
+# Bad inputs: the case script spoils a copy of the placed database, and the
+# floorplan check must then fail on it
+define stray_check
 	mkdir -p build/stray
-	STRAY_IN=$(RESULTS)/3_place.odb STRAY_OUT=build/stray/3_place_stray.odb \
-	  openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_stray_m7.tcl
-	! CHECK_DB=build/stray/3_place_stray.odb CHECK_STAGE=place CHECK_CONFIG=flow/config.mk \
+	STRAY_IN=$(RESULTS)/3_place.odb STRAY_OUT=build/stray/$(2) \
+	  openroad -no_init -no_splash -threads 1 -exit $(1)
+	! CHECK_DB=build/stray/$(2) CHECK_STAGE=place CHECK_CONFIG=flow/config.mk \
 	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+endef
+
+# An M7 supply stripe outside the macros
+check-floorplan-stray: place
+	$(call stray_check,tests/cases/floorplan_stray_m7.tcl,3_place_stray.odb)
+
+# A mesh link flop outside its edge column
+check-mesh-stray: place
+	$(call stray_check,tests/cases/mesh_column_stray.tcl,3_place_mesh.odb)
 
 # ---------------------------------------------------------------------------
 # Reports, early analysis and pictures

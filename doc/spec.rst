@@ -733,8 +733,15 @@ the M4 pin tracks line up.
 * All four south macros hang from the bank row's keep-out, which leaves no
   sliver of rows below the bank row and a strip along the south edge for
   the registers, the BIST controller and the register front end.
-* The link flops have no placement constraint. The wires of each direction
-  cross the die on M6 over the bank row.
+* The link flops stand in two columns beside the west and east edges: each
+  direction's first flop beside its input edge, its second beside its
+  output edge. After global placement the flow moves each edge's 288 link
+  flops, with the cells between each flop and its port buffer, to the
+  core's edge, spread evenly over the rows that no macro keep-out covers
+  there and in the order of their ports; detailed placement makes a column
+  of them about two flops wide. The floorplan check holds every link flop
+  within 5.4 um of its edge of the core. Only the middle stage crosses the
+  die, on M6 over the bank row.
 
 Every macro has a keep-out of 2.16 um (eight rows) on each side, in which
 no standard cell is placed.

@@ -82,7 +82,7 @@ export QUENDAR_MIN_CLK_ROUTING_LAYER = $(MIN_CLK_ROUTING_LAYER)
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/post_place.tcl
 
 # ---------------------------------------------------------------------------

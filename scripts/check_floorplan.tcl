@@ -246,6 +246,38 @@ check [expr {$scan_inside == 0}] "no scan flop inside a synchronizer ($scan_insi
 check [expr {$scan_flops > 0 && $unconnected_se == 0}] "$scan_flops scan flops, SE and SI connected ($unconnected_se open)"
 
 # ---------------------------------------------------------------------------
+# Mesh link columns
+# ---------------------------------------------------------------------------
+# Each link direction's first flop stands in a column beside its input edge
+# and its second flop beside its output edge: west, the flops of w2e_first
+# (from mesh_w_in) and w_out (to mesh_w_out); east, those of e2w_first and
+# e_out. A column here is the 5.4 um of rows next to the core's edge.
+
+if {$::env(CHECK_STAGE) ne "floorplan"} {
+  set column_width [expr {round(5.4 * $dbu)}]
+  set link_flops 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]
+        || ![regexp {^u_mesh_link/(w2e_first|w_out|e2w_first|e_out)\\?\[} [$inst getName] -> stage]} {
+      continue
+    }
+    incr link_flops
+    set box [$inst getBBox]
+    if {$stage in {w2e_first w_out}} {
+      set inside [expr {[$box xMax] - [$core xMin] <= $column_width}]
+    } else {
+      set inside [expr {[$core xMax] - [$box xMin] <= $column_width}]
+    }
+    if {!$inside} {
+      lappend outside [$inst getName]
+    }
+  }
+  check [expr {$link_flops == 576 && ![llength $outside]}] \
+    "mesh link flops in their edge columns ($link_flops of 576 found, [llength $outside] outside: [lrange $outside 0 2])"
+}
+
+# ---------------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------------
 

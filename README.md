@@ -182,8 +182,10 @@ The main ones are below.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
-* The mesh link's flops are not held to columns beside their edges, as the
-  plan asks.
+* The mesh link's flops stand in columns beside their edges since run
+  028, which took the flow to the end of the tree stage (599 more cells,
+  setup +1.5 ps there); no database with the columns has been routed, and
+  run 027, the latest whole run, predates them.
 * Five mutants survive the two draws (2 of 30 and 3 of 20), with the
   bench of commit 0b77d51. One changes the post bank collar's fail flag,
   which the plain-overwrite models never raise; one changes how load
