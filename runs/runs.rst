@@ -32,6 +32,8 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 024    run 023, GRT repair steps      sign-off          +5.8         0           -1.0       0         0      10,461
 025    run 022 placement, split tree  global route      -11.8        -0.04       -2.6       0         none   10,442
 026    frozen RTL, clean checkout     global route (1)  -446.1       not read    -91.6      0         none   10,255
+027    frozen RTL, clean checkout     sign-off          +5.4         0           -7.65      0         0      10,366
+028    run 027 netlist, link columns  clock tree        +1.5         not read    +9.9       none      none   10,314
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;

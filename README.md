@@ -12,7 +12,7 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 024, cells coloured by unit:
+The picture shows the final database of run 027, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -27,63 +27,49 @@ The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
 whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
 (50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
 floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test. `make signoff` has run once to its end from a
-clean checkout, of commit 2725028 (run 020): it rebuilt the routed
-database and GDS from the committed files, ran every check of the
-sign-off command in both modes at every corner, and ran the project's
-scripts. A second clean-checkout run, of commit 566798e (run 026),
-rebuilt synthesis, placement and the tree and stopped in the global-route
-stage with a crash of the timer, which this commit's flow avoids; it
-reached neither routing nor sign-off.
+finding or a failing test.
 
-Run 024 is the latest signed-off database: run 022's tree, balanced again
-on the global-route stage's own route, repaired there with hold cells
-sized to their setup room and a second slew repair, routed, and given
-threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`). The
-whole sign-off command and the project's scripts ran on it. Function,
-logic, layout, clocks (port-register skew and clock pin slew included),
-drop, DRC and LVS checks pass, and setup is met at every corner. Open:
-hold misses by 0.97 ps at FF on one endpoint, two sweep-clock leaf
-buffers see 356.6 ps of input slew against 320, and one output is
-0.21 fF over its capacitance limit; each stands in `signoff/pending`.
-The figures below come from run 024 unless the Run column names another:
-run 022's tree (commit c55cb92's flow), the global-route stage of commit
-1c72565 and the layout steps of commit bb4cc73. This commit's flow is
-run 024's, with the tree stage's global route given its routing layers
-(run 025), the Vt swaps mending hold up to +3 ps, the clock-net split of
-`flow/clock_split.tcl` on by default, the tree built with
-`-no_obstruction_aware`, the fast corner loaded first from
-the global route on, a capacitance margin of 25% in the global-route
-repair, and constraints loaded without reference pins wherever a session
-reads the SDC again (run 026). On run 026's placement its tree and
-global-route stages ran to their end in sessions of their own (the trials
-of run 026's record); detailed routing and the steps after it have not
-run on this flow.
+`make signoff` has run to its end from a clean checkout twice: of commit
+2725028 (run 020) and of commit 3609e25 (run 027). Run 027 rebuilt the
+routed database and GDS from the committed files in 3 h 59 min on 12
+threads, ran every check of the sign-off command in both modes at every
+corner, and ran the project's scripts. Function, logic, layout, clocks,
+electrical (slew and capacitance clean at every corner for the first
+time), drop, DRC and LVS checks pass, and setup is met at every corner
+(+5.4 ps at SS). Open: hold misses by 7.65 ps at FF on two mesh link
+inputs and by 1.46 ps at SS on one scan path of the mesh link, each in
+`signoff/pending`; the run record (`runs/signoff.csv`) is written only by
+a run that passes.
+
+The figures below come from run 027, commit 3609e25's flow, unless the
+Run column names another. This commit's flow adds the mesh link columns
+of run 028 (`flow/mesh_columns.tcl`, after global placement), which ran
+to the end of the tree stage; no database with them has been routed.
 
 The table below sets each target of the specification against its measured
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.8 ps at SS, +157.2 ps at TT, +231.2 ps at FF in the functional mode; +721.8 ps at SS in shift (passes; run 022: -49.8 ps, 90 endpoints) | 024 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -0.97 ps at FF on 1 of 19,038 endpoints, in both modes (fails); +12.7 ps at SS, +6.2 ps at TT (run 022: -15.6 ps at FF, 30 endpoints) | 024 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | 41.2 ps worst at SS (mesh_clk; core_clk 26.0 ps in the flow's final report), within bound (passes; run 022: 55.1 and 67.9 ps) | 024 |
-| Clock pin slew | 60 ps at TT | 59.6 ps (passes; run 022: 60.9 ps on one pin) | 024 |
-| Slew and capacitance | Liberty and SDC limits | 2 pins over 320 ps at every corner, the inputs of two sweep-clock leaf buffers (356.6 ps at SS); one pin 0.21 fF over its capacitance limit (fails; run 022: 10 pins, worst 736.1 ps) | 024 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.4 ps at SS, +131.3 ps at TT, +205.7 ps at FF in the functional mode; +721.5 ps at SS in shift (passes; run 024: +5.8 ps) | 027 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -7.65 ps at FF on 2 of 19,038 endpoints (mesh link inputs), -1.46 ps at SS on one mesh scan path, in both modes (fails); +1.03 ps at TT (run 024: -0.97 ps at FF, 1 endpoint) | 027 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | 32.2 ps (core_clk) and 35.8 ps (mesh_clk) worst at SS, within bound (passes; run 024: 41.2 ps) | 027 |
+| Clock pin slew | 60 ps at TT | 52.6 ps (passes; run 024: 59.6 ps) | 027 |
+| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner; worst slew 317.0 ps against 320 at SS, worst capacitance 22.71 fF against 23.04 at FF (passes; run 024: 2 slew pins, 1 capacitance pin) | 027 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with run 024's bench, BIST of all twelve macros included; the bench of commit 0b77d51 has not run on a netlist | 024 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 024 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside | 024 |
-| SLVT share of cells | at most 32% | 25.8% (`make vt-share`) | 024 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.2% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 024 |
-| Routing | M1 to M7, no violation | zero router violations, 824,617 um of wire, 970,855 vias; routing and LVS checks pass | 024 |
-| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 024 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 10.18 mV, VDD 9.82 mV at full load, fed at the bump points; at 1.25 times VDD 1.75%, VSS 1.82% (`make ir-margin`) | 024 |
-| Idle and partial-load power | at most 15% and 35% of full load | 12.0% and 21.6% (standard cells 4.53, 8.12 and 37.65 mW, extracted parasitics) | 024 (`make power-loads`) |
-| Total power at full load | estimate | 81.6 mW with the stated SRAM figures (44 mW); sign-off reads 109.7 mW, adding each macro's Liberty power to them | 024 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 024 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (run 024's bench: 28 and 14) | bench of commit 0b77d51 |
-| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | bench of commit 0b77d51 |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with the bench of commit 0b77d51, BIST of all twelve macros included (24 of 24) | 027 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 027 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 75,591 placed | 027 |
+| SLVT share of cells | at most 32% | 26.0% (`make vt-share`) | 027 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.0% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 027 |
+| Routing | M1 to M7, no violation | zero router violations, 814,907 um of wire, 962,788 vias; routing and LVS checks pass | 027 |
+| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 027 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 13.06 mV (1.87%), VDD 9.89 mV at full load, fed at the bump points; at 1.25 times VDD 1.77%, VSS 2.33% (`make ir-margin`) | 027 |
+| Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 21.9% (standard cells 4.64, 8.21 and 37.45 mW, extracted parasitics) | 027 (`make power-loads`) |
+| Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.4 mW, adding each macro's Liberty power to them | 027 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 027 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (run 024's bench: 28 and 14) | 027 (bench of commit 0b77d51) |
+| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 027 (bench of commit 0b77d51) |
 
 ## Use
 
@@ -135,50 +121,29 @@ a cache folder; every result is rebuilt from committed files.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Hold misses by 0.97 ps at FF on one endpoint of run 024
-  (`g_lane[3].u_lane/product_s3[0][6]`), where the flow's final report,
-  from one extraction for both corners, read +1.6 ps. The Vt swaps on
-  the routed database have no cell left to slow on that path; a delay
-  cell after detailed routing needs the routing repair
-  (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed routing
-  works on the whole block and has not yet run to its end. The flow's
-  sessions had the slow corner loaded first, which gives the fast
-  corner the slow library's arcs of XOR2, XNOR2 and HAxp5; this commit
-  loads the fast corner first from the global route on. In a trial of
-  the Vt swaps in that order on run 024's filled database, a session
-  with the fast corner alone read hold at +1.71 ps (core_clk) and
-  +3.70 ps (mesh_clk), and setup at +5.8 ps.
-* Two leaf buffers of the sweep clock (`clkbuf_leaf_116` and
-  `clkbuf_leaf_119_sweep_clk`) see 356.6 ps of input slew at SS against
-  320 ps, at the far end of a 244 um tree net, and one output
-  (`u_post_unit/_14496_/Y`) is 0.21 fF over its capacitance limit.
-  `flow/clock_split.tcl` buffers such far ends (22 ps at those inputs on
-  run 023's global route) and is now on by default; no routed database
-  has been made with it yet.
-* The flow of this commit has not run whole from a clean checkout. Run
-  026 stopped in the global-route stage with a crash of the timer when
-  the SDC was read again (mended here), and its tree stage left the core
-  clock's port registers 168.7 ps off the mean on that stage's global
-  route. The late registers hang on one sweep-clock net of 267 um
-  (`clknet_5_27__leaf_sweep_clk`) whose far leaf the global route makes
-  160 ps later than the placement estimates do (391 ps of slew at its
-  input). Run 024 reused run 022's tree, whose tree stage had run its
-  last step in a session of its own. The tree builder places that net's
-  driver in the channel under the synapse banks, 150 um from its
-  farthest load. Built again from run 026's placement in a session of
-  its own with `-no_obstruction_aware`, no sweep-clock buffer had a load
-  over 100 um away and the core clock's latest register on the global
-  route came 17 ps earlier (621.0 against 638.3 ps at SS, before any
-  balance). The flow now builds the tree with that option and the
-  clock-net split: on run 026's placement its global-route stage ended
-  with the core clock's port registers +31.6 ps and the mesh clock's
-  -37.5 ps off the mean at SS (bounds 45.5 and 50 ps), hold met at both
-  corners, and setup at -27.1 ps (TNS -288.4 ps), before routing. No
-  database has been routed with it.
+* Hold misses in run 027 on the mesh link alone. At FF, `mesh_w_in[143]`
+  and `[141]` reach their first flops 7.65 and 7.18 ps short: the link's
+  input budget counts from `u_mesh_link/w_out[114]`, whose clock arrives
+  41 ps before the capturing flops' clocks, and the path is a port buffer
+  and the reset's AND gate (47 ps). At SS, the scan path from
+  `u_mesh_link/e_out[98]` to `e2w_first[93]/SI` is 1.46 ps short, between
+  flops whose clocks are 89 ps apart. The global-route stage read mesh
+  hold at +10.0 ps: its estimates put the mesh clock's mean arrival
+  57 ps later than extraction does, so its hold repair saw other clock
+  arrivals. The Vt swaps on the routed database find no cell to slow on
+  these paths; a delay cell after detailed routing needs the routing
+  repair (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed
+  routing has not yet run to its end. The mesh link columns of this
+  commit's flow put all 576 link flops in two columns along the edges,
+  which changes both the link's clock tree and its scan chains; they have
+  not been routed yet.
+* Setup is met at every corner of run 027 only after the Vt swaps on the
+  routed database (-54.2 ps before them, +5.4 ps after, 119 cells to
+  SLVT); the global-route stage ends at -27.1 ps (TNS -288.4 ps).
 * The grid puts M7 stripes over the macros, where the specification puts
   the grid on M8 and M9 alone (`grid_layers`).
-* Detailed routing took 2 h 22 min on 11 threads in run 024 (1 h 54 min
-  on 12 in run 022), most of it in the first three iterations.
+* Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
+  on 11 in run 024), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
@@ -199,7 +164,7 @@ The main ones are below.
 * An access abandoned by a register-clock reset relies on the reset
   lasting more than two core cycles. The `reset_reg` run holds the reset
   for exactly three register-clock cycles over a read and a write in
-  flight; this has run on the RTL only, not on a netlist.
+  flight; it passes on both netlists of run 027 (gatesim).
 * The scan shift simulation runs without cell delays and adds 100 ps from
   clock to output on the scan flops, so it proves the chains' connection,
   not their timing. The power script's activity also comes from runs
