@@ -89,3 +89,13 @@ after global placement; ``check_floorplan.tcl`` holds every link flop
 within 5.4 um of its edge of the core from the placement on, and fails on
 run 027's placement (463 of 576 outside) and on a copy with one flop
 moved to the middle of the core (``make check-mesh-stray``).
+
+The tree stage with the columns ran again whole on twelve threads, its
+last step included: its report before that step repeated the figures
+above, and after it (the balance on the stage's own global route) the
+core clock's port registers stood +77.5 ps off the mean at SS and the
+mesh clock's -20.3 ps, with 75,403 cells. Run 027 stood at +53.8 and
++24.5 ps at the same point, and its global-route stage's own balance
+then brought the core clock's to +31.6 ps. The global-route stage of the
+columns was started after that and had not ended when this record was
+written; it is not counted here.

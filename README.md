@@ -149,7 +149,11 @@ The main ones are below.
   enable flops of the post-trace unit (run 001, run 003).
 * The mesh link's flops stand in columns beside their edges since run
   028, which took the flow to the end of the tree stage (599 more cells,
-  setup +1.5 ps there); no database with the columns has been routed, and
+  setup +1.5 ps there). After the tree stage's own global-route balance
+  the core clock's port registers stood +77.5 ps off the mean at SS,
+  against +53.8 ps in run 027 at that point, which the global-route
+  stage then brought to +31.6 ps; with the columns that stage has not
+  yet run to its end. No database with the columns has been routed, and
   run 027, the latest whole run, predates them.
 * Five mutants survive the two draws (2 of 30 and 3 of 20), with the
   bench of commit 0b77d51. One changes the post bank collar's fail flag,
