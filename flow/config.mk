@@ -125,8 +125,6 @@ export POST_GLOBAL_ROUTE_TCL   = flow/post_global_route.tcl
 # Final report
 # ---------------------------------------------------------------------------
 
-# The final SPEF is extracted with the cut resistances that sign-off sets
-export PRE_FINAL_REPORT_TCL  = flow/cut_resistance.tcl
 export POST_FINAL_REPORT_TCL = flow/post_final.tcl
 
 # The platform ships no layout for the fakerams, which stay black boxes

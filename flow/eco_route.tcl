@@ -9,7 +9,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-source flow/cut_resistance.tcl
 source flow/stage_report.tcl
 
 # Extracted parasitics reach the timer only through a SPEF, one a corner
