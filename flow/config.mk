@@ -41,14 +41,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m
 # Timing corners (every stage after synthesis)
 # ---------------------------------------------------------------------------
 
-# Sequential libraries with the clock gates' delay arcs as sign-off reads
-# them (scripts/flow_libs.sh), copied into the build folder
-QUENDAR_LIB_DIR = $(CURDIR)/build/lib
-seq_as_signoff  = $(foreach file,$(1),$(if $(findstring _SEQ_,$(notdir $(file))),$(shell scripts/flow_libs.sh $(file) $(QUENDAR_LIB_DIR)),$(file)))
-
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(call seq_as_signoff,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(call seq_as_signoff,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
