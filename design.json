@@ -69,12 +69,12 @@
     "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=partial",
+      "+test=idle +then=partial",
       "+test=reset_core",
       "+test=reset_mesh",
       "+test=reset_reg",
-      "+test=bist",
+      "+test=bist +sram_stuck=g_bank[1].u_post_bank:200:0,u_row_table:37:1",
+      "+test=bist_alias +sram_alias=u_pre_trace:5:read,g_bank[6].u_syn_bank:2:write",
       "+test=load",
       "+test=hazards",
       "+test=queue",

@@ -172,8 +172,14 @@ plain-overwrite simulation model for each of the four kinds, named as the
 macro. At an edge with ``ce_in`` at 1 the model writes ``wd_in`` when
 ``we_in`` is 1 and puts the word read before the write on ``rd_out``. At an
 edge with ``ce_in`` at 0 it drives ``rd_out`` to X. An unknown ``we_in`` or
-``addr_in`` does not corrupt the stored words. The models contain no system
-tasks.
+``addr_in`` does not corrupt the stored words.
+
+For the memory BIST the models can also inject a fault into one named
+instance, chosen at run time and off by default. ``+sram_stuck=NAME:BIT:VALUE``
+holds one data bit of every word (or of one word, given as a fourth field)
+at a fixed value, and ``+sram_alias=NAME:BIT:write`` or ``:read`` ignores one
+address bit on write or on read. ``NAME`` is matched against the instance's
+hierarchical name, so the same plusarg serves the RTL and the netlists.
 
 3.2 Data formats
 ----------------

@@ -48,11 +48,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
-
-# -----------------------------------------------------------------------------
-# Coverage
-# -----------------------------------------------------------------------------
-[[coverage.exclude]]
-module = "spe_sram_*"
-text   = ["end else if (check_delayed && (|(macro_rdata ^"]
-reason = "the collar flags only a faulty macro; the plain-overwrite models never return a wrong word, and no port reaches a macro while BIST runs"
