@@ -26,19 +26,19 @@ sdc  = ["constraints/quendar_spe_shift.sdc"]
 # -----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
+model = ["sim/fakeram_256x128.sv", "sim/sram_fault.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
+model = ["sim/fakeram7_64x256.sv", "sim/sram_fault.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["sim/fakeram7_256x32.sv", "sim/sram_fault.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["sim/fakeram_256x64.sv", "sim/sram_fault.sv"]
 
 # -----------------------------------------------------------------------------
 # Scan, added after synthesis
