@@ -64,6 +64,7 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export MACRO_PLACE_HALO    = 2.16 2.16
 export PDN_TCL             = flow/pdn.tcl
+export POST_PDN_TCL        = flow/pdn_macro_stacks.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

@@ -72,51 +72,63 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macro grids
 # ---------------------------------------------------------------------------
 # Every fakeram has its supply rails on M4 across its width, VSS from its
-# origin and VDD 0.384 um above, each net at a 0.768 um pitch. Over each
-# macro an M7 stripe of each net lies under every M9 strap, and each rail
-# climbs to the stripe of its net through a stack two cuts wide; the
-# stripe meets the core grid's M8 straps of its net wherever it crosses
-# them.
+# origin and VDD 0.384 um above, each net at a 0.768 um pitch. Each rail
+# climbs through a via stack to the nearest M8 strap of its net, which lies
+# within 0.27 um of it. The core grid's M8 straps run on across every macro
+# and its halo, so the feed does not break at a macro edge, and M5 to M7
+# carry only the stacks' pads.
+#
+# pdngen builds a stack only where the shapes of its two layers cross, and
+# M4 and M8 both run horizontally. So the macro grid draws M7 stripes one
+# track wide, each rail climbs to the stripe of its net, and the stripe
+# meets the M8 straps of its net. After pdngen, pdn_macro_stacks.tcl cuts
+# every stripe down to one pad a stack, from the rail's stack to the
+# nearest M8 via. The columns alternate between the nets every quarter of
+# the M9 pitch, VDD under every M9 strap, so the narrowest macro (8.36 um)
+# gives each rail two stacks. Snapped to the M7 tracks, each pad takes one.
 #
 # A macro grid must stop at M7. One whose stacks reach M9 takes M8 over
 # the macro and its halo away from the core grid, and M8 is the only layer
 # that carries current sideways: the feed then broke at every macro edge,
 # and a macro with one strap of a net over it got no M8 of that net at all.
-# So the core grid's M8 runs on across the macros and their halos.
 #
 # The grid's halo is 0.2 um short of the rows' halo. At the full halo
 # pdngen dropped the stacks of the rails along the halo's edge and of the
 # M9 straps that reach into it (about 1,100 stacks); the rails still stop
 # at the rows' halo.
 
-set m7_width      0.16
+# The spacing is rounded down, since pdngen refuses a pitch under twice the
+# rounded width and spacing (PDN-0175)
+set m7_width      0.032
+set m7_pitch      [expr {$m9_pitch / 2}]
+set m7_spacing    [expr {floor(($m7_pitch / 2 - $m7_width) * $dbu) / $dbu}]
 set halo_trim     0.2
 set macro_halo_x  [expr {$::env(MACRO_ROWS_HALO_X) - $halo_trim}]
 set macro_halo_y  [expr {$::env(MACRO_ROWS_HALO_Y) - $halo_trim}]
 set macro_halo    [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 
-# One grid a macro, so that its stripes line up with the M9 straps. Note
+# One grid a macro, so that its columns line up with the M9 straps. Note
 # that -instances takes a regular expression, and the names hold brackets.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set macro_x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
-  set m7_offset [expr {fmod($bump_x - $macro_x0, $m9_pitch)}]
+  set m7_offset [expr {fmod($bump_x - $macro_x0, $m7_pitch)}]
   if {$m7_offset < 0} {
-    set m7_offset [expr {$m7_offset + $m9_pitch}]
+    set m7_offset [expr {$m7_offset + $m7_pitch}]
   }
   set m7_first POWER
-  if {$m7_offset >= $m9_pitch / 2} {
-    set m7_offset [expr {$m7_offset - $m9_pitch / 2}]
+  if {$m7_offset >= $m7_pitch / 2} {
+    set m7_offset [expr {$m7_offset - $m7_pitch / 2}]
     set m7_first GROUND
   }
   set pattern ^[regsub -all {[][\\.*+?(){}|^$]} [$inst getName] {\\&}]\$
   set grid_name macro_[$inst getId]
 
   define_pdn_grid -name $grid_name -voltage_domains CORE -macro -instances [list $pattern] -halo $macro_halo
-  add_pdn_stripe -grid $grid_name -layer M7 -width $m7_width -spacing [expr {$m9_pitch / 2 - $m7_width}] \
-    -pitch $m9_pitch -offset $m7_offset -starts_with $m7_first
-  add_pdn_connect -grid $grid_name -layers {M4 M7} -max_columns 2 -cut_pitch {0.114 0.114}
+  add_pdn_stripe -grid $grid_name -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset $m7_offset -starts_with $m7_first -snap_to_grid
+  add_pdn_connect -grid $grid_name -layers {M4 M7}
   add_pdn_connect -grid $grid_name -layers {M7 M8} -cut_pitch {0.114 0.114}
 }

@@ -297,52 +297,73 @@ foreach bterm [$block getBTerms] {
 set high_pins [lsearch -all -inline -regexp [dict keys $pin_layers] {^M[89]$|^Pad$}]
 check [expr {![llength $high_pins]}] "signal pins on M7 or below ([dict keys $pin_layers])"
 
-# Straps are supply shapes longer than 5 um; via stacks leave short pads only.
-# The macro grids join each macro's M4 rails to M8 through M7 stripes, which
-# must lie within the macro's keep-out.
-proc inside_macro {box} {
-  set grow_x [expr {round($::halo_x * $::dbu)}]
-  set grow_y [expr {round($::halo_y * $::dbu)}]
-  foreach macro $::macros {
-    set outline [$macro getBBox]
-    if {[$box xMin] >= [$outline xMin] - $grow_x && [$box xMax] <= [$outline xMax] + $grow_x
-        && [$box yMin] >= [$outline yMin] - $grow_y && [$box yMax] <= [$outline yMax] + $grow_y} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Straps are supply shapes longer than 1 um; the pads of the via stacks,
+# the macros' included, are under 0.5 um long
 set strap_layers {}
-set macro_stripe_area 0.0
-set stray_stripes 0
+set stacks {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || max([$box getDX], [$box getDY]) <= 5 * $dbu} {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          lassign [$box getViaXY] x y
+          dict lappend stacks "[$net getName] [expr {$y / $dbu}]" $x $y
+        }
         continue
       }
-      set layer [[$box getTechLayer] getName]
-      if {$layer eq "M7" && [inside_macro $box]} {
-        set macro_stripe_area [expr {$macro_stripe_area + [um [$box getDX]] * [um [$box getDY]]}]
-        continue
+      if {max([$box getDX], [$box getDY]) > $dbu} {
+        dict set strap_layers [[$box getTechLayer] getName] 1
       }
-      if {$layer eq "M7"} {
-        incr stray_stripes
-      }
-      dict set strap_layers $layer 1
     }
   }
 }
 set strap_layers [lsort [dict keys $strap_layers]]
 set stray [lsearch -all -inline -not -regexp $strap_layers {^M[1289]$}]
 check [expr {![llength $stray] && "M8" in $strap_layers && "M9" in $strap_layers}] \
-  "supply straps on M8 and M9 only above the rails ($strap_layers)"
-check [expr {$stray_stripes == 0}] \
-  [format "M7 supply stripes only over macros and their keep-outs (%.1f um2, %d outside)" $macro_stripe_area $stray_stripes]
+  "supply straps on M1, M2, M8 and M9 only ($strap_layers)"
+
+# Macro rails and their stacks, looked up by net and micron of height
+set min_stacks 2
+set rails 0
+set short_rails {}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer rail
+      if {[$layer getName] ne "M4"} {
+        continue
+      }
+      incr rails
+      set count 0
+      for {set key [expr {[$rail yMin] / $dbu}]} {$key <= [$rail yMax] / $dbu} {incr key} {
+        if {![dict exists $stacks "$net_name $key"]} {
+          continue
+        }
+        foreach {x y} [dict get $stacks "$net_name $key"] {
+          if {$x >= [$rail xMin] && $x <= [$rail xMax] && $y >= [$rail yMin] && $y <= [$rail yMax]} {
+            incr count
+          }
+        }
+      }
+      if {$count < $min_stacks} {
+        lappend short_rails [format "%s %s at y = %.3f (%d)" [$macro getName] $net_name [um [$rail yMin]] $count]
+      }
+    }
+  }
+}
+check [expr {$rails > 0 && ![llength $short_rails]}] \
+  "$rails macro supply rails on M4 with at least $min_stacks stacks each ([llength $short_rails] short: [lrange $short_rails 0 1])"
 
 puts "check_floorplan: $failures failure(s)"
 exit [expr {$failures ? 1 : 0}]
