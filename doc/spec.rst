@@ -945,18 +945,19 @@ between the synapse banks. Each M9 strap drops a via stack, two cuts wide,
 to every rail of its net that it crosses. M3 to M7 carry no grid outside the
 macros, so the signals keep them.
 
-Over each macro the grid adds an M7 stripe of each net under every M9
-strap. The macro's M4 rails climb to the stripe of their net through
-stacks two cuts wide, and the stripes meet the M8 straps of their net
-wherever they cross them. The macro grid stops at M7, so the M8 straps of
-the standard-cell grid run on across every macro and its halo. M8 is the
-only layer that carries current sideways, and a grid that stacked the
-macro rails straight up to M9 broke that feed at every macro edge: the
-drop on VSS then read 5.8% beside the pre-trace macro, which has a single
-VSS strap and no VSS bump over it. These M7 stripes are the only grid
-shapes below M8 apart from the via stacks. The bank row is 84 um high and
-has about 1,310 M6 tracks across it, of which the link needs 288, and the
-grid takes none of them.
+Over each macro every M4 rail climbs through a via stack, one cut on V4
+to V6, to the nearest M8 strap of its net, which lies within 0.27 um of
+it. The stacks stand in columns a quarter of the M9 pitch apart, VDD and
+VSS in turn, so that the narrowest macro gives each rail two stacks and
+the widest nine. M5, M6 and M7 carry only the stacks' pads, one track
+each. The M8 straps of the standard-cell grid run on across every macro
+and its halo. M8 is the only layer that carries current sideways, and a
+grid that stacked the macro rails straight up to M9 broke that feed at
+every macro edge: the drop on VSS then read 5.8% beside the pre-trace
+macro, which has a single VSS strap and no VSS bump over it. On run 028's
+placement the pads take 27.2, 32.0 and 88.9 um2 of M5, M6 and M7 over the
+macros and their halos (run 029). On synapse bank 0, 438 of the 1,313 M6
+tracks across the bank meet a pad; the link needs 288 of the others.
 
 The static drop must stay within 3% per rail at 1.25 times full-load power.
 Static drop is linear in current, so the limit at full-load power is
@@ -980,10 +981,14 @@ does.
 Case                               VDD         VSS
 =================================  ==========  ==========
 Stated macro figures, old grid     1.33%       5.80%
-Stated macro figures, this grid    0.65%       0.90%
+Stated macro figures, M7 stripes   0.65%       0.90%
 Liberty power added, old grid      2.33%       11.05%
-Liberty power added, this grid     1.27%       1.63%
+Liberty power added, M7 stripes    1.27%       1.63%
 =================================  ==========  ==========
+
+With the stacks in place of the M7 stripes, the same analysis on run
+028's placement reads 0.59% (VDD) and 0.88% (VSS) with the stated macro
+figures, and 0.76% and 1.41% with the Liberty power added (run 029).
 
 The drop at sign-off is recorded in runs/.
 
