@@ -48,3 +48,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Hand-off views (make handoff before the sign-off run)
+# -----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/quendar_spe.lef"
+built     = "build/handoff/quendar_spe.lef"
+
+[[rebuilt]]
+committed = "handoff/quendar_spe_*.lib"
+built     = "build/handoff/quendar_spe_*.lib"
