@@ -10,6 +10,7 @@ POWER_SPEF=${POWER_SPEF-}
 POWER_SDC=${POWER_SDC:-constraints/quendar_spe_func.sdc}
 POWER_DIR=${POWER_DIR:-build/power_loads}
 POWER_LOADS=${POWER_LOADS:-}
+POWER_RUN=${POWER_RUN:-}
 POWER_THREADS=${POWER_THREADS:-3}
 POWER_TIMEOUT=${POWER_TIMEOUT:-1800}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -29,7 +30,7 @@ ROOT=$PWD
 # Inputs
 # ---------------------------------------------------------------------------
 
-for tool in verilator openroad python3 timeout; do
+for tool in verilator openroad python3 timeout cmp; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -r "$POWER_DB" ] || fail "database $POWER_DB not readable"
@@ -79,18 +80,28 @@ done
 
 mkdir -p "$POWER_DIR" || fail "cannot create $POWER_DIR"
 DIR=$(cd "$POWER_DIR" && pwd)
+: > $DIR/times.tsv
 
 # ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
 
-POWER_STAGE=netlist POWER_DB=$POWER_DB POWER_NETLIST=$DIR/quendar_spe.v \
+POWER_STAGE=netlist POWER_DB=$POWER_DB POWER_NETLIST=$DIR/quendar_spe.new.v \
   openroad -no_init -no_splash -threads 1 -exit scripts/power_loads.tcl > $DIR/netlist.log 2>&1 \
   || fail "netlist not written, see $DIR/netlist.log"
 
 # Each Vt flavour has the function of its RVT cell, and the kit models only RVT
-sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $DIR/quendar_spe.v > $DIR/quendar_spe_sim.v \
+sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $DIR/quendar_spe.new.v > $DIR/quendar_spe_sim.new.v \
   || fail "simulation netlist not written"
+
+# An unchanged netlist keeps its date, so the bench below is not built again
+for name in quendar_spe quendar_spe_sim; do
+  if cmp -s $DIR/$name.new.v $DIR/$name.v; then
+    rm $DIR/$name.new.v
+  else
+    mv $DIR/$name.new.v $DIR/$name.v
+  fi
+done
 
 # ---------------------------------------------------------------------------
 # Gate-level bench
@@ -104,18 +115,28 @@ LIBRARY_ARGS=""
 for file in $CELL_MODELS; do
   LIBRARY_ARGS="$LIBRARY_ARGS -v $file"
 done
-MACRO_MODELS=""
-for macro in $MACROS; do
-  MACRO_MODELS="$MACRO_MODELS $ROOT/sim/$macro.sv"
+MACRO_MODELS=$(ls $ROOT/sim/*.sv)
+
+BENCH=$DIR/gate/Vpower_window
+SOURCES="$ROOT/sim/asap7_scan_flops.v $CELL_DIR/dff.v $CELL_DIR/empty.v $MACRO_MODELS
+  $DIR/quendar_spe_sim.v $ROOT/tb/quendar_spe_tb.sv $ROOT/scripts/power_window.sv"
+build=0
+[ -x $BENCH ] || build=1
+for file in $SOURCES $CELL_MODELS; do
+  [ $file -nt $BENCH ] && build=1
 done
 
-rm -rf $DIR/gate
-timeout $POWER_TIMEOUT verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j $POWER_THREADS \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
-  --Mdir $DIR/gate --top-module power_window \
-  $ROOT/sim/asap7_scan_flops.v $CELL_DIR/dff.v $CELL_DIR/empty.v $MACRO_MODELS \
-  $DIR/quendar_spe_sim.v $ROOT/tb/quendar_spe_tb.sv $ROOT/scripts/power_window.sv $LIBRARY_ARGS \
-  > $DIR/gate_build.log 2>&1 || fail "Verilator build failed, see $DIR/gate_build.log"
+if [ $build -eq 1 ]; then
+  start=$(date +%s)
+  rm -rf $DIR/gate
+  timeout $POWER_TIMEOUT verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j $POWER_THREADS \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP \
+    --Mdir $DIR/gate --top-module power_window $SOURCES $LIBRARY_ARGS \
+    > $DIR/gate_build.log 2>&1 || fail "Verilator build failed, see $DIR/gate_build.log"
+  printf 'build\t-\t%d\n' $(($(date +%s) - start)) >> $DIR/times.tsv
+else
+  echo "power_loads: bench $BENCH is newer than its sources, not built again"
+fi
 
 # ---------------------------------------------------------------------------
 # Windows
@@ -127,8 +148,10 @@ timeout $POWER_TIMEOUT verilator --binary --timing --trace --trace-underscore --
 echo "$LOADS_TEXT" | while read -r load plusargs window; do
   [ -n "$load" ] || continue
   log=$DIR/$load.check.log
-  timeout $POWER_TIMEOUT $DIR/gate/Vpower_window $plusargs > $log 2>&1
+  start=$(date +%s)
+  timeout $POWER_TIMEOUT $BENCH $plusargs > $log 2>&1
   status=$?
+  printf '%s\tcheck\t%d\n' $load $(($(date +%s) - start)) >> $DIR/times.tsv
   [ $status -eq 0 ] || fail "$load run ($plusargs) exit $status, see $log"
   grep -q 'BENCH FAIL' $log && fail "$load run ($plusargs) fails on the netlist, see $log"
   grep -q '^BENCH PASS' $log || fail "$load run ($plusargs) has no BENCH PASS, see $log"
@@ -161,9 +184,11 @@ done || exit 1
 while IFS=$'\t' read -r load plusargs from to vcd; do
   log=$DIR/$load.dump.log
   rm -f $vcd
-  timeout $POWER_TIMEOUT $DIR/gate/Vpower_window $plusargs +power_vcd=$vcd \
+  start=$(date +%s)
+  timeout $POWER_TIMEOUT $BENCH $plusargs +power_vcd=$vcd \
     +power_from_ns=$from +power_to_ns=$to > $log 2>&1
   status=$?
+  printf '%s\tdump\t%d\n' $load $(($(date +%s) - start)) >> $DIR/times.tsv
   [ $status -eq 0 ] || fail "$load dump exit $status, see $log"
   grep -q 'BENCH FAIL\|POWER FAIL' $log && fail "$load dump run failed, see $log"
   grep -q '^POWER dump_to_ns' $log || fail "$load dump did not reach $to ns, see $log"
@@ -175,12 +200,14 @@ done < $DIR/windows.tsv || exit 1
 # Power
 # ---------------------------------------------------------------------------
 
+start=$(date +%s)
 POWER_STAGE=power POWER_DB=$POWER_DB POWER_SPEF=$POWER_SPEF POWER_SDC=$POWER_SDC \
-  POWER_LIBS=$LIBS POWER_WINDOWS=$DIR/windows.tsv POWER_REPORT=$DIR/power_loads.tsv \
+  POWER_LIBS=$LIBS POWER_WINDOWS=$DIR/windows.tsv POWER_OUT=$DIR POWER_RUN=$POWER_RUN \
   PLATFORM_DIR=$PLATFORM_DIR \
   timeout $POWER_TIMEOUT openroad -no_init -no_splash -threads $POWER_THREADS -exit scripts/power_loads.tcl \
   > $DIR/power.log 2>&1
 status=$?
+printf 'power\t-\t%d\n' $(($(date +%s) - start)) >> $DIR/times.tsv
 grep '^power_loads:' $DIR/power.log
 [ $status -eq 0 ] || fail "power analysis exit $status, see $DIR/power.log"
 grep -q '^power_loads: PASS' $DIR/power.log || fail "no pass line, see $DIR/power.log"
