@@ -39,17 +39,31 @@ LOGS    = $(WORK_HOME)/logs/asap7/quendar_spe/$(FLOW_VARIANT)
 # Flow stages
 # ---------------------------------------------------------------------------
 
-synth floorplan place cts:
-	$(ORFS) $@
+# A stage runs again only when its key changes. The key is a hash of the
+# settings and scripts the stage reads, of the constraints and RTL where
+# they are read, and of the files it takes from the stage before
+# (scripts/stage_key.py); dates play no part. The check exits 3 when the
+# stage must run, and any other failure stops the build. ORFS's do-
+# targets run the steps without ORFS's own date checks.
+KEY       = python3 scripts/stage_key.py $(RESULTS)
+ORFS_LATE = $(ORFS) CORNERS='$(LATE_CORNERS)'
 
-# From the global route on, the fast corner is loaded first (LATE_CORNERS,
-# above); each step runs after the one before it, so that the earlier
-# stages keep the slow corner first
-grt: plain-cts-sdc
-route: grt
-final gds: route
-grt route final gds:
-	$(ORFS) CORNERS='$(LATE_CORNERS)' $@
+.PHONY: eco vt stage-keys check-stage-keys
+
+synth:
+	@$(KEY) check synth -- $(ORFS) || { test $$? = 3 && \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(KEY) record synth; }
+
+floorplan: synth
+	@$(KEY) check floorplan -- $(ORFS) || { test $$? = 3 && \
+	  $(ORFS) do-floorplan && \
+	  $(KEY) record floorplan; }
+
+place: floorplan
+	@$(KEY) check place -- $(ORFS) || { test $$? = 3 && \
+	  $(ORFS) do-place && \
+	  $(KEY) record place; }
 
 # The global-route stage reads the SDC again after its balance, and
 # OpenSTA crashes in its next arrival search once an input delay with a
@@ -57,10 +71,89 @@ grt route final gds:
 # enqueueRefPinInputDelays). The tree stage's SDC, which that stage
 # loads, is kept without reference pins; each budget then counts from
 # its clock's edge until the stage reads the SDC.
-plain-cts-sdc: cts
-	if grep -q -- -reference_pin $(RESULTS)/4_cts.sdc; then \
-	  sed -i -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(RESULTS)/4_cts.sdc; \
-	fi
+PLAIN_CTS_SDC = sed -i -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(RESULTS)/4_cts.sdc
+
+plain-cts-sdc:
+	$(PLAIN_CTS_SDC)
+
+cts: place
+	@$(KEY) check cts -- $(ORFS) || { test $$? = 3 && \
+	  $(ORFS) do-cts && \
+	  $(PLAIN_CTS_SDC) && \
+	  $(KEY) record cts; }
+
+# From the global route on, the fast corner is loaded first (LATE_CORNERS,
+# above)
+grt: cts
+	@$(KEY) check grt -- $(ORFS_LATE) || { test $$? = 3 && \
+	  $(ORFS_LATE) do-5_1_grt && \
+	  $(KEY) record grt; }
+
+route: grt
+	@$(KEY) check route -- $(ORFS_LATE) || { test $$? = 3 && \
+	  $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(KEY) record route; }
+
+# Timing repair on the routed database (flow/eco_route.tcl) with ECO=1.
+# Its netlist edits (flow/eco_hold_cells.tcl) also run at the tree and
+# global-route stages; its detailed routing works on the whole block and
+# takes about as long as routing from scratch, and it has not yet run to
+# its end, so it is left out unless asked for. Without it the routed
+# database passes on unchanged. The repair reads and writes 5_route.odb,
+# so it starts from a fresh copy of the routed database and its result
+# is kept as 5_4_eco.odb.
+ECO ?= 0
+
+ifeq ($(ECO),1)
+ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+  cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
+  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && \
+  cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+else
+ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb && \
+  cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_4_eco.sdc
+endif
+
+eco: route
+	@$(KEY) check eco --eco $(ECO) -- $(ORFS_LATE) || { test $$? = 3 && \
+	  $(ECO_STEPS) && \
+	  $(KEY) record eco; }
+
+# Threshold-voltage swaps on the routed database (flow/eco_vt.tcl), in
+# every layout: they change masters only, within one footprint, so no
+# wire is routed again. The swaps also read and write 5_route.odb, which
+# is first set back to the repair stage's result.
+vt: eco
+	@$(KEY) check vt -- $(ORFS_LATE) || { test $$? = 3 && \
+	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+	  cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc && \
+	  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_vt_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract && \
+	  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && \
+	  $(KEY) record vt; }
+
+final: vt
+	@$(KEY) check final -- $(ORFS_LATE) || { test $$? = 3 && \
+	  $(ORFS_LATE) do-finish && \
+	  $(KEY) record final; }
+
+gds: final
+	@$(KEY) check gds -- $(ORFS_LATE) || { test $$? = 3 && \
+	  $(ORFS_LATE) do-gds && \
+	  $(KEY) record gds; }
+
+# Keys for a build folder made before the stages were keyed. The results
+# present are taken as made from this checkout's files, up to the first
+# stage with a file missing, so it is run only on a folder known to match.
+stage-keys:
+	$(KEY) adopt synth floorplan place cts -- $(ORFS)
+	$(KEY) adopt grt route eco vt final gds --eco $(ECO) -- $(ORFS_LATE)
+
+# Bad inputs: a database changed under its old date, an unreadable key
+STAGE_KEY_CASES ?= build/stage_key_cases
+
+check-stage-keys:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/stage_key_bad.sh $(STAGE_KEY_CASES)
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/quendar_spe/$(FLOW_VARIANT)
@@ -87,7 +180,7 @@ check-floorplan: place
 	  CHECK_SYNCHRONIZERS=$(RESULTS)/synchronizers.txt \
 	  $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_place
 
-ci-place: check-constraints check-floorplan
+ci-place: check-constraints check-floorplan check-mesh-link
 
 # Bad inputs: the case script spoils a copy of the placed database, and the
 # floorplan check must then fail on it
@@ -107,6 +200,30 @@ check-floorplan-stray: place
 # A mesh link flop outside its edge column
 check-mesh-stray: place
 	$(call stray_check,tests/cases/mesh_column_stray.tcl,3_place_mesh.odb)
+
+# A supply stripe on M7 over a macro, and a macro rail without its stacks
+.PHONY: check-macro-stripe-stray check-rail-stray
+
+check-macro-stripe-stray: place
+	$(call stray_check,tests/cases/floorplan_macro_stripe.tcl,3_place_macro_stripe.odb)
+
+check-rail-stray: place
+	$(call stray_check,tests/cases/floorplan_rail_unstacked.tcl,3_place_rail.odb)
+
+# Mesh link: two flops per bit each way, the reset gate the only logic
+LINK_DB ?= $(RESULTS)/3_place.odb
+
+.PHONY: check-mesh-link check-mesh-link-bad
+
+check-mesh-link:
+	CHECK_DB=$(LINK_DB) openroad -no_init -no_splash -threads 1 -exit scripts/check_mesh_link.tcl
+
+# A logic cell between two link flops must fail it
+check-mesh-link-bad:
+	mkdir -p build/stray
+	STRAY_IN=$(LINK_DB) STRAY_OUT=build/stray/link_gate.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/mesh_link_extra_gate.tcl
+	! CHECK_DB=build/stray/link_gate.odb openroad -no_init -no_splash -threads 1 -exit scripts/check_mesh_link.tcl
 
 # ---------------------------------------------------------------------------
 # Reports, early analysis and pictures
@@ -138,6 +255,52 @@ picture: place
 	  openroad -no_init -no_splash -threads 1 -exit scripts/picture.tcl
 	klayout -zz -r scripts/picture.py -rd boxes=$(REPORTS)/placement_boxes.csv -rd png=$(WORK_HOME)/quendar_spe_placed.png
 
+# Worst setup paths at SS by unit and dominant part, on the routed database
+# before the Vt swaps and on the global-route stage's database.
+# SETUP_RESULTS may name another run's results folder.
+SETUP_RESULTS ?= $(RESULTS)
+SETUP_PATHS   ?= 20
+
+.PHONY: setup-classes
+
+setup-classes:
+	SETUP_DB=$(SETUP_RESULTS)/5_3_fillcell.odb SETUP_SPEF=$(SETUP_RESULTS)/5_5_eco_vt.spef \
+	  SETUP_SDC=$(SETUP_RESULTS)/5_route_plain.sdc SETUP_REREAD_SDC=1 SETUP_PATHS=$(SETUP_PATHS) \
+	  SETUP_REPORT=$(abspath $(REPORTS))/setup_classes_route.txt \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=scripts/setup_classes.tcl RUN_LOG_NAME_STEM=setup_classes_route
+	SETUP_DB=$(SETUP_RESULTS)/5_1_grt.odb SETUP_SDC=$(SETUP_RESULTS)/5_1_grt.sdc SETUP_PATHS=$(SETUP_PATHS) \
+	  SETUP_REPORT=$(abspath $(REPORTS))/setup_classes_grt.txt \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=scripts/setup_classes.tcl RUN_LOG_NAME_STEM=setup_classes_grt
+
+# Global-route estimates against extraction, net by net, on a routed
+# variant: a fresh global route of 5_1_grt.odb, an extraction of
+# 5_3_fillcell.odb as sign-off extracts, and the slack and clock arrival
+# of each (scripts/rc_compare.tcl), then the layer fit
+# (scripts/rc_compare.py) against 6_final.def's routed wire
+RC_DIR = $(REPORTS)/rc
+PLAIN_SDC = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
+
+.PHONY: rc-compare check-rc-compare-bad
+
+rc-compare:
+	mkdir -p $(RC_DIR)
+	$(PLAIN_SDC) $(RESULTS)/5_1_grt.sdc > $(RESULTS)/5_1_grt_plain.sdc
+	$(PLAIN_SDC) $(RESULTS)/5_route.sdc > $(RESULTS)/5_route_plain.sdc
+	RC_DIR=$(RC_DIR) RC_STAGE=grt RC_DB=5_1_grt.odb RC_SDC=5_1_grt_plain.sdc RC_MODE_SDC=constraints/quendar_spe_func.sdc \
+	  $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_grt
+	RC_DIR=$(RC_DIR) RC_STAGE=extract RC_DB=5_3_fillcell.odb RC_SDC=5_route_plain.sdc \
+	  $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_extract
+	RC_DIR=$(RC_DIR) RC_STAGE=routed RC_DB=5_3_fillcell.odb RC_SDC=5_route_plain.sdc RC_MODE_SDC=constraints/quendar_spe_func.sdc \
+	  $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_routed
+	python3 scripts/rc_compare.py $(RC_DIR)/grt_slow.spef $(RC_DIR)/routed.spef $(RC_DIR)/grt.guide \
+	  $(RESULTS)/6_final.def $(RC_DIR)/clock_nets.txt | tee $(RC_DIR)/rc_compare.txt
+
+# A SPEF without nets must stop the comparison
+check-rc-compare-bad:
+	! python3 scripts/rc_compare.py tests/cases/rc_compare_no_nets.spef tests/cases/rc_compare_no_nets.spef \
+	  /dev/null /dev/null /dev/null
+
+
 # ---------------------------------------------------------------------------
 # Sign-off runs and the landing check
 # ---------------------------------------------------------------------------
@@ -156,7 +319,16 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-ci: ci-function reset-xcheck ci-place ci-early
+# The BIST runs with their faults on the wrong macros must fail, on the
+# bench that ci-function built
+BIST_BENCH ?= build/signoff/function
+
+.PHONY: check-bist-fault-bad
+
+check-bist-fault-bad:
+	BENCH_OUT=$(BIST_BENCH) tests/cases/bist_fault_bad.sh
+
+ci: ci-function check-bist-fault-bad reset-xcheck ci-place ci-early check-stage-keys
 
 # ---------------------------------------------------------------------------
 # Reset X check and Vt mix
@@ -184,32 +356,15 @@ FINAL_DB = $(RESULTS)/6_final.odb
 
 .PHONY: layout signoff signoff-run signoff-scripts check-final
 
-# Timing repair on the routed database (with ECO=1), then fill, final
-# report and GDS. Each step runs again only when the one before it is
-# newer. The repair's netlist edits (flow/eco_hold_cells.tcl) also run at
-# the tree and global-route stages; its detailed routing works on the
-# whole block and takes about as long as routing from scratch, and it has
-# not yet run to its end, so it is left out unless asked for.
-#
-# Threshold-voltage swaps on the routed database (flow/eco_vt.tcl) run in
-# every layout: they change masters only, within one footprint, so no
-# wire is routed again.
-ECO ?= 0
+# Route, timing repair and Vt swaps on the routed database, fill, final
+# report and GDS, each stage keyed on its inputs (Flow stages, above)
+layout: gds
 
-layout: route
-	if [ "$(ECO)" = 1 ]; then \
-	  test $(RESULTS)/5_4_eco.done -nt $(RESULTS)/5_3_fillcell.odb || \
-	  { $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && touch $(RESULTS)/5_4_eco.done; }; \
-	else \
-	  touch -r $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.done; \
-	fi
-	test $(RESULTS)/5_5_eco_vt.done -nt $(RESULTS)/5_4_eco.done || \
-	  { $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_vt_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract && \
-	    $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && touch $(RESULTS)/5_5_eco_vt.done; }
-	test $(RESULTS)/6_final.gds -nt $(RESULTS)/5_5_eco_vt.done || $(ORFS) CORNERS='$(LATE_CORNERS)' do-finish do-gds
-
+# The hand-off views come first: sign-off compares the committed LEF and
+# Liberty views with the ones rebuilt from this database
 signoff: layout
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
@@ -219,13 +374,15 @@ signoff-run:
 
 signoff-scripts: reset-xcheck check-final scan-shift power-loads ir-margin
 	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB)
+	$(MAKE) --no-print-directory check-mesh-link LINK_DB=$(FINAL_DB)
 
-# Drop per rail at 1.25 times full load, from the whole run's drop results
+# Drop per rail at 1.25 times full load: the grid solved on the power of
+# power-loads (ir-loads), and the whole run's drop results scaled
 IR_RUN ?= build/signoff/full
 
 .PHONY: ir-margin
 
-ir-margin:
+ir-margin: ir-loads
 	python3 scripts/ir_margin.py $(IR_RUN)
 
 check-final:
@@ -253,28 +410,85 @@ scan-shift-bad: scan-shift
 # Power at the three loads
 # ---------------------------------------------------------------------------
 
-POWER_DB    ?= $(RESULTS)/6_final.odb
-POWER_SPEF  ?= $(RESULTS)/6_final.spef
-POWER_DIR   ?= build/power_loads
-POWER_LOADS ?=
+POWER_DB      ?= $(RESULTS)/6_final.odb
+POWER_SPEF    ?= $(RESULTS)/6_final.spef
+POWER_DIR     ?= build/power_loads
+POWER_LOADS   ?=
+POWER_RUN     ?=
+POWER_THREADS ?= 3
 
-.PHONY: power-loads
+POWER_ENV = POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_RUN=$(POWER_RUN) \
+            POWER_THREADS=$(POWER_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: power-loads ir-loads power-loads-bad ir-loads-bad ir-margin-bad
 
 power-loads:
-	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) POWER_LOADS=$(POWER_LOADS) \
-	  FLOW_HOME=$(FLOW_HOME) scripts/power_loads.sh
+	$(POWER_ENV) POWER_DIR=$(POWER_DIR) POWER_LOADS=$(POWER_LOADS) scripts/power_loads.sh
+
+# Drop per rail at each load and at 1.25 times full load, from the power of
+# each instance that power-loads wrote, and a drop map of each rail
+ir-loads:
+	IR_DB=$(POWER_DB) IR_POWER=$(POWER_DIR) IR_RUN=$(POWER_RUN) IR_THREADS=$(POWER_THREADS) \
+	  FLOW_HOME=$(FLOW_HOME) scripts/ir_loads.sh
+
+# Bad inputs, each of which must fail its check. The idle row dumps a full
+# sweep; the bench built by power-loads is linked in when there is one, to
+# save its build.
+power-loads-bad:
+	mkdir -p $(POWER_DIR)_bad
+	if [ -x $(POWER_DIR)/gate/Vpower_window ]; then \
+	  rm -rf $(POWER_DIR)_bad/gate && cp -al $(POWER_DIR)/gate $(POWER_DIR)/quendar_spe.v $(POWER_DIR)/quendar_spe_sim.v $(POWER_DIR)_bad/; \
+	fi
+	! $(POWER_ENV) POWER_DIR=$(POWER_DIR)_bad POWER_LOADS=tests/cases/power_loads_idle_as_full.tsv \
+	  scripts/power_loads.sh > $(POWER_DIR)_bad/result.log 2>&1
+	grep 'FAIL, idle load reads' $(POWER_DIR)_bad/result.log
+
+# The grid fed at one bump per rail, at 1.25 times full load
+ir-loads-bad:
+	mkdir -p $(POWER_DIR)_one_bump
+	python3 tests/cases/ir_one_bump.py signoff/quendar_spe_bumps.toml > $(POWER_DIR)_one_bump/one_bump.toml
+	! IR_DB=$(POWER_DB) IR_POWER=$(POWER_DIR) IR_DIR=$(POWER_DIR)_one_bump IR_SOURCES=$(POWER_DIR)_one_bump/one_bump.toml \
+	  IR_LOADS=full_x1.25 IR_MAPS= IR_RUN=$(POWER_RUN) IR_THREADS=$(POWER_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/ir_loads.sh > $(POWER_DIR)_one_bump/result.log 2>&1
+	grep 'FAIL, full_x1.25 V[DS][DS] drop' $(POWER_DIR)_one_bump/result.log
+
+# Sign-off's drop results of a run whose VSS drop reads 18 mV
+ir-margin-bad:
+	! python3 scripts/ir_margin.py tests/cases/ir_margin_high
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_RUN      = HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) run
 
 .PHONY: handoff
 
+# Each Liberty view is written in a session of its own corner
 handoff:
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_DIR)/
-	cp constraints/quendar_spe_common.sdc constraints/quendar_spe_func.sdc constraints/quendar_spe_shift.sdc $(HANDOFF_DIR)/
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) run RUN_SCRIPT=scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(ORFS) run RUN_SCRIPT=scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast
+	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/work
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/quendar_spe.gds
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/quendar_spe.spef
+	cp constraints/quendar_spe_common.sdc constraints/quendar_spe_func.sdc constraints/quendar_spe_shift.sdc \
+	  $(HANDOFF_DIR)/constraints/
+	$(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum quendar_spe.gds quendar_spe.v quendar_spe_physical.v quendar_spe.spef \
+	  quendar_spe.lef $(foreach corner,$(HANDOFF_CORNERS),quendar_spe_$(corner).lib) constraints/*.sdc > SHA256SUMS
+
+# The views' port timing against the block's own, at the corners named
+HANDOFF_PORT_CORNERS ?= SS FF
+HANDOFF_PORT_NAMES   ?= ld_req_data[5] nc_sweep_busy ld_rsp_data[7] mesh_w_in[143] mesh_e_out[5] reg_wdata[3] reg_rdata[5]
+
+.PHONY: handoff-ports
+
+handoff-ports:
+	for corner in $(HANDOFF_PORT_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) RUN_SCRIPT=scripts/handoff_ports.tcl RUN_LOG_NAME_STEM=handoff_ports_$$corner && \
+	  python3 scripts/handoff_ports.py $(HANDOFF_DIR) $$corner '$(HANDOFF_PORT_NAMES)' || exit 1; \
+	done

@@ -57,7 +57,7 @@ figure.
 | Clock pin slew | 60 ps at TT | 52.6 ps (passes; run 024: 59.6 ps) | 027 |
 | Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner; worst slew 317.0 ps against 320 at SS, worst capacitance 22.71 fF against 23.04 at FF (passes; run 024: 2 slew pins, 1 capacitance pin) | 027 |
 | Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with the bench of commit 0b77d51, BIST of all twelve macros included (24 of 24) | 027 (gatesim) |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with the bench of commit 0b77d51, BIST of all twelve macros included (24 of 24); this commit's bench, with the two BIST fault runs, also passes 24 of 24 on run 027's netlists | 027 (gatesim) |
 | Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 027 |
 | Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 75,591 placed | 027 |
 | SLVT share of cells | at most 32% | 26.0% (`make vt-share`) | 027 |
@@ -68,8 +68,8 @@ figure.
 | Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 21.9% (standard cells 4.64, 8.21 and 37.45 mW, extracted parasitics) | 027 (`make power-loads`) |
 | Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.4 mW, adding each macro's Liberty power to them | 027 |
 | Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 027 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (run 024's bench: 28 and 14) | 027 (bench of commit 0b77d51) |
-| Coverage | 90% of lines and branches | 100% of 1,297 lines and of 512 branches, the collars' fail branch excluded | 027 (bench of commit 0b77d51) |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 (run 027, bench of commit 0b77d51: 28 and 17) | RTL, with this commit's bench |
+| Coverage | 90% of lines and branches | 100% of 1,305 lines and of 520 branches, nothing excluded (run 027's bench: 1,297 and 512, the collars' fail branch excluded) | RTL, with this commit's bench |
 
 ## Use
 
@@ -82,7 +82,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make bench` | `signoff run --only lock,design,bench`: the twelve testbench runs on the RTL |
 | `make place` | synthesis, floorplan with grid and scan swap, global and detailed placement under `build/pd/` |
 | `make ci-place` | placement plus the constraint and floorplan checks |
-| `make ci` | the landing check: bench with coverage and mutants, `reset-xcheck`, `ci-place`, and `signoff run --early` on the placed database |
+| `make ci` | the landing check: bench with coverage and mutants, the BIST runs with misplaced faults, `reset-xcheck`, `ci-place` (with `check-mesh-link`), `signoff run --early` on the placed database, and `check-stage-keys` |
 | `make ir-early` | the early drop analysis on the placed database, fed at the bump points of `signoff/quendar_spe_bumps.toml` |
 | `make clock-drift` | each leaf's clock arrival from placement and from global-route estimates, on the global-route database |
 | `make bumps` | regenerates the bump feed points from the floorplan |
@@ -90,22 +90,37 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
 | `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS; with `ECO=1` also the timing repair by new cells on the routed database (`flow/eco_route.tcl`), whose detailed routing has not yet run to its end |
-| `make signoff` | `make layout`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
+| `make signoff` | `make layout`, `make handoff`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
+| `make rc-compare` | global-route estimates against extraction, net by net and per layer, on a routed variant (run 030) |
+| `make check-mesh-link` | two flops per bit on each mesh link direction, the reset gate the only logic between them (`LINK_DB`) |
+| `make stage-keys` | keys the stages of a build folder made before stages were keyed, taking its results as made from the checkout's files |
+| `make check-stage-keys` | the stage keys on a database changed under its old date and on an unreadable key file (`tests/cases/stage_key_bad.sh`) |
 | `make scan-shift` | flushes a pattern through all 16 chains of a database's netlist (`SCAN_DB`) in Icarus |
 | `make power-loads` | standard-cell power at full, partial and idle load from the bench runs on the final netlist, with the two ratios |
-| `make ir-margin` | drop per rail at 1.25 times full load from a sign-off run's drop results (`IR_RUN`), at most 3% |
+| `make ir-loads` | static drop per rail at each load and at 1.25 times full load, from the instance power that `power-loads` wrote, with a drop map of each rail |
+| `make ir-margin` | `ir-loads`, then the drop per rail at 1.25 times full load from a sign-off run's drop results (`IR_RUN`), at most 3% |
 | `make check-final` | outline, utilization, pin sides, scan and layer checks on the final database |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty view for each corner in `build/handoff/` |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to
 a cache folder; every result is rebuilt from committed files.
 
+Each layout stage, from synthesis to GDS, runs again only when its key
+changes (`scripts/stage_key.py`, keys in `results/.../keys/`). The key is
+a hash of the settings ORFS resolves for the stage, of the scripts it runs
+and sources, of the constraints, RTL and kit files named by those
+settings, and of the files it reads from the stage before. File dates play
+no part, so a build folder restored beside a fresh clone is reused as it
+is, and a database changed after its stage ran is made again. `NUM_CORES`
+is one of the settings: a build with another thread count starts again
+from synthesis.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | plain-overwrite simulation models of the four SRAM macros |
+| `sim/` | plain-overwrite simulation models of the four SRAM macros, with run-time fault injection for the BIST runs |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the transaction-level reference model |
 | `tests/cases/` | test inputs and expected results, with their generator `gen_cases.py` |
@@ -113,7 +128,8 @@ a cache folder; every result is rebuilt from committed files.
 | `flow/` | ORFS settings and the floorplan, grid, scan and clock-tree scripts |
 | `scripts/` | checks and reports on the placed database |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, power at the three loads, integration notes, release notes |
+| `handoff/` | the committed LEF abstract and Liberty views, which every whole run rebuilds and compares |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
@@ -155,16 +171,43 @@ The main ones are below.
   stage then brought to +31.6 ps; with the columns that stage has not
   yet run to its end. No database with the columns has been routed, and
   run 027, the latest whole run, predates them.
-* Five mutants survive the two draws (2 of 30 and 3 of 20), with the
-  bench of commit 0b77d51. One changes the post bank collar's fail flag,
-  which the plain-overwrite models never raise; one changes how load
-  operations count in the pre unit's pending flag, which the load port's
-  busy signal already covers; two change the scrub-in-flight flags of
-  both trace units, which no run exposes since the scrub always runs
-  alone; one starts the first synapse issue a cycle earlier,
-  which the specification allows (`nc_sweep_busy` falls a cycle
-  sooner). For the other four, no output differed from the RTL's in any
-  cycle of the twelve runs.
+* Four mutants survive the two draws of the mutants check on the RTL with
+  this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
+  the post bank collar's fail flag held at 0, is caught by the `bist` run,
+  whose stuck-at fault in `u_post_bank[1]` that flag must report. Three of
+  the four are equivalent, and the fourth changes only the sweep's length.
+  The counts below come from a monitor bound into the RTL in a separate
+  simulation of the twelve runs, which is not part of the bench.
+  * Mutant 25 counts a load write instead of a load read in stage s3 of the
+    pre unit's pending flag. The flag leaves the unit only through the
+    sweep start, which also waits for the load port's busy signal, and a
+    load operation is in the pre unit's pipeline only while the load port
+    holds its request. Busy is therefore 1 in every cycle in which the
+    mutant changes the flag. Step 5 of the `epoch` run accepts a pre-trace
+    load write or read and starts an epoch handshake 0 to 7 cycles later.
+    The flag differed in 12 cycles of that step and in one of `hazards`
+    step 5, each time with busy at 1, and every run passes with the
+    mutant.
+  * Mutants 91 and 106 drop one stage (s2 in the post unit, s0 in the pre
+    unit) from the flag that keeps a scrub running while its operations are
+    in flight. The flag counts only after the scrub's last operation has
+    issued. Nothing else enters a trace unit during its scrub, because pre
+    spikes and loads are held off and post spikes wait behind the scrub.
+    From the ninth operation on, each scrub operation therefore issues
+    exactly two cycles after the one before, at the edge at which the entry
+    of the operation three before it is written back, so the last one
+    trails the one before it by two stages. That covers the dropped stage.
+    Over the 239 scrubs of the twelve runs the gap was always two cycles,
+    and the dropped term never decided the flag.
+  * Mutant 93 leaves the entries out of the post unit's flag for updates of
+    the closing epoch. The first synapse issue then comes a cycle or two
+    earlier, in the cycle in which the last such entry is written back, and
+    the first post read still finds it in the bank. Sweeps end a cycle
+    sooner, for example in the `rule` and `hazards` runs (253 against 254
+    cycles in the first sweep of `rule`). The specification bounds the
+    sweep's length and lets its first read wait only for the closing
+    epoch's writes, which both meet, so no test written from it can tell
+    them apart. It remains a survivor.
 * An access abandoned by a register-clock reset relies on the reset
   lasting more than two core cycles. The `reset_reg` run holds the reset
   for exactly three register-clock cycles over a read and a write in
