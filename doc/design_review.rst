@@ -298,3 +298,104 @@ specifications.
        mask.
      - reset_core step 5
      - closed
+
+
+4 Closure findings
+==================
+
+Reading run 027, the first whole run to pass DRC and LVS, against the
+flow gave the eight findings below. Each names the run or test that
+closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 26 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The global-route stage does not predict the routed database. Its
+       estimates put the clock nets 22% high in capacitance and 23% in
+       resistance, and the mean clock arrival at SS 51 ps (core_clk) and
+       62 ps (mesh_clk) later than extraction does.
+     - high
+     - Each routing layer's extracted resistance and the capacitance
+       fitted to the clock nets (``flow/parasitics.tcl``). The arrivals
+       then read within 14 and 6 ps, setup 34 ps and hold 15 to 21 ps
+       pessimistic.
+     - run 030 (``make rc-compare`` on run 027); a routed database of
+       the changed flow compared at the global-route stage and after
+       extraction (not run yet)
+     - open
+   * - C2
+     - Hold misses on the mesh link: two inputs at FF, whose capturing
+       flops are clocked 41 ps after the budget's reference register, and
+       one scan hop at SS between link flops whose clocks stand 89 ps
+       apart after the global-route stage's port-register balance.
+     - high
+     - Link flops in columns at their edges (run 028) and hold repair on
+       the correlated estimates of C1, which read hold pessimistic. A
+       second chain reorder after the balance stopped the stage, since
+       the chain walk does not pass the tree stage's delay cells, and
+       was withdrawn.
+     - a routed database of the changed flow; the routed-database repair
+       (``flow/eco_route.tcl``) where endpoints remain (not run yet)
+     - open
+   * - C3
+     - Setup holds only after the Vt swaps on the routed database (-54.2 ps
+       before them at SS).
+     - medium
+     - The worst paths by class (``make setup-classes``), each class to
+       be fixed at its cause.
+     - run 027's routed database before the swaps (setup classes record)
+     - open
+   * - C4
+     - The grid puts M7 stripes over the macros, 677.9 um2, where the
+       specification keeps M5 to M7 for signals.
+     - medium
+     - Via stacks from each macro rail to the nearest M8 strap of its
+       net, pads on M5 to M7 only at the stacks (88.9 um2 of M7); early
+       drop 0.59% and 0.88%.
+     - run 029, floorplan check and its two bad cases; sign-off's grid
+       check on a routed database (not run yet)
+     - open
+   * - C5
+     - The link columns have never been routed.
+     - medium
+     - Two flops per bit each way checked on every database
+       (``make check-mesh-link``).
+     - check-mesh-link on run 028's placement; a routed database with the
+       columns (not run yet)
+     - open
+   * - C6
+     - Layout stages rebuild by file dates, so a changed script does not
+       redo its stage and a restored build folder can be signed off on a
+       stale database.
+     - medium
+     - Every stage keyed on the content of its inputs
+       (``scripts/stage_key.py``).
+     - ``make check-stage-keys``; a changed Vt script and a changed Vt
+       limit on a copy of run 027's results redid only the stages after
+       them
+     - closed
+   * - C7
+     - The BIST collars have never been seen to flag a fault.
+     - medium
+     - Run-time stuck-at and address faults in the macro models, and
+       two BIST runs that expect exactly the faulty macros flagged.
+     - bist and bist_alias on the RTL and on run 027's two netlists;
+       ``tests/cases/bist_fault_bad.sh``; coverage without exclusion
+     - closed
+   * - C8
+     - Five mutants survive.
+     - low
+     - One caught by the bist run; three argued equivalent in the README
+       with the sequences tried. Mutant 93 shortens a sweep by a cycle,
+       which the specification allows, so no test written from it can
+       tell the two apart.
+     - mutants check on the RTL (29 of 30, 17 of 20)
+     - open
