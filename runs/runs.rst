@@ -34,7 +34,13 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 026    frozen RTL, clean checkout     global route (1)  -446.1       not read    -91.6      0         none   10,255
 027    frozen RTL, clean checkout     sign-off          +5.4         0           -7.65      0         0      10,366
 028    run 027 netlist, link columns  clock tree        +1.5         not read    +9.9       none      none   10,314
+029    run 028 placement, new grid    drop analysis     none         none        none       none      none   none
+030    run 027 database               estimates vs RCX  -88.0 (2)    not read    -27.6 (2)  0         none   10,366
+031    run 028 placement, fitted RC   global route      +0.2         not read    +6.9       0         none   10,379
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
 its figures are from that point, before repair.
+
+(2) Global-route estimates with the fitted layer values on run 027's
+netlist, against -54.2 ps and -12.6 ps from its extraction.

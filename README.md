@@ -42,9 +42,20 @@ inputs and by 1.46 ps at SS on one scan path of the mesh link, each in
 a run that passes.
 
 The figures below come from run 027, commit 3609e25's flow, unless the
-Run column names another. This commit's flow adds the mesh link columns
-of run 028 (`flow/mesh_columns.tcl`, after global placement), which ran
-to the end of the tree stage; no database with them has been routed.
+Run column names another. This commit's flow differs from run 027's in
+four ways that change the layout, none of which a whole run has yet
+carried:
+
+* the mesh link columns of run 028 (`flow/mesh_columns.tcl`, after global
+  placement);
+* the grid over the macros by via stacks instead of M7 stripes (run 029,
+  `flow/pdn_macro_stacks.tcl`), checked up to the early drop;
+* the estimates' layer values fitted to extraction (run 030,
+  `flow/parasitics.tcl`), with which run 031 took run 028's placement
+  through the global-route stage at setup +0.2 ps and hold +6.9 ps, no
+  overflow;
+* stages keyed on the content of their inputs, so that `make` redoes
+  exactly the stages whose inputs changed.
 
 The table below sets each target of the specification against its measured
 figure.
@@ -156,8 +167,15 @@ The main ones are below.
 * Setup is met at every corner of run 027 only after the Vt swaps on the
   routed database (-54.2 ps before them, +5.4 ps after, 119 cells to
   SLVT); the global-route stage ends at -27.1 ps (TNS -288.4 ps).
-* The grid puts M7 stripes over the macros, where the specification puts
-  the grid on M8 and M9 alone (`grid_layers`).
+* The grid of run 027 put M7 stripes over the macros, where the
+  specification puts the grid on M8 and M9 alone (`grid_layers`). This
+  commit's grid joins each macro rail to M8 by via stacks with pads on M5
+  to M7 only at the stacks (88.9 um2 of M7 against 677.9, run 029); it
+  has not been routed, and sign-off's grid check has not seen it.
+* The global-route estimates of this commit's flow read clock arrivals
+  within 14 ps and setup 34 ps pessimistic against run 027's extraction
+  (run 030); they have not yet been compared with a database that this
+  flow routed.
 * Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
   on 11 in run 024), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
