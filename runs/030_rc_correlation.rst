@@ -53,7 +53,7 @@ Estimates against extraction, summed over the nets that leave their own
 gcell (67,782 of 77,510 nets, 99.6% of the extracted capacitance):
 
 =========================  ==============  =============  ==============
-Nets                       Platform values Signal fit     Clock fit
+Nets                       Platform        Signal fit     Clock fit
 =========================  ==============  =============  ==============
 Signal capacitance         1.072           1.000          0.896
 Signal resistance          1.147           0.979          0.979
@@ -88,7 +88,7 @@ Worst slack and mean register clock arrival on the same netlist, the
 estimates from the fresh global route:
 
 ==========================  =========  ==============  ===========  ==========
-Figure (ps)                 Extracted  Platform values Signal fit   Clock fit
+Figure (ps)                 Extracted  Platform        Signal fit   Clock fit
 ==========================  =========  ==============  ===========  ==========
 Setup at SS, core_clk       -54.2      -183.0          -109.9       -88.0
 Hold at SS, core_clk        +23.5      -88.6           -24.6        +2.8
