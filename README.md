@@ -182,13 +182,18 @@ The main ones are below.
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
 * The mesh link's flops stand in columns beside their edges since run
-  028, which took the flow to the end of the tree stage (599 more cells,
-  setup +1.5 ps there). After the tree stage's own global-route balance
-  the core clock's port registers stood +77.5 ps off the mean at SS,
-  against +53.8 ps in run 027 at that point, which the global-route
-  stage then brought to +31.6 ps; with the columns that stage has not
-  yet run to its end. No database with the columns has been routed, and
-  run 027, the latest whole run, predates them.
+  028. Run 031 took that placement through the global-route stage with
+  the fitted estimates: setup +0.2 ps, hold +6.9 ps (core_clk) and
+  +10.5 ps (mesh_clk) at FF, no overflow, and the port registers at
+  +49.3 ps (core_clk, over sign-off's 45.5 ps) and -20.9 ps (mesh_clk) off
+  the mean, where run 030 found the estimates 16 to 22 ps wider than
+  extraction. Its detailed routing had not ended at this commit, so no
+  database with the columns has been routed yet, and run 027, the latest
+  whole run, predates them.
+* Run 027's worst setup paths before the Vt swaps mostly start at one
+  flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
+  banks it writes (`runs/027_setup_classes.rst`); its fix is not yet in
+  the flow.
 * Four mutants survive the two draws of the mutants check on the RTL with
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
