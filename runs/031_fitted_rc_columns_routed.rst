@@ -45,3 +45,12 @@ stage had the arrivals 43 and 57 ps late. Run 031's stage puts them
 near those levels, but the core_clk port registers read 49.3 ps off the
 mean, over sign-off's 45.5 ps: run 030 found the estimates' port-register
 offsets 16 to 22 ps wider than extraction's.
+
+What was not done
+=================
+
+Detailed routing had reached its fourth iteration, with 1,691 violations
+left at 90% of it, when this record was written (about two hours, against
+1 h 55 min in all for run 027). The routed database, its extraction and
+the comparison with the global-route stage are still to come, and with
+them the answer to C1 and C5.
