@@ -323,13 +323,15 @@ closes it.
        resistance, and the mean clock arrival at SS 51 ps (core_clk) and
        62 ps (mesh_clk) later than extraction does.
      - high
-     - Each routing layer's extracted resistance and the capacitance
-       fitted to the clock nets (``flow/parasitics.tcl``). The arrivals
-       then read within 14 and 6 ps, setup 34 ps and hold 15 to 21 ps
-       pessimistic.
-     - run 030 (``make rc-compare`` on run 027); a routed database of
-       the changed flow compared at the global-route stage and after
-       extraction (not run yet)
+     - Layer values fitted to extraction (``make rc-compare``). Those of
+       the clock nets put the stage's mean arrivals within 8 ps of the
+       routed database, but read signal nets 10% light, and the data
+       paths of the worst class came out 140 ps slower than the stage
+       estimated. The platform's values stay until one setting serves
+       both, for example the clock nets' values for the balance steps
+       and the signal nets' for repair.
+     - run 030 (run 027's database), run 031 (run 028's placement routed
+       with the clock-fit values)
      - open
    * - C2
      - Hold misses on the mesh link: two inputs at FF, whose capturing
@@ -342,7 +344,9 @@ closes it.
        second chain reorder after the balance stopped the stage, since
        the chain walk does not pass the tree stage's delay cells, and
        was withdrawn.
-     - a routed database of the changed flow; the routed-database repair
+     - run 031: no hold miss on the link in either mode, with the
+       columns and the clock-fit estimates; a whole run with the flow's
+       own settings, and the routed-database repair
        (``flow/eco_route.tcl``) where endpoints remain (not run yet)
      - open
    * - C3
@@ -351,7 +355,8 @@ closes it.
      - medium
      - The worst paths by class (``make setup-classes``), each class to
        be fixed at its cause.
-     - run 027's routed database before the swaps (setup classes record)
+     - run 027's routed database before the swaps (setup classes
+       record); run 031 shows the same class first
      - open
    * - C4
      - The grid puts M7 stripes over the macros, 677.9 um2, where the
@@ -368,8 +373,10 @@ closes it.
      - medium
      - Two flops per bit each way checked on every database
        (``make check-mesh-link``).
-     - check-mesh-link on run 028's placement; a routed database with the
-       columns (not run yet)
+     - check-mesh-link on run 028's placement and run 027's final
+       database; run 031 routed the columns with port registers at
+       +39.1 and -22.3 ps (bound 45.5 and 50) and no hold miss on the
+       link; a whole run with them (not run yet)
      - open
    * - C6
      - Layout stages rebuild by file dates, so a changed script does not

@@ -46,11 +46,53 @@ near those levels, but the core_clk port registers read 49.3 ps off the
 mean, over sign-off's 45.5 ps: run 030 found the estimates' port-register
 offsets 16 to 22 ps wider than extraction's.
 
+Routed database
+===============
+
+Detailed routing ended with 0 violations after 1 h 53 min on twelve
+threads (run 027: 1 h 55 min), peaking at 34.9 GB. The Vt step's own
+report on the extracted database, before and after its swaps, against the
+global-route stage:
+
+=====================================  ===============  ===============  ===============
+Figure                                 Global route     Routed, before   Routed, after
+=====================================  ===============  ===============  ===============
+Setup at SS, core_clk                  +0.2             -142.8           -15.5
+Setup at SS, mesh_clk                  +71.3            -13.6            +20.9
+Hold at FF, core_clk / mesh_clk        +6.9 / +10.5     -10.0 / +6.3     -3.7 / +6.3
+Mean arrival SS, core_clk / mesh_clk   448.8 / 380.3    445.4 / 372.7    445.4 / 372.7
+Port registers, core_clk / mesh_clk    +49.3 / -20.9    +39.1 / -22.3    +39.1 / -22.3
+=====================================  ===============  ===============  ===============
+
+The clock arrivals now agree: the global-route stage had the mean
+arrivals 3.4 and 7.6 ps late, where run 027's stage had them 43 and 57 ps
+late, and both link directions' port registers lie within sign-off's
+bound after routing. The data paths do not agree. The routed database
+lost 143 ps of setup on the same class that leads run 027's list
+(``make setup-classes`` on this variant):
+``u_sweep_seq/select_bank_s1`` into the post banks' ``wd_in``, fanout
+49. Against the global-route stage its paths gained 89 ps of cell delay
+and 51 ps of wire, with the skew unchanged (-92.4 and -94.8 ps). The
+fitted capacitance is the clock nets', and signal nets read 10% low with
+it (run 030), so the stage repaired these paths against loads lighter
+than the router gave them. ``flow/parasitics.tcl`` therefore goes back to
+the platform's values on M2 to M7 until a setting can serve both kinds of
+net.
+
+Sign-off's timing groups (``--only parasitics,corners,slack,clocks,
+electrical`` with the configuration pointed at this variant) read:
+
+* setup at SS -15.5 ps on 22 endpoints, all of that class;
+* hold at FF -3.69 ps on 3 endpoints (``lfsr_load_q[5]`` into
+  ``g_lane[5].u_lane/lfsr_state[19]``), and no hold miss on the mesh
+  link in either mode, where run 027 had two at FF and one at SS;
+* slew over 320 ps on 43 pins at SS and capacitance over its limit on
+  one, which the global-route stage's repair did not see for the same
+  reason.
+
 What was not done
 =================
 
-Detailed routing had reached its fourth iteration, with 1,691 violations
-left at 90% of it, when this record was written (about two hours, against
-1 h 55 min in all for run 027). The routed database, its extraction and
-the comparison with the global-route stage are still to come, and with
-them the answer to C1 and C5.
+The final stage's GDS, DRC, LVS, the grid and drop checks and the
+project's scripts were not run on this variant; it carries run 027's grid
+in any case. The routed-database repair was not run.

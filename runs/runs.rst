@@ -36,7 +36,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 028    run 027 netlist, link columns  clock tree        +1.5         not read    +9.9       none      none   10,314
 029    run 028 placement, new grid    drop analysis     none         none        none       none      none   none
 030    run 027 database               estimates vs RCX  -88.0 (2)    not read    -27.6 (2)  0         none   10,366
-031    run 028 placement, fitted RC   global route      +0.2         not read    +6.9       0         none   10,379
+031    run 028 placement, fitted RC   Vt swaps          -15.5        -0.08       -3.69      0         0      10,379
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;

@@ -43,19 +43,13 @@ a run that passes.
 
 The figures below come from run 027, commit 3609e25's flow, unless the
 Run column names another. This commit's flow differs from run 027's in
-four ways that change the layout, none of which a whole run has yet
-carried:
-
-* the mesh link columns of run 028 (`flow/mesh_columns.tcl`, after global
-  placement);
-* the grid over the macros by via stacks instead of M7 stripes (run 029,
-  `flow/pdn_macro_stacks.tcl`), checked up to the early drop;
-* the estimates' layer values fitted to extraction (run 030,
-  `flow/parasitics.tcl`), with which run 031 took run 028's placement
-  through the global-route stage at setup +0.2 ps and hold +6.9 ps, no
-  overflow;
-* stages keyed on the content of their inputs, so that `make` redoes
-  exactly the stages whose inputs changed.
+two ways that change the layout, neither of which a whole run has yet
+carried: the mesh link columns of run 028 (`flow/mesh_columns.tcl`, after
+global placement, routed once in run 031), and the grid over the macros
+by via stacks instead of M7 stripes (run 029, `flow/pdn_macro_stacks.tcl`,
+checked up to the early drop). Its stages are also keyed on the content
+of their inputs, so that `make` redoes exactly the stages whose inputs
+changed.
 
 The table below sets each target of the specification against its measured
 figure.
@@ -172,24 +166,26 @@ The main ones are below.
   commit's grid joins each macro rail to M8 by via stacks with pads on M5
   to M7 only at the stacks (88.9 um2 of M7 against 677.9, run 029); it
   has not been routed, and sign-off's grid check has not seen it.
-* The global-route estimates of this commit's flow read clock arrivals
-  within 14 ps and setup 34 ps pessimistic against run 027's extraction
-  (run 030); they have not yet been compared with a database that this
-  flow routed.
+* The global-route estimates do not yet serve clock and signal nets at
+  once: the platform's layer values put the clock arrivals 43 to 57 ps
+  late (run 030), and values fitted to the clock nets put them within
+  8 ps but the data paths 140 ps short (run 031).
 * Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
   on 11 in run 024), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
 * The mesh link's flops stand in columns beside their edges since run
-  028. Run 031 took that placement through the global-route stage with
-  the fitted estimates: setup +0.2 ps, hold +6.9 ps (core_clk) and
-  +10.5 ps (mesh_clk) at FF, no overflow, and the port registers at
-  +49.3 ps (core_clk, over sign-off's 45.5 ps) and -20.9 ps (mesh_clk) off
-  the mean, where run 030 found the estimates 16 to 22 ps wider than
-  extraction. Its detailed routing had not ended at this commit, so no
-  database with the columns has been routed yet, and run 027, the latest
-  whole run, predates them.
+  028. Run 031 routed that placement with the layer values fitted in run
+  030 (not a whole run: run 027's grid, no GDS checks). Sign-off's timing
+  groups on it found no hold miss on the link in either mode (run 027:
+  three), both link directions' port registers within bound (+39.1 and
+  -22.3 ps), and the global-route stage's clock arrivals within 8 ps of
+  the routed ones. Its setup missed by 15.5 ps at SS after the Vt swaps
+  (-142.8 ps before them), hold by 3.69 ps at FF on three lane LFSR
+  endpoints, and slew on 43 pins at SS: the fitted values, those of the
+  clock nets, read signal nets 10% light, and the stage repaired against
+  them. This commit's flow therefore keeps the platform's layer values.
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
   banks it writes (`runs/027_setup_classes.rst`); its fix is not yet in
