@@ -88,7 +88,10 @@ electrical`` with the configuration pointed at this variant) read:
   link in either mode, where run 027 had two at FF and one at SS;
 * slew over 320 ps on 43 pins at SS and capacitance over its limit on
   one, which the global-route stage's repair did not see for the same
-  reason.
+  reason;
+* clocks pass (22 of 22): port registers at most 39.1 ps off the mean,
+  clock pin slew 51.8 ps, mean arrivals 445.4 ps (core_clk) and 372.7 ps
+  (mesh_clk) at SS.
 
 What was not done
 =================
