@@ -39,5 +39,31 @@ The macro grids' vias in the floorplan database were listed from
 V6 and two cuts on V7 at a 114 nm pitch, so no via array of the grid
 stands closer than the deck's V6 spacing.
 
-Detailed routing started at 13:47 and was running when this record was
-written; the routed, signed-off figures follow in a later entry.
+Routed database
+===============
+
+Detailed routing ended with 0 violations after 2 h 6 min on twelve
+threads (run 027: 1 h 55 min), peaking at 35.8 GB. The Vt step's own
+report on the extracted database (``5_5_eco_vt.log``), before and after
+its swaps:
+
+=====================================  ===============  ===============  ===============
+Figure                                 Global route     Routed, before   Routed, after
+=====================================  ===============  ===============  ===============
+Setup at SS, core_clk                  -30.4            -48.4            +5.4
+Setup at SS, mesh_clk                  +4.9             +45.7            +45.7
+Hold at SS, core_clk / mesh_clk        +10.9 / +32.1    -6.9 / +20.4     -6.9 / +20.4
+Hold at FF, core_clk / mesh_clk        -10.6 / +10.1    -4.7 / +3.8      -4.7 / +3.8
+Mean arrival SS, core_clk / mesh_clk   510.5 / 429.9    467.8 / 385.2    467.8 / 385.2
+Port registers, core_clk / mesh_clk    +25.7 / -15.9    +22.3 / -18.1    +22.3 / -18.1
+SLVT share of cells                    25.3%            25.3%            25.6%
+=====================================  ===============  ===============  ===============
+
+The Vt swaps bring setup from -48.4 to +5.4 ps. Both link directions'
+port registers lie within sign-off's bound (45.5 and 50 ps) and the mesh
+clock shows no hold miss in the flow's view; core_clk is short of hold
+by 6.9 ps at SS and 4.7 ps at FF. The global-route stage again had the
+mean arrivals late, by 42.7 ps (core_clk) and 44.7 ps (mesh_clk).
+
+The final stage, the GDS, the hand-off views and sign-off were running
+when this part was written.
