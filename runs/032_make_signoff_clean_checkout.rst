@@ -65,5 +65,38 @@ clock shows no hold miss in the flow's view; core_clk is short of hold
 by 6.9 ps at SS and 4.7 ps at FF. The global-route stage again had the
 mean arrivals late, by 42.7 ps (core_clk) and 44.7 ps (mesh_clk).
 
-The final stage, the GDS, the hand-off views and sign-off were running
-when this part was written.
+Sign-off
+========
+
+``signoff run signoff/quendar_spe.toml -j 12 --out build/signoff/full``
+ended ``SIGNOFF FAIL``: 19 groups pass (among them grid 7 of 7, lvs,
+clocks 22 of 22, placement, crossings, macros, mutants, parasitics,
+corners); failed: gatesim, equiv, rtl, structure, power, ir,
+electrical, rebuilt; open: slack, record.
+
+* structure: ``scan_out[14]`` has two drivers in the final Verilog. The
+  port's net is ``scan_out[14]14985`` (driven by ``wire15002``), and a
+  repair buffer ``wire13688`` drives an internal net that kept the name
+  ``scan_out[14]``; the Verilog writes that net under the port's name,
+  so the two nets become one (``assign scan_out[14] =
+  \scan_out[14]14985``). The mesh link columns put the scan-out flop far
+  from its port, and the long-wire repair split the net.
+* equiv: 2 of 8,661 registers differ from the synthesized netlist,
+  ``u_mesh_link.w_out[143]`` and ``w_out[79]``; gatesim fails 11 of 12
+  runs on ``mesh_w_out`` at cycle 83 (one bit of the 144-bit word), and
+  power and ir stop since their workload run fails. The shorted net is
+  the first suspect; the cause is not yet traced.
+* rtl: 675 of 8,916 registers and 8 macro inputs differ from the RTL,
+  with 23 RTL and 85 netlist registers unpaired; not yet read.
+* electrical: slew over 320 ps on 3 pins at SS, worst
+  ``u_load_port/stage_row[2]/D`` 323.7 ps.
+* slack: setup met at every corner; hold misses by 7.35 ps at SS, 3.3 ps
+  at TT and 4.47 ps at FF, worst ``scan_in[11]`` to
+  ``u_load_port/request_wdata[96]/SI``, 2 of 19,038 endpoints at SS and
+  1 at TT and FF, in both modes; no mesh link endpoint misses.
+* rebuilt: the committed Liberty views are run 027's and differ from
+  this database's, as expected; the LEF view is equal.
+
+The grid check passes on the stacked grid over the macros (finding C4),
+and the mesh link's port registers pass the clock check in both
+directions (C5).

@@ -37,7 +37,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 029    run 028 placement, new grid    drop analysis     none         none        none       none      none   none
 030    run 027 database               estimates vs RCX  -88.0 (2)    not read    -27.6 (2)  0         none   10,366
 031    run 028 placement, fitted RC   Vt swaps          -15.5        -0.08       -3.69      0         0      10,379
-032    frozen RTL, clean checkout     Vt swaps (3)      +5.4         not read    -4.7       0         0      10,460
+032    frozen RTL, clean checkout     sign-off (3)      +5.4         0           -4.47      0         0      10,460
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -46,5 +46,5 @@ its figures are from that point, before repair.
 (2) Global-route estimates with the fitted layer values on run 027's
 netlist, against -54.2 ps and -12.6 ps from its extraction.
 
-(3) The final stage and sign-off were running when the row was written;
-the row holds the Vt step's figures on the routed database.
+(3) SIGNOFF FAIL: a port net shorted in the final Verilog (scan_out[14]),
+equivalence and gate-level simulation fail on the mesh link.
