@@ -41,6 +41,19 @@ inputs and by 1.46 ps at SS on one scan path of the mesh link, each in
 `signoff/pending`; the run record (`runs/signoff.csv`) is written only by
 a run that passes.
 
+Run 032 (`make signoff NUM_CORES=12` from a clean checkout of commit
+67083ad, `runs/032_make_signoff_clean_checkout.rst`) is the first whole
+run with the stacked grid over the macros and the mesh link columns. It
+routed clean and passed 19 groups, the grid check among them, with setup
+met at every corner and both link directions' port registers within
+bound, but ended `SIGNOFF FAIL`: a repair split the `scan_out[14]` net
+and left the port's name on the internal half, which the final Verilog
+merges with the port (structure); equivalence to synthesis fails on two
+link registers and gate-level simulation on one `mesh_w_out` bit, so
+power and drop could not run; equivalence to the RTL, three slew pins
+and hold (-7.35 ps at SS on one scan input) fail too. The table below
+therefore keeps run 027's figures.
+
 The figures below come from run 027, commit 3609e25's flow, unless the
 Run column names another. This commit's flow differs from run 027's in
 two ways that change the layout, neither of which a whole run has yet
