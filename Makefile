@@ -197,6 +197,12 @@ endef
 check-floorplan-stray: place
 	$(call stray_check,tests/cases/floorplan_stray_m7.tcl,3_place_stray.odb)
 
+# An internal net named after a port (flow/port_net_names.tcl)
+.PHONY: check-port-net-stray
+
+check-port-net-stray: place
+	$(call stray_check,tests/cases/port_net_name.tcl,3_place_port_net.odb)
+
 # A mesh link flop outside its edge column
 check-mesh-stray: place
 	$(call stray_check,tests/cases/mesh_column_stray.tcl,3_place_mesh.odb)

@@ -114,6 +114,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+source flow/port_net_names.tcl
+rename_port_nets
+
 read_extraction 5_4_eco_after
 stage_report eco
 

@@ -266,5 +266,10 @@ report_tns -max -digits 1
 sta::find_timing -full_update
 stage_report eco_vt
 
+# The last stage that writes the routed database: a port's name left on an
+# internal net by an earlier stage is taken off here too
+source flow/port_net_names.tcl
+rename_port_nets
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

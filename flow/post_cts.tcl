@@ -156,6 +156,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# A port's name left on an internal net (port_net_names.tcl)
+source flow/port_net_names.tcl
+rename_port_nets
+
 estimate_parasitics -placement
 stage_report cts
 

@@ -95,5 +95,8 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 
+source flow/port_net_names.tcl
+rename_port_nets
+
 source flow/stage_report.tcl
 stage_report grt

@@ -365,5 +365,17 @@ foreach macro $macros {
 check [expr {$rails > 0 && ![llength $short_rails]}] \
   "$rails macro supply rails on M4 with at least $min_stacks stacks each ([llength $short_rails] short: [lrange $short_rails 0 1])"
 
+# No net carries a port's name unless the port is on it: a netlist written
+# from the database would join the two (port_net_names.tcl)
+set port_named {}
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    lappend port_named [$bterm getName]
+  }
+}
+check [expr {![llength $port_named]}] \
+  "no net named after a port it does not carry ([llength $port_named] found: [lrange $port_named 0 4])"
+
 puts "check_floorplan: $failures failure(s)"
 exit [expr {$failures ? 1 : 0}]
