@@ -100,3 +100,22 @@ electrical, rebuilt; open: slack, record.
 The grid check passes on the stacked grid over the macros (finding C4),
 and the mesh link's port registers pass the clock check in both
 directions (C5).
+
+Cause of the function failures
+==============================
+
+The port ``scan_out[14]`` left its net in the tree stage (``4_cts.odb``:
+the port on ``u_mesh_link/_0227_``, the net named ``scan_out[14]``
+internal; ``3_place.odb`` had no such net). With that one net renamed in
+a copy of the final database, and nothing else changed, ``signoff run
+--only structure,equiv,gatesim`` on a configuration copy pointed at it
+passed all three (structure 6 of 6, equiv 6 of 6, gatesim 24 of 24), and
+``make scan-shift`` on it flushed all 16 chains, where the run's own
+database failed chain 14. ``flow/port_net_names.tcl`` now renames such
+nets after the tree, global-route, routed-repair and Vt stages, and
+``check_floorplan.tcl`` fails on any left (``check-port-net-stray``,
+seen to fail on a placed database spoiled by
+``tests/cases/port_net_name.tcl``, and on run 032's final database).
+The rtl group and power and drop were not yet run on the renamed copy
+when this was written.
+

@@ -51,8 +51,12 @@ and left the port's name on the internal half, which the final Verilog
 merges with the port (structure); equivalence to synthesis fails on two
 link registers and gate-level simulation on one `mesh_w_out` bit, so
 power and drop could not run; equivalence to the RTL, three slew pins
-and hold (-7.35 ps at SS on one scan input) fail too. The table below
-therefore keeps run 027's figures.
+and hold (-7.35 ps at SS on one scan input) fail too. With that net
+renamed in a copy of run 032's final database, structure, equivalence
+to synthesis, gate-level simulation (24 of 24) and the scan flush pass;
+this commit's flow renames such nets (`flow/port_net_names.tcl`) and
+`make check-final` fails on any left. The table below therefore keeps
+run 027's figures.
 
 The figures below come from run 027, commit 3609e25's flow, unless the
 Run column names another. This commit's flow differs from run 027's in
