@@ -365,8 +365,9 @@ closes it.
      - Via stacks from each macro rail to the nearest M8 strap of its
        net, pads on M5 to M7 only at the stacks (88.9 um2 of M7); early
        drop 0.59% and 0.88%.
-     - run 029, floorplan check and its two bad cases; sign-off's grid
-       check on a routed database (not run yet)
+     - run 029, floorplan check and its two bad cases; run 032: sign-off's
+       grid check passes (7 of 7) on the routed database; its drop at
+       the three loads not yet read, since run 032's workload run failed
      - open
    * - C5
      - The link columns have never been routed.
@@ -376,7 +377,10 @@ closes it.
      - check-mesh-link on run 028's placement and run 027's final
        database; run 031 routed the columns with port registers at
        +39.1 and -22.3 ps (bound 45.5 and 50) and no hold miss on the
-       link; a whole run with them (not run yet)
+       link; run 032, a whole run with them: port registers +22.3 and
+       -18.1 ps, clocks 22 of 22, no link endpoint short of hold; its
+       final netlist joined a port net to an internal one
+       (``scan_out[14]``), now renamed by ``flow/port_net_names.tcl``
      - open
    * - C6
      - Layout stages rebuild by file dates, so a changed script does not
