@@ -116,6 +116,7 @@ nets after the tree, global-route, routed-repair and Vt stages, and
 ``check_floorplan.tcl`` fails on any left (``check-port-net-stray``,
 seen to fail on a placed database spoiled by
 ``tests/cases/port_net_name.tcl``, and on run 032's final database).
-The rtl group and power and drop were not yet run on the renamed copy
-when this was written.
+``signoff run --only rtl`` on the same copy passed too (6 of 6), so the
+rtl group's 675 registers also came from the joined net. Power and drop
+were not yet run on the renamed copy when this was written.
 

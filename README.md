@@ -53,7 +53,8 @@ link registers and gate-level simulation on one `mesh_w_out` bit, so
 power and drop could not run; equivalence to the RTL, three slew pins
 and hold (-7.35 ps at SS on one scan input) fail too. With that net
 renamed in a copy of run 032's final database, structure, equivalence
-to synthesis, gate-level simulation (24 of 24) and the scan flush pass;
+to synthesis and to the RTL, gate-level simulation (24 of 24) and the
+scan flush pass;
 this commit's flow renames such nets (`flow/port_net_names.tcl`) and
 `make check-final` fails on any left. The table below therefore keeps
 run 027's figures.
