@@ -366,8 +366,9 @@ closes it.
        net, pads on M5 to M7 only at the stacks (88.9 um2 of M7); early
        drop 0.59% and 0.88%.
      - run 029, floorplan check and its two bad cases; run 032: sign-off's
-       grid check passes (7 of 7) on the routed database; its drop at
-       the three loads not yet read, since run 032's workload run failed
+       grid check passes (7 of 7) on the routed database, and the drop
+       at full load is 1.11% (VDD) and 1.43% (VSS) on its final database
+       with the port net renamed (run 027: 1.41% and 1.87%)
      - open
    * - C5
      - The link columns have never been routed.

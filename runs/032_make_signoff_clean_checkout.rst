@@ -117,6 +117,9 @@ nets after the tree, global-route, routed-repair and Vt stages, and
 seen to fail on a placed database spoiled by
 ``tests/cases/port_net_name.tcl``, and on run 032's final database).
 ``signoff run --only rtl`` on the same copy passed too (6 of 6), so the
-rtl group's 675 registers also came from the joined net. Power and drop
-were not yet run on the renamed copy when this was written.
+rtl group's 675 registers also came from the joined net. ``signoff run
+--only power,ir`` on the copy passed both: power 109.76 mW by sign-off's
+rule (run 027: 109.4 mW), static drop at full load 1.11% on VDD and
+1.43% on VSS, fed at the bump points (run 027, M7 stripes over the
+macros: 1.41% and 1.87%), within the 2.4% at full load.
 
