@@ -48,6 +48,16 @@ set ::eco_vt_hold_margin  5.0
 set ::eco_vt_hold_target  3.0
 set ::eco_vt_slvt_limit   30.0
 set ::eco_vt_rounds       6
+# Slew at the slow corner (ps). Sign-off's limit is the library's 320 ps;
+# run 032 ended with 3 pins over it (u_load_port/stage_row[2]/D 323.7 ps),
+# where the global-route stage repairs slew to 256 ps on its estimates.
+# A swap to RVT weakens its cell's drive, and was kept on the setup check
+# alone. Now a swap to RVT is undone if it puts a pin of the net it drives
+# over eco_vt_slew_guard, and a pin still over it at the end has its
+# driver swapped to LVT (or SLVT) while hold keeps its margin. The guard
+# leaves 5% for the difference between this stage's extraction and
+# sign-off's.
+set ::eco_vt_slew_guard   304.0
 
 # Parasitics extracted by eco_vt_extract.tcl in a session of its own
 set_propagated_clock [all_clocks]
@@ -142,6 +152,23 @@ proc eco_vt_path_cells {path} {
   return [lsort -real -decreasing -index 2 $cells]
 }
 
+# Worst slow-corner slew (ps) over the pins of the net that an output
+# pin drives
+proc eco_vt_net_slew {pin} {
+  set worst 0.0
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return $worst
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # Swap, and undo unless the other check keeps its margin at the output
 proc eco_vt_try {name pin flavour} {
   set inst [get_cells $name]
@@ -155,6 +182,9 @@ proc eco_vt_try {name pin flavour} {
   } else {
     set before [get_property $pin slack_max]
   }
+  if {$flavour eq "R"} {
+    set slew_before [eco_vt_net_slew $pin]
+  }
   replace_cell $inst $target
   if {$flavour eq "SL"} {
     set after [get_property $pin slack_min]
@@ -166,6 +196,14 @@ proc eco_vt_try {name pin flavour} {
   if {$after < $margin && $after < $before} {
     replace_cell $inst $old
     return 0
+  }
+  if {$flavour eq "R"} {
+    set slew_after [eco_vt_net_slew $pin]
+    if {$slew_after > $::eco_vt_slew_guard && $slew_after > $slew_before} {
+      replace_cell $inst $old
+      incr ::eco_vt_slew_refused
+      return 0
+    }
   }
   puts "eco_vt: $name $old -> $target"
   regexp {_(SL|L|R)$} $old -> from
@@ -201,6 +239,7 @@ proc eco_vt_failing {delay limit} {
 }
 
 set ::eco_vt_flavours [eco_vt_counts]
+set ::eco_vt_slew_refused 0
 puts [format "eco_vt: SLVT share %.1f%% before" [eco_vt_share $::eco_vt_flavours]]
 
 # Setup misses: cells on each failing path to SLVT, largest stage first,
@@ -254,9 +293,86 @@ for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
   }
 }
 
+# Pins over the slew guard: their driver to a faster flavour, LVT first,
+# kept only if hold at its output keeps the margin (or is no worse) and
+# the worst slew on its net falls
+proc eco_vt_slew_pins {} {
+  set found {}
+  foreach pin [get_pins -hierarchical -quiet -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $::eco_vt_slew_guard} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc eco_vt_faster {driver} {
+  set inst [get_cells -of_objects $driver]
+  set name [get_full_name $inst]
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[dict exists $::eco_vt_clock_cells [$db_inst getName]] || [[$db_inst getMaster] isBlock]} {
+    return 0
+  }
+  set slew_before [eco_vt_net_slew $driver]
+  set hold_before [get_property $driver slack_min]
+  foreach flavour {L SL} {
+    set old [get_property $inst ref_name]
+    set target [eco_vt_target $inst $flavour]
+    if {$target eq ""} {
+      continue
+    }
+    regexp {_(SL|L|R)$} $old -> from
+    if {$from eq "SL" || ($from eq "L" && $flavour eq "L")} {
+      continue
+    }
+    if {$flavour eq "SL" && [eco_vt_share $::eco_vt_flavours] >= $::eco_vt_slvt_limit} {
+      continue
+    }
+    replace_cell $inst $target
+    set hold_after [get_property $driver slack_min]
+    set slew_after [eco_vt_net_slew $driver]
+    if {($hold_after < $::eco_vt_hold_margin && $hold_after < $hold_before)
+        || $slew_after >= $slew_before} {
+      replace_cell $inst $old
+      continue
+    }
+    puts [format "eco_vt: %s %s -> %s for slew (%.1f to %.1f ps)" \
+      $name $old $target $slew_before $slew_after]
+    dict incr ::eco_vt_flavours $from -1
+    dict incr ::eco_vt_flavours $flavour
+    return 1
+  }
+  return 0
+}
+
+set ::eco_vt_to_fast 0
+for {set round 0} {$round < $::eco_vt_rounds} {incr round} {
+  set drivers {}
+  foreach pin [eco_vt_slew_pins] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] \
+        -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  set swapped 0
+  foreach driver [dict keys $drivers] {
+    incr swapped [eco_vt_faster [get_pins $driver]]
+  }
+  incr ::eco_vt_to_fast $swapped
+  puts "eco_vt: slew round $round, [dict size $drivers] drivers over $::eco_vt_slew_guard ps, $swapped swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+set slew_left [eco_vt_slew_pins]
+puts "eco_vt: [llength $slew_left] pins over $::eco_vt_slew_guard ps at the end, $::eco_vt_slew_refused swaps to RVT refused for slew"
+foreach pin [lrange $slew_left 0 19] {
+  puts [format "eco_vt:   %s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+}
+
 set counts [eco_vt_counts]
-puts [format "eco_vt: %d cells to SLVT, %d to RVT, SLVT share %.1f%%" \
-  $::eco_vt_to_sl $::eco_vt_to_r [eco_vt_share $counts]]
+puts [format "eco_vt: %d cells to SLVT, %d to RVT, %d to a faster flavour for slew, SLVT share %.1f%%" \
+  $::eco_vt_to_sl $::eco_vt_to_r $::eco_vt_to_fast [eco_vt_share $counts]]
 
 # In a trial on run 022's routed database, the incremental timing after
 # the swaps read a setup TNS of -3.82 ns while every clock's worst setup
