@@ -133,16 +133,24 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set mesh_scan_in  [get_ports {scan_in[13] scan_in[14]}]
 set mesh_scan_out [get_ports {scan_out[13] scan_out[14]}]
 
+# The flow's constraints may ask for more hold on the scan inputs
+# (scan_in_hold_margin, ps, as a negative minimum input delay); the
+# sign-off modes leave it at 0
+if {![info exists scan_in_hold_margin]} {
+  set scan_in_hold_margin 0
+}
+set scan_in_min [expr {-$scan_in_hold_margin}]
+
 set_input_delay  {*}$core_side -max $other_budget $core_scan_in
-set_input_delay  {*}$core_side -min 0             $core_scan_in
+set_input_delay  {*}$core_side -min $scan_in_min  $core_scan_in
 set_output_delay {*}$core_side -max $other_budget $core_scan_out
 set_output_delay {*}$core_side -min 0             $core_scan_out
 set_input_delay  {*}$mesh_side -max $other_budget $mesh_scan_in
-set_input_delay  {*}$mesh_side -min 0             $mesh_scan_in
+set_input_delay  {*}$mesh_side -min $scan_in_min  $mesh_scan_in
 set_output_delay {*}$mesh_side -max $other_budget $mesh_scan_out
 set_output_delay {*}$mesh_side -min 0             $mesh_scan_out
 set_input_delay  {*}$reg_side  -max $other_budget [get_ports {scan_in[15]}]
-set_input_delay  {*}$reg_side  -min 0             [get_ports {scan_in[15]}]
+set_input_delay  {*}$reg_side  -min $scan_in_min  [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_side  -max $other_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_side  -min 0             [get_ports {scan_out[15]}]
 

@@ -16,6 +16,16 @@ set other_budget 360
 set scan_enable  ""
 set hold_resets  0
 
+# Hold on the scan inputs with 20 ps more than sign-off asks. Their first
+# flops are port registers, clocked up to 25 ps after the mean arrival
+# that the budgets count from, and the global-route estimates read these
+# long port wires slow: run 032's worst hold path at sign-off,
+# scan_in[11] to u_load_port/request_wdata[96]/SI, -7.35 ps at SS, had at
+# least +10.9 ps at the global-route stage (runs 022 and 023 missed on
+# scan_in[5] the same way). The scan inputs' setup room is over 500 ps.
+# The flow's hold figures on these paths read 20 ps below sign-off's.
+set scan_in_hold_margin 20
+
 source constraints/quendar_spe_common.sdc
 
 # ---------------------------------------------------------------------------

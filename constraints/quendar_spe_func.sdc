@@ -14,4 +14,7 @@ set other_budget 360
 set scan_enable  0
 set hold_resets  0
 
+# Sign-off asks no more hold on the scan inputs than on other ports
+set scan_in_hold_margin 0
+
 source constraints/quendar_spe_common.sdc

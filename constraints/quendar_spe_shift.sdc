@@ -14,4 +14,7 @@ set other_budget 4000
 set scan_enable  1
 set hold_resets  1
 
+# Sign-off asks no more hold on the scan inputs than on other ports
+set scan_in_hold_margin 0
+
 source constraints/quendar_spe_common.sdc

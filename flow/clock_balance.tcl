@@ -249,6 +249,37 @@ proc leaf_buffer {leaf} {
   return [$driver getInst]
 }
 
+# A clock buffer of its own (BUFx12, LVT) named clkbuf_<suffix> at x y,
+# driven by a net of the tree, driving a new clock net clknet_<suffix>;
+# returns {buffer net}. Legalization comes later in the stage.
+proc own_clock_buffer {suffix driver_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_$suffix]
+  set net [odb::dbNet_create $block clknet_$suffix]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+# The net that drives the buffer above a clock buffer: two levels up the
+# tree from the net that the buffer drives, or "" where the buffer above
+# is no buffer or that net has no driver
+proc net_two_up {buffer} {
+  set parent [[$buffer findITerm A] getNet]
+  set parent_driver [$parent getFirstOutput]
+  if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set grand [[[$parent_driver getInst] findITerm A] getNet]
+  if {[$grand getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  return $grand
+}
+
 # Offsets from the mean of each leaf's port registers, in ps:
 # {leaf net {corner {min max}}}
 proc leaf_port_offsets {} {

@@ -42,7 +42,6 @@ puts "post_cts: $lifted registers moved off buffer-driving clock nets"
 # about 0.5 fF for a flop; hung on a shared leaf, it made that leaf's
 # registers late (run 019: a leaf of sweep_clk carrying bank 5's clock
 # pin arrived 109 ps after the mean, past sign-off's port-register bar).
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_count 0
 dict for {inst_name net_name} $::macro_clock_nets {
   set inst [$block findInst $inst_name]
@@ -58,14 +57,8 @@ dict for {inst_name net_name} $::macro_clock_nets {
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   incr macro_count
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$macro_count]
-  set net [odb::dbNet_create $block clknet_macro_$macro_count]
-  $net setSigType CLOCK
   lassign [$leaf_buffer getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+  lassign [own_clock_buffer macro_$macro_count $parent $x $y] buffer net
   $clock_pin connect $net
   puts "post_cts: $inst_name clk on [$buffer getName], driven by [$parent getName] beside [$leaf_buffer getName]"
 }
@@ -108,16 +101,11 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
       continue
     }
     set input [[$driver getInst] findITerm A]
-    set parent [$input getNet]
-    set parent_driver [$parent getFirstOutput]
-    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    set grand [net_two_up [$driver getInst]]
+    if {$grand eq ""} {
       continue
     }
-    set grand [[[$parent_driver getInst] findITerm A] getNet]
     set grand_driver [$grand getFirstOutput]
-    if {$grand_driver eq "NULL"} {
-      continue
-    }
     lassign [$input getAvgXY] found x y
     lassign [$grand_driver getAvgXY] found gx gy
     if {abs($gx - $x) + abs($gy - $y) > $lift_reach || [crosses_macro $x $y $gx $gy]} {

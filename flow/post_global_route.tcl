@@ -39,6 +39,26 @@ if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   stage_report grt_balanced
 }
 
+# Registers that launch near-failing paths with room at their inputs get
+# an earlier clock (advance_registers.tcl), inside an incremental route
+# so that the new clock nets are routed; ADVANCE=0 on make's command line
+# leaves it out
+if {![info exists ::env(ADVANCE)] || $::env(ADVANCE) ne "0"} {
+  if {![info exists ::port_registers]} {
+    source flow/clock_balance.tcl
+    set ::port_registers [port_registers]
+  }
+  source flow/advance_registers.tcl
+  global_route -start_incremental
+  set advanced [advance_registers advance]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_advance.rpt
+  estimate_parasitics -global_routing
+  if {$advanced > 0} {
+    stage_report grt_advanced
+  }
+}
+
 # Port budgets count from the register nearest its clock's mean arrival,
 # which the SDC chooses on the tree it finds; it is read again on this
 # route. The tree stage's choice (g_lane[0].u_lane/product_s3[0][21])
