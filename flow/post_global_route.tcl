@@ -39,8 +39,18 @@ if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   stage_report grt_balanced
 }
 
+# Port budgets count from the register nearest its clock's mean arrival,
+# which the SDC chooses on the tree it finds; it is read again on this
+# route. The tree stage's choice (g_lane[0].u_lane/product_s3[0][21])
+# stayed in run 022's database to the end, where sign-off chose
+# u_regs/pre_decay[71]: sign-off read hold at SS -3.3 ps from scan_in[5],
+# and the flow's final report no hold under +23.8 ps at the slow corner.
+set ::clock_tree_built 1
+read_sdc $::env(QUENDAR_SDC)
+
 # Registers that launch near-failing paths with room at their inputs get
-# an earlier clock (advance_registers.tcl), inside an incremental route
+# an earlier clock (advance_registers.tcl), judged with the port budgets
+# counted from the mean on this route, inside an incremental route
 # so that the new clock nets are routed; ADVANCE=0 on make's command line
 # leaves it out
 if {![info exists ::env(ADVANCE)] || $::env(ADVANCE) ne "0"} {
@@ -53,20 +63,14 @@ if {![info exists ::env(ADVANCE)] || $::env(ADVANCE) ne "0"} {
   set advanced [advance_registers advance]
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_advance.rpt
+  # After database edits, estimates from the global route alone stop the
+  # resizer with EST-0104 (run 033's first try of this step)
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   if {$advanced > 0} {
     stage_report grt_advanced
   }
 }
-
-# Port budgets count from the register nearest its clock's mean arrival,
-# which the SDC chooses on the tree it finds; it is read again on this
-# route. The tree stage's choice (g_lane[0].u_lane/product_s3[0][21])
-# stayed in run 022's database to the end, where sign-off chose
-# u_regs/pre_decay[71]: sign-off read hold at SS -3.3 ps from scan_in[5],
-# and the flow's final report no hold under +23.8 ps at the slow corner.
-set ::clock_tree_built 1
-read_sdc $::env(QUENDAR_SDC)
 
 # Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
 # slew limit at SS after extraction, most of them by 5 to 15%, and one
