@@ -279,11 +279,14 @@ setup-classes:
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=scripts/setup_classes.tcl RUN_LOG_NAME_STEM=setup_classes_grt
 
 # Global-route estimates against extraction, net by net, on a routed
-# variant: a fresh global route of 5_1_grt.odb, an extraction of
+# variant: the global route that 5_1_grt.odb keeps (RC_FROM_GUIDES=0 routes
+# it afresh; with RC_CLOCK_LAYER_FILE, for example flow/parasitics_clock.tcl,
+# the clock nets are estimated with their own layer values), an extraction of
 # 5_3_fillcell.odb as sign-off extracts, and the slack and clock arrival
 # of each (scripts/rc_compare.tcl), then the layer fit
 # (scripts/rc_compare.py) against 6_final.def's routed wire
 RC_DIR = $(REPORTS)/rc
+RC_FROM_GUIDES ?= 1
 PLAIN_SDC = sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//'
 
 .PHONY: rc-compare check-rc-compare-bad
@@ -292,7 +295,7 @@ rc-compare:
 	mkdir -p $(RC_DIR)
 	$(PLAIN_SDC) $(RESULTS)/5_1_grt.sdc > $(RESULTS)/5_1_grt_plain.sdc
 	$(PLAIN_SDC) $(RESULTS)/5_route.sdc > $(RESULTS)/5_route_plain.sdc
-	RC_DIR=$(RC_DIR) RC_STAGE=grt RC_DB=5_1_grt.odb RC_SDC=5_1_grt_plain.sdc RC_MODE_SDC=constraints/quendar_spe_func.sdc \
+	RC_DIR=$(RC_DIR) RC_STAGE=grt RC_FROM_GUIDES=$(RC_FROM_GUIDES) RC_DB=5_1_grt.odb RC_SDC=5_1_grt_plain.sdc RC_MODE_SDC=constraints/quendar_spe_func.sdc \
 	  $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_grt
 	RC_DIR=$(RC_DIR) RC_STAGE=extract RC_DB=5_3_fillcell.odb RC_SDC=5_route_plain.sdc \
 	  $(ORFS) CORNERS='$(LATE_CORNERS)' run RUN_SCRIPT=scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_extract
@@ -305,6 +308,8 @@ rc-compare:
 check-rc-compare-bad:
 	! python3 scripts/rc_compare.py tests/cases/rc_compare_no_nets.spef tests/cases/rc_compare_no_nets.spef \
 	  /dev/null /dev/null /dev/null
+	! python3 scripts/spef_merge.py tests/cases/rc_compare_no_nets.spef tests/cases/rc_compare_no_nets.spef \
+	  tests/cases/spef_merge_nets.txt /dev/null
 
 
 # ---------------------------------------------------------------------------
