@@ -329,9 +329,17 @@ closes it.
        paths of the worst class came out 140 ps slower than the stage
        estimated. The platform's values stay until one setting serves
        both, for example the clock nets' values for the balance steps
-       and the signal nets' for repair.
+       and the signal nets' for repair. A split estimate, the clock
+       nets with the clock-fit values and the signal nets with the
+       platform's, one SPEF a corner (``make rc-compare
+       RC_CLOCK_LAYER_FILE=flow/parasitics_clock.tcl``, on the route
+       the stage keeps).
      - run 030 (run 027's database), run 031 (run 028's placement routed
-       with the clock-fit values)
+       with the clock-fit values); run 033's global-route database: the
+       split estimate puts the means at 466.8 and 375.1 ps at SS, the
+       platform's at 509.4 and 429.3 (run 032 extracted: 467.8 and
+       385.2); run 033's own extraction and the flow's use of the split
+       are still to come
      - open
    * - C2
      - Hold misses on the mesh link: two inputs at FF, whose capturing
@@ -345,18 +353,26 @@ closes it.
        the chain walk does not pass the tree stage's delay cells, and
        was withdrawn.
      - run 031: no hold miss on the link in either mode, with the
-       columns and the clock-fit estimates; a whole run with the flow's
-       own settings, and the routed-database repair
-       (``flow/eco_route.tcl``) where endpoints remain (not run yet)
+       columns and the clock-fit estimates; run 032 (whole run): no
+       link endpoint short of hold at sign-off, one scan-input path
+       short (-7.35 ps at SS), for which the flow's SDC now asks 20 ps
+       more hold on the scan inputs (run 033); the routed-database
+       repair (``flow/eco_route.tcl``) where endpoints remain (not run
+       yet)
      - open
    * - C3
      - Setup holds only after the Vt swaps on the routed database (-54.2 ps
        before them at SS).
      - medium
      - The worst paths by class (``make setup-classes``), each class to
-       be fixed at its cause.
+       be fixed at its cause. The first class (``post_read_valid`` into
+       the post banks, launched 83 ps late) gets an earlier clock at the
+       global-route stage (``flow/advance_registers.tcl``).
      - run 027's routed database before the swaps (setup classes
-       record); run 031 shows the same class first
+       record); run 031 shows the same class first; run 033's
+       global-route stage: the class is gone from the worst 20, which
+       now start at ``u_regs`` (ungated, 140 to 157 ps late) and
+       ``u_sweep_seq/select_bank_s1``, neither yet advanced
      - open
    * - C4
      - The grid puts M7 stripes over the macros, 677.9 um2, where the

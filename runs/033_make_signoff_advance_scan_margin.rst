@@ -1,0 +1,143 @@
+======================================================================
+Run 033: whole run with the register advance and the scan-input margin
+======================================================================
+
+``make signoff NUM_CORES=12`` in a fresh clone with an empty ``build/``,
+an empty ``HOME`` and ``FLOW_HOME=/opt/orfs/flow``. It carries three
+changes over run 032:
+
+* the Vt step keeps slew (``flow/eco_vt.tcl``): a swap to RVT is undone
+  if it puts a pin of its net over 304 ps at SS, and drivers of pins
+  still over it go to LVT or SLVT while hold keeps its margin;
+* the global-route stage gives a register that launches paths under
+  20 ps of setup slack, with over 150 ps at its own inputs, a clock
+  buffer of its own one tree level up (``flow/advance_registers.tcl``,
+  finding C3);
+* the flow's SDC asks 20 ps more hold on the scan inputs
+  (``scan_in_hold_margin``; the sign-off modes set it to 0), since run
+  032's sign-off hold miss, ``scan_in[11]`` to
+  ``u_load_port/request_wdata[96]/SI``, read met at the global-route
+  stage.
+
+The run started from commit 6359c35. Its global-route stage stopped
+with EST-0104 after the new step, which had made its estimates from the
+global route alone; commit 43215e5 moved the step after the SDC is read
+and makes the estimates from placement first. ``make signoff`` then went
+on in the same clone from the global-route stage: the stage keys found
+synthesis, floorplan, placement and the tree stage current, so the run
+equals one from a clean checkout of 43215e5 up to the stages that follow.
+
+A start from commit 5b47f2e before these changes reproduced run 032's
+tree stage to the cell (75,441 cells, setup +1.0 ps, hold +9.5 ps at FF)
+and was stopped at the global-route stage.
+
+Stages
+======
+
+The stage figures are the flow's own reports (setup and hold at SS and
+FF, flow constraints):
+
+=======================  ============  ==========================================
+Stage                    Time          Result
+=======================  ============  ==========================================
+tree stage               22 min 48 s   setup +1.0 ps, hold +17.6 ps (SS) and
+                                       +9.5 ps (FF, core_clk); 75,448 cells,
+                                       810 clock buffers, 5 hold buffers
+                                       (run 032: 2)
+global-route stage       48 min 29 s   setup -24.1 ps (core_clk), +23.4 ps
+                                       (mesh_clk); hold +21.3 / +31.8 ps (SS),
+                                       +1.5 / +8.2 ps (FF); mean arrivals at
+                                       SS 509.4 and 429.3 ps; port registers
+                                       +55.4 ps (core_clk) and -25.5 ps
+                                       (mesh_clk) off the mean; 76,548 cells,
+                                       852 clock buffers; 0 overflow
+=======================  ============  ==========================================
+
+Against run 032's global-route stage (setup -30.4 ps, hold -10.6 ps at
+FF), setup is 6.3 ps better and hold at FF 12.1 ps better. Global
+routing used 3.5% of M7 and 35.8% of M6, the fullest layer.
+
+The register advance
+--------------------
+
+The step clocked two registers earlier, each from the net two buffer
+levels above its leaf (log of the global-route stage)::
+
+  advance: u_sweep_seq/post_read_valid$_SDFF_PP0_ launches at -143.9 ps, captures at +218.2 ps;
+           clock 505.7 ps at SS from clknet_leaf_25_sweep_clk, now on clkbuf_advance_1 from clknet_4_1_0_sweep_clk
+  advance: u_mesh_reset_sync/rst$_DFF_P_ launches at -80.4 ps, clknet_2_0_0_mesh_clk out of reach
+  advance: u_sweep_seq/post_select_half$_DFF_P_ launches at +3.8 ps, captures at +674.6 ps;
+           clock 503.5 ps at SS from clknet_leaf_309_sweep_clk, now on clkbuf_advance_2 from clknet_4_0_0_sweep_clk
+
+The slacks are those before the stage's repair. On run 033's tree-stage
+database with placement estimates, the same move took the worst path of
+``post_read_valid`` from +1.3 to +58.0 ps at SS.
+
+``make setup-classes`` on the stage's database (global route rebuilt
+from its guides; report not committed) no longer lists
+``post_read_valid`` among the worst 20 core_clk endpoints; at run
+027's global-route stage the class it led (``u_sweep_seq`` to
+``u_post_unit``, skew) had 52 failing endpoints. The worst 20 now fall
+into four classes, all failing at this stage:
+
+==================================================  ========  =========  ==========
+Start to end                                        Part      Endpoints  Worst (ps)
+==================================================  ========  =========  ==========
+``u_regs/post_decay[77]`` and others to the lanes   skew      5          -24.1
+``u_sweep_seq/select_bank_s1`` to the post banks    logic     13         -15.2
+``g_lane[3].u_lane`` within the lane                logic     1          -1.9
+``u_regs/pre_decay[72]`` to ``u_pre_unit``          skew      1          -1.7
+==================================================  ========  =========  ==========
+
+The ``u_regs`` registers sit on the ungated core_clk branch and launch
+140 to 157 ps after the sweep-gated lane registers that capture them.
+Neither they nor ``select_bank_s1`` were under 20 ps when the step
+judged the registers, before the stage's repair; the step runs once.
+
+Port registers off the mean
+---------------------------
+
+The global-route stage ended with core_clk's port registers up to
++55.4 ps off the mean at SS, against +25.7 ps in run 032 and sign-off's
+bound of 45.5 ps. All of the worst are the load port's
+``request_wdata`` registers on leaves 25, 27, 28 and 29 of
+``core_clk_regs`` (+51.3 to +55.4 ps; listed in a session on the
+stage's database). The stage's leaf balance first found those leaves
+30 to 34 ps off with no net that brings them nearer, and moved twelve
+other leaves of the same tree, several of them onto
+``clknet_3_3_0_core_clk_regs``; at the end of its rounds the four stood
+41 to 55 ps off. Whether the routed database keeps them over the bound
+is read after routing.
+
+Estimates with the clock nets' own layer values (finding C1)
+------------------------------------------------------------
+
+``scripts/rc_compare.tcl`` on the stage's database, its global route
+rebuilt from the guides, with the functional constraints:
+
+===================================  ============  ==========================
+Figure (SS unless named)             Platform      Clock nets with the
+                                                   clock-fit values
+===================================  ============  ==========================
+Setup, core_clk                      -24.1         -3.1
+Hold, core_clk                       +21.3         +13.3
+Hold at FF, core_clk / mesh_clk      +1.5 / +2.9   +4.2 / +9.0
+Mean arrival, core_clk               509.4         466.8
+Mean arrival, mesh_clk               429.3         375.1
+Port registers, core_clk             +55.4         +54.0
+===================================  ============  ==========================
+
+With the platform's values the session read the stage's own figures
+(setup -24.1 ps, the same means), so the rebuilt route is the stage's.
+The split estimate's means lie within 1.0 and 10.1 ps of run 032's
+extracted means (467.8 and 385.2 ps); this run's own extraction is the
+comparison still to be made, once it is routed.
+
+What is not done
+================
+
+Detailed routing started at 22:25 and had not ended when this record
+was written; the routed figures, the Vt step with the slew guard, and
+sign-off are not part of this record. The committed Liberty views are
+still run 027's, so sign-off's ``rebuilt`` check fails on this run
+whatever else passes.

@@ -59,15 +59,26 @@ this commit's flow renames such nets (`flow/port_net_names.tcl`) and
 `make check-final` fails on any left. The table below therefore keeps
 run 027's figures.
 
+Run 033 (`make signoff NUM_CORES=12`, flow of commit 43215e5,
+`runs/033_make_signoff_advance_scan_margin.rst`) carries three changes
+over run 032: a global-route step that clocks a register earlier when it
+launches near-failing paths and has room at its inputs
+(`flow/advance_registers.tcl`; it took `u_sweep_seq/post_read_valid`,
+the source of run 027's worst setup class, out of the worst 20), 20 ps
+more hold on the scan inputs in the flow's SDC only, and a slew guard in
+the routed Vt step. Its global-route stage read setup -24.1 ps and hold
++1.5 ps at FF (run 032: -30.4 and -10.6 ps) with 0 overflow, but the load
+port's port registers stood +55.4 ps off core_clk's mean, past
+sign-off's 45.5 ps. Its detailed routing had not ended when this commit
+was made, so no routed or sign-off figure of it is here yet.
+
 The figures below come from run 027, commit 3609e25's flow, unless the
-Run column names another. This commit's flow differs from run 027's in
-two ways that change the layout, neither of which a whole run has yet
-carried: the mesh link columns of run 028 (`flow/mesh_columns.tcl`, after
-global placement, routed once in run 031), and the grid over the macros
-by via stacks instead of M7 stripes (run 029, `flow/pdn_macro_stacks.tcl`,
-checked up to the early drop). Its stages are also keyed on the content
-of their inputs, so that `make` redoes exactly the stages whose inputs
-changed.
+Run column names another. Run 032 carried the mesh link columns of run
+028 (`flow/mesh_columns.tcl`) and the grid over the macros by via stacks
+instead of M7 stripes (run 029, `flow/pdn_macro_stacks.tcl`) through a
+whole run, which did not pass sign-off (above).
+The stages are keyed on the content of their inputs, so that `make`
+redoes exactly the stages whose inputs changed.
 
 The table below sets each target of the specification against its measured
 figure.
@@ -160,34 +171,36 @@ from synthesis.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Hold misses in run 027 on the mesh link alone. At FF, `mesh_w_in[143]`
-  and `[141]` reach their first flops 7.65 and 7.18 ps short: the link's
-  input budget counts from `u_mesh_link/w_out[114]`, whose clock arrives
-  41 ps before the capturing flops' clocks, and the path is a port buffer
-  and the reset's AND gate (47 ps). At SS, the scan path from
-  `u_mesh_link/e_out[98]` to `e2w_first[93]/SI` is 1.46 ps short, between
-  flops whose clocks are 89 ps apart. The global-route stage read mesh
-  hold at +10.0 ps: its estimates put the mesh clock's mean arrival
-  57 ps later than extraction does, so its hold repair saw other clock
-  arrivals. The Vt swaps on the routed database find no cell to slow on
-  these paths; a delay cell after detailed routing needs the routing
-  repair (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed
-  routing has not yet run to its end. The mesh link columns of this
-  commit's flow put all 576 link flops in two columns along the edges,
-  which changes both the link's clock tree and its scan chains; they have
-  not been routed yet.
+* Hold. Run 027 missed on the mesh link (at FF `mesh_w_in[143]` and
+  `[141]`, -7.65 ps; at SS one link scan hop, -1.46 ps). Run 032, with the
+  link flops in columns along their edges, had no link endpoint short of
+  hold, but missed by 7.35 ps at SS on `scan_in[11]` to
+  `u_load_port/request_wdata[96]/SI`, which its global-route stage read
+  as met; the port drives the scan pin over a long wire, and the Vt swaps
+  find no cell to slow on it. This commit's flow asks 20 ps more hold on
+  the scan inputs at the tree and global-route stages (run 033, not yet
+  routed). A delay cell after detailed routing needs the routing repair
+  (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed routing has
+  not yet run to its end.
 * Setup is met at every corner of run 027 only after the Vt swaps on the
   routed database (-54.2 ps before them, +5.4 ps after, 119 cells to
   SLVT); the global-route stage ends at -27.1 ps (TNS -288.4 ps).
 * The grid of run 027 put M7 stripes over the macros, where the
-  specification puts the grid on M8 and M9 alone (`grid_layers`). This
-  commit's grid joins each macro rail to M8 by via stacks with pads on M5
-  to M7 only at the stacks (88.9 um2 of M7 against 677.9, run 029); it
-  has not been routed, and sign-off's grid check has not seen it.
+  specification puts the grid on M8 and M9 alone (`grid_layers`). Since
+  run 029 each macro rail joins M8 by via stacks with pads on M5 to M7
+  only at the stacks (88.9 um2 of M7 against 677.9). Run 032 routed it
+  with sign-off's grid check passing (7 of 7) and a drop at full load of
+  1.11% (VDD) and 1.43% (VSS) on its final database with the port net
+  renamed; a whole run that passes sign-off has yet to carry it.
 * The global-route estimates do not yet serve clock and signal nets at
   once: the platform's layer values put the clock arrivals 43 to 57 ps
   late (run 030), and values fitted to the clock nets put them within
-  8 ps but the data paths 140 ps short (run 031).
+  8 ps but the data paths 140 ps short (run 031). A split estimate,
+  clock nets with their fitted values and signal nets with the
+  platform's (`make rc-compare RC_CLOCK_LAYER_FILE=flow/parasitics_clock.tcl`),
+  put run 033's global-route means at 466.8 and 375.1 ps at SS against
+  509.4 and 429.3 with the platform's values; the flow does not use it
+  yet, and run 033's own extraction is still to be compared.
 * Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
   on 11 in run 024), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
@@ -206,8 +219,12 @@ The main ones are below.
   them. This commit's flow therefore keeps the platform's layer values.
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
-  banks it writes (`runs/027_setup_classes.rst`); its fix is not yet in
-  the flow.
+  banks it writes (`runs/027_setup_classes.rst`). Since run 033 the
+  global-route stage clocks it one tree level earlier
+  (`flow/advance_registers.tcl`), and the stage's worst 20 paths then
+  start at `u_regs` (ungated, 140 to 157 ps after the lanes it feeds) and
+  at `u_sweep_seq/select_bank_s1`, which the step, run once before the
+  stage's repair, did not yet take.
 * Four mutants survive the two draws of the mutants check on the RTL with
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
