@@ -372,7 +372,9 @@ closes it.
        record); run 031 shows the same class first; run 033's
        global-route stage: the class is gone from the worst 20, which
        now start at ``u_regs`` (ungated, 140 to 157 ps late) and
-       ``u_sweep_seq/select_bank_s1``, neither yet advanced
+       ``u_sweep_seq/select_bank_s1``; a trial second round of the
+       step after repair left setup unchanged (``u_regs`` are port
+       registers)
      - open
    * - C4
      - The grid puts M7 stripes over the macros, 677.9 um2, where the

@@ -133,6 +133,20 @@ The split estimate's means lie within 1.0 and 10.1 ps of run 032's
 extracted means (467.8 and 385.2 ps); this run's own extraction is the
 comparison still to be made, once it is routed.
 
+A second round after the repair
+-------------------------------
+
+A trial of a second round of the step after the stage's first repair
+(not committed) ran the global-route stage once more on this run's tree
+database, in a scratch build on three threads, and was stopped after
+the round. The round found ``select_bank_s1`` (+1.0 ps) with its net two
+levels up out of reach (60 um), and clocked ``post_select_fresh``
+(+19.2 ps) earlier; worst setup stayed at -24.1 ps, since the
+``u_regs`` registers that launch the worst paths are port registers,
+which the step leaves to the port-register balance. The ``u_regs``
+class needs its fix elsewhere: the lanes it feeds are sweep-gated and
+clocked 140 to 157 ps earlier.
+
 What is not done
 ================
 

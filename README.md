@@ -223,8 +223,10 @@ The main ones are below.
   global-route stage clocks it one tree level earlier
   (`flow/advance_registers.tcl`), and the stage's worst 20 paths then
   start at `u_regs` (ungated, 140 to 157 ps after the lanes it feeds) and
-  at `u_sweep_seq/select_bank_s1`, which the step, run once before the
-  stage's repair, did not yet take.
+  at `u_sweep_seq/select_bank_s1`. A trial second round of the step after
+  the stage's repair left setup at -24.1 ps: the `u_regs` registers are
+  port registers, which the step leaves alone, and `select_bank_s1`'s
+  tree net two levels up lies out of its 60 um reach.
 * Four mutants survive the two draws of the mutants check on the RTL with
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
