@@ -337,9 +337,10 @@ closes it.
      - run 030 (run 027's database), run 031 (run 028's placement routed
        with the clock-fit values); run 033's global-route database: the
        split estimate puts the means at 466.8 and 375.1 ps at SS, the
-       platform's at 509.4 and 429.3 (run 032 extracted: 467.8 and
-       385.2); run 033's own extraction and the flow's use of the split
-       are still to come
+       platform's at 509.4 and 429.3, run 033's extraction at 465.2 and
+       369.4, but the split reads setup 31.5 ps better than extraction
+       (the platform's values 10.5 ps); the flow's use of it is still to
+       come
      - open
    * - C2
      - Hold misses on the mesh link: two inputs at FF, whose capturing

@@ -147,11 +147,49 @@ which the step leaves to the port-register balance. The ``u_regs``
 class needs its fix elsewhere: the lanes it feeds are sweep-gated and
 clocked 140 to 157 ps earlier.
 
+Routed database
+===============
+
+Detailed routing ended with 0 violations after 1 h 41 min on twelve
+threads (run 032: 2 h 6 min), peaking at 36.2 GB. The Vt step's own
+report on the extracted database (``5_5_eco_vt.log``; flow constraints,
+so hold on the scan inputs reads 20 ps below sign-off's), before and
+after its swaps:
+
+=====================================  ===============  ===============  ===============
+Figure                                 Global route     Routed, before   Routed, after
+=====================================  ===============  ===============  ===============
+Setup at SS, core_clk                  -24.1            -34.6            +5.3
+Setup at SS, mesh_clk                  +23.4            +66.9            +66.9
+Hold at SS, core_clk / mesh_clk        +21.3 / +31.8    +14.8 / +25.3    +14.8 / +25.3
+Hold at FF, core_clk / mesh_clk        +1.5 / +8.2      -1.6 / +6.1      +1.5 / +6.1
+Mean arrival SS, core_clk / mesh_clk   509.4 / 429.3    465.2 / 369.4    465.2 / 369.4
+Port registers, core_clk / mesh_clk    +55.4 / -25.5    +48.5 / -21.0    +48.5 / -21.0
+=====================================  ===============  ===============  ===============
+
+The swaps took 92 cells to SLVT and 5 to RVT (SLVT share 25.5%). The
+slew guard found 3 drivers over 304 ps and took them to SLVT
+(``u_syn_array/place10560``, 320.2 to 286.9 ps; ``place10575`` and
+``_2470_``), and no pin was left over it; no swap to RVT was refused.
+Setup before the swaps is 13.8 ps better than run 032's (-48.4 ps), and
+the routed hold at SS, +14.8 ps, against run 032's -6.9 ps. The
+load port's port registers stay past sign-off's 45.5 ps bound on
+core_clk (+48.5 ps at SS).
+
+Against this extraction, the split estimate of the global-route
+database put the mean arrivals 1.6 ps (core_clk) and 5.7 ps (mesh_clk)
+late and the port registers 5.5 ps high, where the platform's values
+put the means 44.2 and 59.9 ps late; but its setup, -3.1 ps, read
+31.5 ps better than the routed -34.6 ps, against 10.5 ps for the
+platform's -24.1, and its hold at FF (+4.2 ps) 5.8 ps better than the
+routed -1.6 ps (platform: 3.1 ps).
+
 What is not done
 ================
 
-Detailed routing started at 22:25 and had not ended when this record
-was written; the routed figures, the Vt step with the slew guard, and
-sign-off are not part of this record. The committed Liberty views are
+Sign-off (``signoff run`` in ``make signoff``) was still running when
+this record was written; its results and the project's scripts on the
+final database are not part of it. The committed Liberty views are
 still run 027's, so sign-off's ``rebuilt`` check fails on this run
-whatever else passes.
+whatever else passes, and the port registers above put sign-off's clock
+check on core_clk at risk.

@@ -67,10 +67,13 @@ launches near-failing paths and has room at its inputs
 the source of run 027's worst setup class, out of the worst 20), 20 ps
 more hold on the scan inputs in the flow's SDC only, and a slew guard in
 the routed Vt step. Its global-route stage read setup -24.1 ps and hold
-+1.5 ps at FF (run 032: -30.4 and -10.6 ps) with 0 overflow, but the load
-port's port registers stood +55.4 ps off core_clk's mean, past
-sign-off's 45.5 ps. Its detailed routing had not ended when this commit
-was made, so no routed or sign-off figure of it is here yet.
++1.5 ps at FF (run 032: -30.4 and -10.6 ps) with 0 overflow. It routed
+with 0 violations in 1 h 41 min; after the Vt swaps its own extracted
+report reads setup +5.3 ps at SS (-34.6 ps before them, run 032: -48.4),
+hold +14.8 ps at SS and +1.5 ps at FF, and no pin over the slew guard,
+but the load port's port registers stand +48.5 ps off core_clk's mean,
+past sign-off's 45.5 ps. Its sign-off had not ended when this commit was
+made, so no sign-off figure of it is here yet.
 
 The figures below come from run 027, commit 3609e25's flow, unless the
 Run column names another. Run 032 carried the mesh link columns of run
@@ -199,8 +202,9 @@ The main ones are below.
   clock nets with their fitted values and signal nets with the
   platform's (`make rc-compare RC_CLOCK_LAYER_FILE=flow/parasitics_clock.tcl`),
   put run 033's global-route means at 466.8 and 375.1 ps at SS against
-  509.4 and 429.3 with the platform's values; the flow does not use it
-  yet, and run 033's own extraction is still to be compared.
+  509.4 and 429.3 with the platform's values and 465.2 and 369.4 from its
+  own extraction, but read setup 31.5 ps better than extraction (the
+  platform's values: 10.5 ps); the flow does not use it yet.
 * Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
   on 11 in run 024), most of it in the first three iterations.
 * The block is 73,693 cells against a planned 50,000. The remaining
