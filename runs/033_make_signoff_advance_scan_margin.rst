@@ -184,12 +184,29 @@ put the means 44.2 and 59.9 ps late; but its setup, -3.1 ps, read
 platform's -24.1, and its hold at FF (+4.2 ps) 5.8 ps better than the
 routed -1.6 ps (platform: 3.1 ps).
 
+Sign-off, as far as it had run
+==============================
+
+``signoff run`` inside ``make signoff`` was still running when this
+record was last written (six groups, among them clocks, drc and rtl,
+not yet reported). Groups reported by then:
+
+* pass: structure 6 of 6 and equiv 6 of 6 (the port-net rename holds
+  in a whole run), gatesim 24 of 24, electrical 13 of 13 (no slew pin
+  over the limit, where run 032 had three), power, ir, grid 7 of 7, lvs,
+  crossings, macros, corners, parasitics, placement, size, design,
+  bench, coverage, mutants;
+* slack: every timing item passes at every corner in both modes; the
+  one failing item is the stale pending row for slack, which sign-off
+  requires to be removed when nothing fails under it (removed since);
+* rebuilt: fails, as expected, on the three Liberty views (run 027's
+  against this run's, 4,253 to 4,402 entries differ); the LEF is equal.
+
 What is not done
 ================
 
-Sign-off (``signoff run`` in ``make signoff``) was still running when
-this record was written; its results and the project's scripts on the
-final database are not part of it. The committed Liberty views are
-still run 027's, so sign-off's ``rebuilt`` check fails on this run
-whatever else passes, and the port registers above put sign-off's clock
-check on core_clk at risk.
+The remaining sign-off groups and the project's scripts on the final
+database were not read for this record. The committed Liberty views are
+still run 027's, so ``rebuilt`` fails on this run whatever else passes,
+and the port registers above put sign-off's clock check on core_clk at
+risk.

@@ -73,7 +73,10 @@ report reads setup +5.3 ps at SS (-34.6 ps before them, run 032: -48.4),
 hold +14.8 ps at SS and +1.5 ps at FF, and no pin over the slew guard,
 but the load port's port registers stand +48.5 ps off core_clk's mean,
 past sign-off's 45.5 ps. Its sign-off had not ended when this commit was
-made, so no sign-off figure of it is here yet.
+made; by then slack (every corner, both modes), electrical, structure,
+equivalence, gate-level simulation (24 of 24), power, drop, grid and LVS
+had passed, and rebuilt had failed on the Liberty views, which are still
+run 027's.
 
 The figures below come from run 027, commit 3609e25's flow, unless the
 Run column names another. Run 032 carried the mesh link columns of run
