@@ -12,7 +12,9 @@
 # other check met through the swapped cell's output: hold at least
 # eco_vt_hold_margin for a swap to SLVT, setup at least
 # eco_vt_setup_margin for a swap to RVT. Cells of the clock network,
-# macros, taps and fill are never swapped, and swaps to SLVT stop before
+# macros, taps and fill are never swapped on data paths (leaf buffers of
+# port registers far from the mean arrival are, in eco_vt_clock.tcl, on
+# their own rule), and swaps to SLVT stop before
 # the SLVT share passes eco_vt_slvt_limit (the specification allows 32%).
 #
 # On run 023's routed database (the flow's own extraction) it took setup
@@ -241,6 +243,11 @@ proc eco_vt_failing {delay limit} {
 set ::eco_vt_flavours [eco_vt_counts]
 set ::eco_vt_slew_refused 0
 puts [format "eco_vt: SLVT share %.1f%% before" [eco_vt_share $::eco_vt_flavours]]
+
+# Leaf buffers of port registers far from their clock's mean arrival
+# take another flavour first (eco_vt_clock.tcl), so that the swaps below
+# see the clock arrivals that stay
+source flow/eco_vt_clock.tcl
 
 # Setup misses: cells on each failing path to SLVT, largest stage first,
 # until the path's endpoint keeps the margin
