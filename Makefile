@@ -380,8 +380,12 @@ signoff: layout
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
 
+# SIGNOFF_RUN_ARGS=--record on make's command line writes runs/signoff.csv
+# from the whole run's figures (committed by hand, from a run that passes)
+SIGNOFF_RUN_ARGS ?=
+
 signoff-run:
-	$(SIGNOFF) --out build/signoff/full
+	$(SIGNOFF) $(SIGNOFF_RUN_ARGS) --out build/signoff/full
 
 signoff-scripts: reset-xcheck check-final scan-shift power-loads ir-margin
 	$(MAKE) --no-print-directory vt-share VT_DB=$(FINAL_DB)
