@@ -202,11 +202,34 @@ not yet reported). Groups reported by then:
 * rebuilt: fails, as expected, on the three Liberty views (run 027's
   against this run's, 4,253 to 4,402 entries differ); the LEF is equal.
 
+The rest of sign-off
+--------------------
+
+The machine's session ended while ``make signoff`` was in the ir group,
+so drc, routing, antenna, clocks, sdc, constrained, exceptions, rtl,
+goals, faults and the project's scripts had not run. On the same
+database, from a later commit whose stage keys found every stage of
+this run current, ``signoff run --only
+lock,clocks,sdc,constrained,exceptions,goals,rtl,frozen`` (three
+threads, a separate output folder):
+
+* pass: rtl 6 of 6, exceptions 3 of 3, constrained 19 of 19, sdc 24 of 24;
+* clocks 21 of 22: ``port_skew/func/SS/core_clk`` 48.508 ps against
+  45.45 ps, at ``u_load_port/request_wdata[62]`` (513.7 ps against a
+  mean of 465.2 ps), 26 of 519 port registers over; the flow's Vt
+  step had read the same +48.5 ps;
+* goals: not judged (its figures come from groups left out of this
+  run); lock and frozen: not applicable in that folder.
+
+drc, routing, antenna, levels, faults and the project's scripts were
+not run on this database. The clock check's miss is taken up at the Vt
+step, where a leaf buffer of the late port registers can take a faster
+flavour without any wire changing (run 034).
+
 What is not done
 ================
 
-The remaining sign-off groups and the project's scripts on the final
-database were not read for this record. The committed Liberty views are
-still run 027's, so ``rebuilt`` fails on this run whatever else passes,
-and the port registers above put sign-off's clock check on core_clk at
-risk.
+The committed Liberty views are still run 027's, so ``rebuilt`` fails
+on this run whatever else passes; clocks fails on core_clk's port
+registers; drc, routing, antenna, levels, faults and the project's
+scripts were not run.
