@@ -29,60 +29,27 @@ whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
 floorplan. A later RTL change needs a reason from a report, a review
 finding or a failing test.
 
-`make signoff` has run to its end from a clean checkout twice: of commit
-2725028 (run 020) and of commit 3609e25 (run 027). Run 027 rebuilt the
-routed database and GDS from the committed files in 3 h 59 min on 12
-threads, ran every check of the sign-off command in both modes at every
-corner, and ran the project's scripts. Function, logic, layout, clocks,
-electrical (slew and capacitance clean at every corner for the first
-time), drop, DRC and LVS checks pass, and setup is met at every corner
-(+5.4 ps at SS). Open: hold misses by 7.65 ps at FF on two mesh link
-inputs and by 1.46 ps at SS on one scan path of the mesh link, each in
-`signoff/pending`; the run record (`runs/signoff.csv`) is written only by
-a run that passes.
+Run 034 (`runs/034_vt_clock_leaves.rst`) is the closest to sign-off: run
+033's routed database (`make signoff NUM_CORES=12` from a clean checkout,
+flow of commit 43215e5) carried through the Vt step of commit 1b579af,
+the final stage and `make handoff`. The new step
+(`flow/eco_vt_clock.tcl`) gave eleven leaf buffers of the late port
+registers a faster flavour, which took core_clk's port registers from
+48.5 ps (run 033, over sign-off's 45.45 ps) to 36.1 ps off the mean at
+SS without changing a wire. Sign-off on its final database ended in
+`SIGNOFF OPEN`: 28 groups pass (function, logic, layout, DRC, LVS,
+timing in both modes at every corner, clocks, electrical, power, drop,
+goals), and only `rebuilt` (the committed views were then run 027's) and
+`record` (no `runs/signoff.csv` yet) stood open on their pending rows.
+The project's scripts on the same database pass so far (reset-xcheck,
+check-final, scan-shift). Its Liberty views are committed under
+`handoff/` (commit 2e1c23a).
 
-Run 032 (`make signoff NUM_CORES=12` from a clean checkout of commit
-67083ad, `runs/032_make_signoff_clean_checkout.rst`) is the first whole
-run with the stacked grid over the macros and the mesh link columns. It
-routed clean and passed 19 groups, the grid check among them, with setup
-met at every corner and both link directions' port registers within
-bound, but ended `SIGNOFF FAIL`: a repair split the `scan_out[14]` net
-and left the port's name on the internal half, which the final Verilog
-merges with the port (structure); equivalence to synthesis fails on two
-link registers and gate-level simulation on one `mesh_w_out` bit, so
-power and drop could not run; equivalence to the RTL, three slew pins
-and hold (-7.35 ps at SS on one scan input) fail too. With that net
-renamed in a copy of run 032's final database, structure, equivalence
-to synthesis and to the RTL, gate-level simulation (24 of 24) and the
-scan flush pass;
-this commit's flow renames such nets (`flow/port_net_names.tcl`) and
-`make check-final` fails on any left. The table below therefore keeps
-run 027's figures.
+What remains for sign-off is a whole run from a clean checkout that
+rebuilds those views equal and writes `runs/signoff.csv` (`make signoff
+SIGNOFF_RUN_ARGS=--record`), run 035 from commit 283f65f. Its stages up
+to the tree stage came out byte-equal to run 033's.
 
-Run 033 (`make signoff NUM_CORES=12`, flow of commit 43215e5,
-`runs/033_make_signoff_advance_scan_margin.rst`) carries three changes
-over run 032: a global-route step that clocks a register earlier when it
-launches near-failing paths and has room at its inputs
-(`flow/advance_registers.tcl`; it took `u_sweep_seq/post_read_valid`,
-the source of run 027's worst setup class, out of the worst 20), 20 ps
-more hold on the scan inputs in the flow's SDC only, and a slew guard in
-the routed Vt step. Its global-route stage read setup -24.1 ps and hold
-+1.5 ps at FF (run 032: -30.4 and -10.6 ps) with 0 overflow. It routed
-with 0 violations in 1 h 41 min; after the Vt swaps its own extracted
-report reads setup +5.3 ps at SS (-34.6 ps before them, run 032: -48.4),
-hold +14.8 ps at SS and +1.5 ps at FF, and no pin over the slew guard,
-but the load port's port registers stand +48.5 ps off core_clk's mean,
-past sign-off's 45.5 ps. Its sign-off had not ended when this commit was
-made; by then slack (every corner, both modes), electrical, structure,
-equivalence, gate-level simulation (24 of 24), power, drop, grid and LVS
-had passed, and rebuilt had failed on the Liberty views, which are still
-run 027's.
-
-The figures below come from run 027, commit 3609e25's flow, unless the
-Run column names another. Run 032 carried the mesh link columns of run
-028 (`flow/mesh_columns.tcl`) and the grid over the macros by via stacks
-instead of M7 stripes (run 029, `flow/pdn_macro_stacks.tcl`) through a
-whole run, which did not pass sign-off (above).
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
 
@@ -91,25 +58,26 @@ figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.4 ps at SS, +131.3 ps at TT, +205.7 ps at FF in the functional mode; +721.5 ps at SS in shift (passes; run 024: +5.8 ps) | 027 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | -7.65 ps at FF on 2 of 19,038 endpoints (mesh link inputs), -1.46 ps at SS on one mesh scan path, in both modes (fails); +1.03 ps at TT (run 024: -0.97 ps at FF, 1 endpoint) | 027 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.5 ps core, 50 ps mesh) | 32.2 ps (core_clk) and 35.8 ps (mesh_clk) worst at SS, within bound (passes; run 024: 41.2 ps) | 027 |
-| Clock pin slew | 60 ps at TT | 52.6 ps (passes; run 024: 59.6 ps) | 027 |
-| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner; worst slew 317.0 ps against 320 at SS, worst capacitance 22.71 fF against 23.04 at FF (passes; run 024: 2 slew pins, 1 capacitance pin) | 027 |
-| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | bench `+test=workload` |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | pass with the bench of commit 0b77d51, BIST of all twelve macros included (24 of 24); this commit's bench, with the two BIST fault runs, also passes 24 of 24 on run 027's netlists | 027 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 027 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 75,591 placed | 027 |
-| SLVT share of cells | at most 32% | 26.0% (`make vt-share`) | 027 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.0% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`) | 027 |
-| Routing | M1 to M7, no violation | zero router violations, 814,907 um of wire, 962,788 vias; routing and LVS checks pass | 027 |
-| DRC | no class beyond a stock block's | none on 105 of the die's 522 windows (sign-off's sample) | 027 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | VSS 13.06 mV (1.87%), VDD 9.89 mV at full load, fed at the bump points; at 1.25 times VDD 1.77%, VSS 2.33% (`make ir-margin`) | 027 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 034 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 034 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 034 |
+| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 034 |
+| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 034 |
+| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 034 (bench) |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 034 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 034 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 034 |
+| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 034 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 034 |
+| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 034 (routed in run 033) |
+| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 034 |
+| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 034 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%) | 034 |
 | Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 21.9% (standard cells 4.64, 8.21 and 37.45 mW, extracted parasitics) | 027 (`make power-loads`) |
-| Total power at full load | estimate | 81.4 mW with the stated SRAM figures (44 mW); sign-off reads 109.4 mW, adding each macro's Liberty power to them | 027 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 027 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 (run 027, bench of commit 0b77d51: 28 and 17) | RTL, with this commit's bench |
-| Coverage | 90% of lines and branches | 100% of 1,305 lines and of 520 branches, nothing excluded (run 027's bench: 1,297 and 512, the collars' fail branch excluded) | RTL, with this commit's bench |
+| Total power at full load | estimate | sign-off reads 110.0 mW (macros 75.7 mW: Liberty power and the stated SRAM figures); run 027's project figure 81.4 mW with the stated SRAM figures (44 mW) | 034, 027 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 034 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 034 |
+| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 034 |
 
 ## Use
 
@@ -177,30 +145,29 @@ from synthesis.
 Each open item of the sign-off stands in `signoff/pending` with its figure.
 The main ones are below.
 
-* Hold. Run 027 missed on the mesh link (at FF `mesh_w_in[143]` and
-  `[141]`, -7.65 ps; at SS one link scan hop, -1.46 ps). Run 032, with the
-  link flops in columns along their edges, had no link endpoint short of
-  hold, but missed by 7.35 ps at SS on `scan_in[11]` to
-  `u_load_port/request_wdata[96]/SI`, which its global-route stage read
-  as met; the port drives the scan pin over a long wire, and the Vt swaps
-  find no cell to slow on it. This commit's flow asks 20 ps more hold on
-  the scan inputs at the tree and global-route stages (run 033, not yet
-  routed). A delay cell after detailed routing needs the routing repair
-  (`flow/eco_route.tcl`, `make layout ECO=1`), whose detailed routing has
-  not yet run to its end.
-* Setup is met at every corner of run 027 only after the Vt swaps on the
-  routed database (-54.2 ps before them, +5.4 ps after, 119 cells to
-  SLVT); the global-route stage ends at -27.1 ps (TNS -288.4 ps).
-* The grid of run 027 put M7 stripes over the macros, where the
-  specification puts the grid on M8 and M9 alone (`grid_layers`). Since
-  run 029 each macro rail joins M8 by via stacks with pads on M5 to M7
-  only at the stacks (88.9 um2 of M7 against 677.9). Run 032 routed it
-  with sign-off's grid check passing (7 of 7) and a drop at full load of
-  1.11% (VDD) and 1.43% (VSS) on its final database with the port net
-  renamed; a whole run that passes sign-off has yet to carry it.
+* The pending list holds one row of the project's own: `grid_layers`,
+  for the specification's grid on M8 and M9. Since run 029 each macro
+  rail joins M8 by via stacks with pads on M5 to M7 only at the stacks
+  (88.9 um2 of M7 against run 027's 677.9 um2 of stripes), and run 034
+  passes sign-off's grid check (7 of 7) and drop (VSS 1.45%, VDD 1.23% at
+  sign-off's workload) with it; the row goes once a whole run from a
+  clean checkout passes with it.
+* Setup is met only after the Vt swaps on the routed database: -34.6 ps
+  at SS before them in run 033, +5.25 ps after (92 cells to SLVT, 5 to
+  RVT; SLVT share 25.5%). The global-route stage ends at -24.1 ps.
+* core_clk's port registers are held within sign-off's 45.45 ps by the
+  Vt step's clock leaf swaps (`flow/eco_vt_clock.tcl`; run 034: 48.5 to
+  36.1 ps). Leaves 28 and 29 of `core_clk_regs` stay at +35.1 and
+  +36.1 ps: their buffers are SLVT, and so is the repair buffer above
+  them (`wire13815`, BUFx16f), which drives a 166 um net along the north
+  banks. The tree and global-route stages' leaf balance moved further
+  leaves onto that net in run 033; a rule that charges each new load's
+  delay to the leaves already on a net was tried on run 033's tree
+  database at the global-route stage and left the worst at +56.2 ps
+  against +55.4 ps, and is not in the flow.
 * The global-route estimates do not yet serve clock and signal nets at
-  once: the platform's layer values put the clock arrivals 43 to 57 ps
-  late (run 030), and values fitted to the clock nets put them within
+  once: the platform's layer values put the clock arrivals 44 to 60 ps
+  late (run 033), and values fitted to the clock nets put them within
   8 ps but the data paths 140 ps short (run 031). A split estimate,
   clock nets with their fitted values and signal nets with the
   platform's (`make rc-compare RC_CLOCK_LAYER_FILE=flow/parasitics_clock.tcl`),
@@ -208,22 +175,7 @@ The main ones are below.
   509.4 and 429.3 with the platform's values and 465.2 and 369.4 from its
   own extraction, but read setup 31.5 ps better than extraction (the
   platform's values: 10.5 ps); the flow does not use it yet.
-* Detailed routing took 1 h 55 min on 12 threads in run 027 (2 h 22 min
-  on 11 in run 024), most of it in the first three iterations.
-* The block is 73,693 cells against a planned 50,000. The remaining
-  difference lies in the per-term arithmetic of the eight lanes and in the
-  enable flops of the post-trace unit (run 001, run 003).
-* The mesh link's flops stand in columns beside their edges since run
-  028. Run 031 routed that placement with the layer values fitted in run
-  030 (not a whole run: run 027's grid, no GDS checks). Sign-off's timing
-  groups on it found no hold miss on the link in either mode (run 027:
-  three), both link directions' port registers within bound (+39.1 and
-  -22.3 ps), and the global-route stage's clock arrivals within 8 ps of
-  the routed ones. Its setup missed by 15.5 ps at SS after the Vt swaps
-  (-142.8 ps before them), hold by 3.69 ps at FF on three lane LFSR
-  endpoints, and slew on 43 pins at SS: the fitted values, those of the
-  clock nets, read signal nets 10% light, and the stage repaired against
-  them. This commit's flow therefore keeps the platform's layer values.
+* Detailed routing took 1 h 41 min on 12 threads in run 033 (36.2 GB).
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
   banks it writes (`runs/027_setup_classes.rst`). Since run 033 the
@@ -234,6 +186,12 @@ The main ones are below.
   the stage's repair left setup at -24.1 ps: the `u_regs` registers are
   port registers, which the step leaves alone, and `select_bank_s1`'s
   tree net two levels up lies out of its 60 um reach.
+* The routed-database repair by new cells (`flow/eco_route.tcl`, `make
+  layout ECO=1`) has not run to its end; run 034 left it nothing to do
+  (no endpoint short of setup or hold at sign-off).
+* The block is 73,693 cells against a planned 50,000. The remaining
+  difference lies in the per-term arithmetic of the eight lanes and in the
+  enable flops of the post-trace unit (run 001, run 003).
 * Four mutants survive the two draws of the mutants check on the RTL with
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
@@ -274,7 +232,7 @@ The main ones are below.
 * An access abandoned by a register-clock reset relies on the reset
   lasting more than two core cycles. The `reset_reg` run holds the reset
   for exactly three register-clock cycles over a read and a write in
-  flight; it passes on both netlists of run 027 (gatesim).
+  flight; it passes on both netlists of run 034 (gatesim).
 * The scan shift simulation runs without cell delays and adds 100 ps from
   clock to output on the scan flops, so it proves the chains' connection,
   not their timing. The power script's activity also comes from runs
