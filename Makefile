@@ -339,7 +339,7 @@ BIST_BENCH ?= build/signoff/function
 check-bist-fault-bad:
 	BENCH_OUT=$(BIST_BENCH) tests/cases/bist_fault_bad.sh
 
-ci: ci-function check-bist-fault-bad reset-xcheck ci-place ci-early check-stage-keys
+ci: ci-function check-bist-fault-bad reset-xcheck ci-place ci-early check-stage-keys path-excerpts-bad
 
 # ---------------------------------------------------------------------------
 # Reset X check and Vt mix
@@ -470,6 +470,21 @@ ir-loads-bad:
 # Sign-off's drop results of a run whose VSS drop reads 18 mV
 ir-margin-bad:
 	! python3 scripts/ir_margin.py tests/cases/ir_margin_high
+
+# Worst setup and hold paths of a whole sign-off run, in short
+# (runs/NNN_worst_paths.rst); the bad case is a report whose path has no
+# slack line
+EXCERPT_RUN ?= build/signoff/full
+EXCERPT_NAME ?= 000
+EXCERPT_OUT ?= build/worst_paths.rst
+
+.PHONY: path-excerpts path-excerpts-bad
+
+path-excerpts:
+	python3 scripts/path_excerpts.py $(EXCERPT_RUN) $(EXCERPT_NAME) $(EXCERPT_OUT)
+
+path-excerpts-bad:
+	! python3 scripts/path_excerpts.py tests/cases/path_excerpts_bad 000 /dev/null
 
 # ---------------------------------------------------------------------------
 # Hand-off views

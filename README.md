@@ -90,7 +90,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make bench` | `signoff run --only lock,design,bench`: the twelve testbench runs on the RTL |
 | `make place` | synthesis, floorplan with grid and scan swap, global and detailed placement under `build/pd/` |
 | `make ci-place` | placement plus the constraint and floorplan checks |
-| `make ci` | the landing check: bench with coverage and mutants, the BIST runs with misplaced faults, `reset-xcheck`, `ci-place` (with `check-mesh-link`), `signoff run --early` on the placed database, and `check-stage-keys` |
+| `make ci` | the landing check: bench with coverage and mutants, the BIST runs with misplaced faults, `reset-xcheck`, `ci-place` (with `check-mesh-link`), `signoff run --early` on the placed database, `check-stage-keys` and the excerpt script's bad case |
 | `make ir-early` | the early drop analysis on the placed database, fed at the bump points of `signoff/quendar_spe_bumps.toml` |
 | `make clock-drift` | each leaf's clock arrival from placement and from global-route estimates, on the global-route database |
 | `make bumps` | regenerates the bump feed points from the floorplan |
@@ -109,6 +109,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make ir-margin` | `ir-loads`, then the drop per rail at 1.25 times full load from a sign-off run's drop results (`IR_RUN`), at most 3% |
 | `make check-final` | outline, utilization, pin sides, scan and layer checks on the final database |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF abstract and a Liberty view for each corner in `build/handoff/` |
+| `make path-excerpts` | the worst setup and hold path of each clock, mode and corner of a whole sign-off run (`EXCERPT_RUN`), as `runs/NNN_worst_paths.rst` is written |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to
 a cache folder; every result is rebuilt from committed files.
