@@ -10,10 +10,13 @@ are counted at the figures that the design specification states for the
 drop analysis (its section 10). Every figure that contains them is an
 estimate and is marked so.
 
-All figures in this document come from the final database of run 027,
-the latest whole ``make signoff`` (a clean checkout of commit 3609e25),
-with the flow's own extraction of that database. They will be remade on the next signed-off
-database.
+All figures in this document come from the final database of run 034
+(run 033's routed database, a whole ``make signoff`` from a clean
+checkout, carried through the Vt step of commit 1b579af), with the
+flow's own extraction of that database, made by ``make signoff``'s own
+scripts in that run. Sign-off on the same database ended with every
+group passing but the two that wait for a whole run from a clean
+checkout (``rebuilt`` and ``record``).
 
 
 1 Loads
@@ -39,18 +42,18 @@ idle     ``+test=idle``      2,848.0 to 6,488.0      4,000 quiet core cycles, ev
 
 The netlist is written from the database, and each Vt flavour is
 simulated with the model of its RVT cell in Verilator, without delays.
-The times taken on run 027's database, with two threads on a shared
+The times taken on run 034's database, with three threads on a shared
 machine, are given below.
 
 =====================================  =============================================
 Step                                   Time
 =====================================  =============================================
-Verilator build of bench and netlist   15 min 36 s
-full load, whole run and dump          6.0 s (53 us simulated), 7.5 s (8.1 us)
-partial load, whole run and dump       0.6 s (8 us), 2.3 s (5.5 us)
-idle load, whole run and dump          0.3 s (7 us), 2.2 s (6.5 us)
-power of the three loads (OpenROAD)    3 min 56 s
-drop analysis, eight grid solutions    8 min
+Verilator build of bench and netlist   14 min 45 s
+full load, whole run and dump          9 s, 11 s
+partial load, whole run and dump       1 s, 4 s
+idle load, whole run and dump          0 s, 3 s
+power of the three loads (OpenROAD)    5 min 11 s
+drop analysis, eight grid solutions    9 min 45 s
 =====================================  =============================================
 
 The build is skipped when the bench is newer than the netlist, the
@@ -81,9 +84,9 @@ below in mW.
 =======  ==========  =========  ======  ======  ========  =========  =======
 Load     Clock tree  Registers  Logic   Total   Internal  Switching  Leakage
 =======  ==========  =========  ======  ======  ========  =========  =======
-full     10.454      14.034     12.958  37.447  22.652    14.514     0.280
-partial  3.946       3.714      0.553   8.214   5.813     2.065      0.335
-idle     2.525       1.800      0.310   4.635   3.105     1.189      0.342
+full     10.266      14.145     13.657  38.068  23.038    14.749     0.280
+partial  3.663       3.714      0.557   7.934   5.680     1.917      0.337
+idle     2.240       1.800      0.311   4.350   2.971     1.036      0.343
 =======  ==========  =========  ======  ======  ========  =========  =======
 
 2.2 Units
@@ -93,7 +96,7 @@ Each unit is a top-level instance of the netlist, whose cells keep its
 name. The clock tree's buffers and the buffers added by the flow's
 repair steps are named at the top level, so the clock tree is not split
 by unit and the top level holds it. The power of each unit is given
-below in mW. The eight lanes are summed in one row (1.18 to 1.27 mW each
+below in mW. The eight lanes are summed in one row (1.18 to 1.26 mW each
 at full load), the five clock gate instances in another, and the
 reset synchronizers with ``u_mbist`` in the last.
 
@@ -101,21 +104,21 @@ reset synchronizers with ``u_mbist`` in the last.
 Unit                   Clock tree  Registers  Logic   Full    Partial  Idle
                        (full)      (full)     (full)  total   total    total
 =====================  ==========  =========  ======  ======  =======  =====
-top level              10.403      0.175      2.926   13.504  4.097    2.655
-``g_lane[0..7]``       0.000       5.578      4.063   9.640   0.157    0.145
-``u_post_unit``        0.000       3.512      1.426   4.938   2.238    0.118
-``u_syn_array``        0.000       0.831      3.263   4.094   0.032    0.032
-``u_mesh_link``        0.000       1.338      0.874   2.212   0.744    0.744
-``u_sweep_seq``        0.000       1.351      0.257   1.608   0.023    0.023
-``u_pre_unit``         0.000       0.440      0.042   0.482   0.041    0.041
-``u_regs``             0.000       0.460      0.016   0.476   0.469    0.469
-``u_load_port``        0.000       0.215      0.089   0.303   0.227    0.221
+top level              10.219      0.174      3.080   13.473  3.818    2.374
+``g_lane[0..7]``       0.000       5.584      4.087   9.671   0.158    0.148
+``u_post_unit``        0.000       3.513      1.427   4.940   2.238    0.115
+``u_syn_array``        0.000       0.833      3.290   4.123   0.032    0.032
+``u_mesh_link``        0.000       1.438      1.357   2.795   0.746    0.746
+``u_sweep_seq``        0.000       1.353      0.259   1.612   0.023    0.023
+``u_pre_unit``         0.000       0.440      0.043   0.483   0.042    0.042
+``u_regs``             0.000       0.460      0.016   0.477   0.469    0.469
+``u_load_port``        0.000       0.215      0.093   0.307   0.227    0.221
 ``u_reg_port``         0.000       0.126      0.004   0.130   0.130    0.130
-clock gates            0.051       0.000      0.000   0.051   0.047    0.045
+clock gates            0.046       0.000      0.000   0.046   0.042    0.040
 other                  0.000       0.008      0.001   0.009   0.009    0.009
 =====================  ==========  =========  ======  ======  =======  =====
 
-At partial load the clock tree (4.10 mW at the top level) and the
+At partial load the clock tree (3.62 mW at the top level) and the
 post-trace unit (2.24 mW) draw most of the power. At idle the clock tree,
 the mesh link's flops, which are not gated, and the register file do.
 
@@ -160,9 +163,9 @@ and the two ratios are given below.
 Load     Standard cells      Ratio to full  Limit  SRAM (mW,      Total (mW,
          (mW)                load                  estimate)      estimate)
 =======  ==================  =============  =====  =============  ==============
-full     37.45               100%           \-     44.0           81.4
-partial  8.21                21.9%          35%    7.0            15.2
-idle     4.64                12.4%          15%    1.2            5.8
+full     38.07               100%           \-     44.0           82.1
+partial  7.93                20.8%          35%    7.0            14.9
+idle     4.35                11.4%          15%    1.2            5.6
 =======  ==================  =============  =====  =============  ==============
 
 Both ratios are within their limits. Full load draws the most of the
@@ -173,8 +176,8 @@ other load draws as much.
 5 Sign-off's power figure
 =========================
 
-The power check of the sign-off command reads 109.4 mW for run 027, where
-this document gives 81.4 mW at full load. The two figures differ in
+The power check of the sign-off command reads 110.0 mW for run 034, where
+this document gives 82.1 mW at full load. The two figures differ in
 three ways, shown below.
 
 =====================  ===============================  ===============================
@@ -185,11 +188,11 @@ window                 one sweep, 1,879 ns              the whole workload run,
                                                         a clear and sixteen sweeps
 parasitics             the flow's SPEF of the final     sign-off's own extraction
                        database
-standard cells         37.45 mW                         33.75 mW
-macros                 44.0 mW, the stated figures      75.70 mW, each macro's Liberty
-                                                        power (31.70 mW) added to the
+standard cells         38.07 mW                         34.32 mW
+macros                 44.0 mW, the stated figures      75.71 mW, each macro's Liberty
+                                                        power (31.71 mW) added to the
                                                         stated figures
-total                  81.4 mW                          109.4 mW
+total                  82.1 mW                          110.0 mW
 =====================  ===============================  ===============================
 
 Over the full-load window the macros' Liberty power reads 37.10 mW
@@ -222,29 +225,31 @@ below.
 Load                 Power (mW,   VDD               VSS               Limit
                      estimate)
 ===================  ===========  ================  ================  =====
-full                 81.45        8.87 mV (1.27%)   10.62 mV (1.52%)  2.4%
-partial              15.21        7.43 mV (1.06%)   9.89 mV (1.41%)   \-
-idle                 5.84         7.42 mV (1.06%)   9.88 mV (1.41%)   \-
-1.25 times full      101.81       11.08 mV (1.58%)  13.27 mV (1.90%)  3%
+full                 82.07        9.98 mV (1.43%)   9.08 mV (1.30%)   2.4%
+partial              14.93        7.05 mV (1.01%)   8.02 mV (1.15%)   \-
+idle                 5.55         7.04 mV (1.01%)   8.02 mV (1.15%)   \-
+1.25 times full      102.59       12.48 mV (1.78%)  11.35 mV (1.62%)  3%
 ===================  ===========  ================  ================  =====
 
 The worst drop falls little with the load because it is local. The
-worst points lie at BUFx12 clock buffers in the channels of the synapse
-row, each drawing 39 to 45 uW from its clock at every load, on M1 and M2
-rails between the via stacks of two M9 straps. The rest of the block's
-current adds 1.45 mV (VDD) and 0.74 mV (VSS) at those points from idle
-to full load.
+worst points lie in the channels of the synapse row, at clock buffers
+that draw from their clock at every load (``wire13815``, a BUFx16f of
+``core_clk_regs``, 48.2 uW; ``clkbuf_3_2_0_core_clk_regs``, 27.1 uW),
+on M1 and M2 rails between the via stacks of two M9 straps. From idle
+to full load the rest of the block's current adds 1.06 mV (VSS) at the
+same point; the worst VDD point moves to a synapse bank's logic beside
+bank 5 (9.98 mV).
 
-Sign-off's drop check on run 027 reads VDD 9.89 mV (1.41%) and VSS
-13.06 mV (1.87%) at its 109.4 mW, at the same two buffers, and
-``make ir-margin`` scales these to 1.77% and 2.33% at 1.25 times.
+Sign-off's drop check on run 034 reads VDD 8.58 mV (1.23%) and VSS
+10.15 mV (1.45%) at its 110.0 mW, and ``make ir-margin`` scales these
+to 1.53% and 1.81% at 1.25 times.
 
 The drop session reads no standard-cell Liberty. With it loaded, the
 solver drew the timer's power for the clock tree whatever power was set
 on each instance, and read 343 mV at full load and 334 mV at idle. The
 analysis therefore checks that the solver's total power matches the
 power run within 1%, and that the drop at 1.25 times full load is 1.25
-times the full-load drop within 1% (1.2497 for VDD and 1.2493 for VSS).
+times the full-load drop within 1% (1.2496 for VDD and 1.2491 for VSS).
 
 
 7 Drop maps and worst points
@@ -259,10 +264,10 @@ drawn by ``scripts/drop_map.py`` (``make ir-loads``) at 800 x 500
 pixels.
 
 .. image:: images/power_drop_vdd.png
-   :alt: VDD drop at 1.25 times full load, run 027
+   :alt: VDD drop at 1.25 times full load, run 034
 
 .. image:: images/power_drop_vss.png
-   :alt: VSS drop at 1.25 times full load, run 027
+   :alt: VSS drop at 1.25 times full load, run 034
 
 The worst points are listed below with what lies there and the power of
 the largest draw within 5 um at 1.25 times full load. Every one lies in
@@ -271,18 +276,19 @@ a channel beside a synapse bank (``u_syn_array/g_bank[N].u_syn_bank``).
 ====  ====  ===============  ========  ===========================================
 Rail  Rank  Location (um)    Drop      What lies there
 ====  ====  ===============  ========  ===========================================
-VDD   1     (180.5, 108.8)   11.08 mV  ``clkbuf_3_7_0_core_clk_regs`` (BUFx12,
-                                       48.5 uW), 2.7 um west of bank 5
-VDD   2     (169.8, 143.9)   8.91 mV   ``clkbuf_leaf_132_sweep_clk`` (BUFx12,
-                                       14.7 uW), 3.2 um east of bank 4
-VDD   3     (70.4, 96.4)     8.90 mV   ``clkbuf_3_2_0_core_clk_regs`` (BUFx12,
-                                       38.1 uW), 2.7 um east of bank 1
-VSS   1     (48.3, 117.2)    13.27 mV  ``clkbuf_3_2_0_mesh_clk`` (BUFx12,
-                                       56.0 uW), 2.7 um west of bank 1
-VSS   2     (202.6, 117.2)   9.39 mV   ``clkbuf_3_7_0_mesh_clk`` (BUFx12,
-                                       27.0 uW), 2.7 um east of bank 5
-VSS   3     (48.2, 85.3)     8.71 mV   ``clkbuf_1_1__f_pre_clk`` (BUFx12,
-                                       23.2 uW), 2.8 um west of bank 1
+VDD   1     (180.6, 143.4)   12.48 mV  ``u_syn_array/g_bank[5].u_syn_bank/_240_``;
+                                       largest draw ``clkbuf_macro_10``
+                                       (BUFx12, 26.9 uW), 2.6 um west of bank 5
+VDD   2     (169.2, 115.8)   10.45 mV  fill beside ``wire13815`` (BUFx16f,
+                                       60.2 uW), 2.6 um east of bank 4
+VDD   3     (181.0, 99.6)    10.14 mV  row end; ``clkbuf_3_6_0_sweep_clk``
+                                       (BUFx12, 19.5 uW), 2.2 um west of bank 5
+VSS   1     (48.3, 131.8)    11.35 mV  ``clkbuf_3_2_0_core_clk_regs`` (BUFx12,
+                                       33.9 uW), 2.7 um west of bank 1
+VSS   2     (81.5, 131.8)    10.49 mV  fill beside ``clkbuf_3_3_0_core_clk_regs``
+                                       (BUFx12, 52.5 uW), 2.7 um west of bank 2
+VSS   3     (48.3, 84.8)     10.46 mV  ``clkload146``; ``clkbuf_1_1__f_pre_clk``
+                                       (BUFx12, 29.9 uW), 2.7 um west of bank 1
 ====  ====  ===============  ========  ===========================================
 
 
@@ -310,13 +316,14 @@ Target                 Result
 The outputs go to ``POWER_DIR`` (``build/power_loads`` by default). The
 figures above were made with::
 
-  make power-loads ir-loads POWER_DB=RUN027/6_final.odb POWER_SPEF=RUN027/6_final.spef \
-    POWER_DIR=build/power_dev/base027 POWER_RUN=027 POWER_THREADS=2
+  make -k signoff-scripts
 
-where ``RUN027`` is the results folder of run 027's layout.
+inside run 034's ``make signoff`` steps, on that run's final database
+and its SPEF (``POWER_THREADS=3``; ``POWER_RUN`` left empty).
 
 Each check is shown to fail on a bad input by the targets below, and
-each of these ran on run 027's database with the result given.
+each of these ran on run 027's database with the result given (they
+were not run again on run 034's).
 
 ===================  ============================================  ==================================
 Target               Bad input                                     Result
@@ -345,6 +352,6 @@ Target               Bad input                                     Result
   inside a macro is not resolved.
 * The flow's SPEF was used. Sign-off's extraction of the same database
   was not used for these figures.
-* Only run 027's database was analysed. Its grid is the one that the
-  figures describe. The mesh link columns of run 028 and any later grid
-  change have not been routed.
+* Only run 034's database was analysed, with the grid of run 029 (macro
+  rails joined to M8 by via stacks) and the mesh link columns of run
+  028.

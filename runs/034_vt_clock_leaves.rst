@@ -68,6 +68,33 @@ Port registers SS, mesh_clk            -21.0            -21.0
 SLVT share                             25.5%            25.5%
 =====================================  ===============  ===============
 
+Setup classes before the swaps
+==============================
+
+``make setup-classes`` on this run's routed database before the swaps
+(``5_3_fillcell.odb`` with the Vt step's extraction, flow constraints,
+slow corner; report in the build folder, not committed), the worst 20
+endpoints of each group by class, in ps:
+
+=============================  ===========  ======  =======  ======  =====  ===========
+Start unit to end unit         Dominant     Paths   Failing  Worst   Wire   Clock skew
+=============================  ===========  ======  =======  ======  =====  ===========
+``u_sweep_seq`` to post unit   wire         16      16       -34.6   149.8  -45.3
+``u_sweep_seq`` to post unit   logic        3       3        -34.5   118.0  -40.1
+top level to pre unit          skew         1       1        -20.6   141.5  -119.0
+``u_mesh_reset_sync`` to link  wire         20      0        +66.9   237.5  -40.4
+=============================  ===========  ======  =======  ======  =====  ===========
+
+The failing class is ``u_sweep_seq/select_bank_s1`` and its neighbours
+into the post banks' macro inputs: about 14 cells, 150 ps of wire
+(about 140 um from start to end), and a capture clock 45 ps earlier than
+the launch, since the sweep and post clock gates feed different
+branches of the tree. The Vt swaps mend it (+5.25 ps at sign-off). The
+top-level path starts at the ungated ``epoch[0]`` register and ends at
+``u_pre_unit/u_decay/age_hit_q[5]`` behind the pre unit's clock gate,
+clocked 119 ps earlier; the global-route stage showed the same kind of
+path from ``u_regs`` into the lanes (run 033).
+
 Sign-off
 ========
 
