@@ -357,10 +357,15 @@ closes it.
        columns and the clock-fit estimates; run 032 (whole run): no
        link endpoint short of hold at sign-off, one scan-input path
        short (-7.35 ps at SS), for which the flow's SDC now asks 20 ps
-       more hold on the scan inputs (run 033); the routed-database
-       repair (``flow/eco_route.tcl``) where endpoints remain (not run
-       yet)
-     - open
+       more hold on the scan inputs (run 033); run 034 (run 033's routed
+       database): no endpoint short of hold at any corner in either mode
+       at sign-off (+1.46 ps at FF, +14.8 ps at SS). By class, from run
+       027 to run 034: link inputs at FF 2 endpoints to 0 (worst link
+       input now ``mesh_w_in[55]``, +5.3 ps), link scan hop 1 to 0, scan
+       input (run 032) 1 to 0. Nothing is left for the routed-database
+       repair (``flow/eco_route.tcl``), which has therefore not run to
+       its end
+     - closed
    * - C3
      - Setup holds only after the Vt swaps on the routed database (-54.2 ps
        before them at SS).
@@ -375,7 +380,12 @@ closes it.
        now start at ``u_regs`` (ungated, 140 to 157 ps late) and
        ``u_sweep_seq/select_bank_s1``; a trial second round of the
        step after repair left setup unchanged (``u_regs`` are port
-       registers)
+       registers); run 034's routed database before the swaps: -34.6 ps
+       at SS, 19 of the worst 20 core_clk endpoints from
+       ``u_sweep_seq`` into the post banks (about 150 ps of wire, capture
+       clock 45 ps early), one top-level register into the pre unit
+       (capture 119 ps early); +5.25 ps at sign-off after the swaps (92
+       cells to SLVT). The classes stand; the swaps are the last stage
      - open
    * - C4
      - The grid puts M7 stripes over the macros, 677.9 um2, where the
@@ -387,8 +397,11 @@ closes it.
      - run 029, floorplan check and its two bad cases; run 032: sign-off's
        grid check passes (7 of 7) on the routed database, and the drop
        at full load is 1.11% (VDD) and 1.43% (VSS) on its final database
-       with the port net renamed (run 027: 1.41% and 1.87%)
-     - open
+       with the port net renamed (run 027: 1.41% and 1.87%); run 034:
+       grid 7 of 7 and drop 1.23% (VDD) and 1.45% (VSS) at sign-off, and
+       1.78% and 1.62% at 1.25 times full load with the stated SRAM
+       figures
+     - closed
    * - C5
      - The link columns have never been routed.
      - medium
@@ -400,8 +413,12 @@ closes it.
        link; run 032, a whole run with them: port registers +22.3 and
        -18.1 ps, clocks 22 of 22, no link endpoint short of hold; its
        final netlist joined a port net to an internal one
-       (``scan_out[14]``), now renamed by ``flow/port_net_names.tcl``
-     - open
+       (``scan_out[14]``), now renamed by ``flow/port_net_names.tcl``;
+       run 034 (run 033's routed database): clocks 22 of 22 (mesh_clk's
+       port registers -21.0 ps), ``make check-mesh-link`` on the final
+       database passes (288 bits, two flops each, no logic but the reset
+       gate), equivalence and gate-level simulation pass
+     - closed
    * - C6
      - Layout stages rebuild by file dates, so a changed script does not
        redo its stage and a restored build folder can be signed off on a
