@@ -11,12 +11,13 @@ time, power and test the block. What the block does at its ports is
 specified in the Quendar-SPE interface specification, and its design in
 the Quendar-SPE design specification.
 
-The figures come from the final database of run 027 (``make signoff``
-from a clean checkout of commit 3609e25), which is not signed off
-(section 8). The flow of this repository differs from run 027's in two
-places that change the layout: the mesh link flops now stand in columns
-beside their edges (section 5), and the grid over the macros may change
-(section 6). Pins, clocks, budgets and the bump array stay as described.
+The figures come from the final database of run 034 (run 033's routed
+database, ``make signoff`` from a clean checkout, carried through the Vt
+step of commit 1b579af), on which sign-off left open only the two items
+that wait for a whole run from a clean checkout (section 8). It carries
+the mesh link flops in columns beside their edges (section 5) and the
+grid over the macros by via stacks (section 6). Its views are the ones
+committed under ``handoff/``.
 
 
 1 Hand-off views
@@ -52,8 +53,8 @@ views are written from (``quendar_spe_views.sdc``, section 1.3) and the
 views before their header is added. The kit ships no layout for the
 fakeram macros, so the GDS holds each as
 an empty cell that the top level must fill with its own macro layout. The
-netlist without physical cells equals the flow's ``6_final.v`` (run 027:
-identical files). The checksums of a release are listed in the release
+netlist without physical cells equals the flow's ``6_final.v`` (run 034:
+identical files, and the SPEF equals ``6_final.spef``). The checksums of a release are listed in the release
 notes.
 
 The common constraint file sources ``/opt/signoff/sdc.tcl``, which gives
@@ -123,7 +124,7 @@ corner on two threads), times every port of the block from the same
 database, libraries and SPEF, once as signed off (derates and clock
 uncertainty included) and once with nominal delays and no clock
 uncertainty, and sets both against the arcs of the views. Outputs are
-read at 4 fF plus the view's own pin capacitance. The figures of run 027
+read at 4 fF plus the view's own pin capacitance. The figures of run 034
 for one input and one output of each clock are below, in ps: setup and
 hold against the clock pin, and the latest and earliest delay from it.
 The inputs end at ``u_load_port/request_wdata[5]``,
@@ -131,28 +132,28 @@ The inputs end at ``u_load_port/request_wdata[5]``,
 outputs start at the ``nc_sweep_busy`` flop, ``u_mesh_link/e_out[5]`` and
 ``u_reg_port/reg_rdata[5]``, and ``ld_rsp_data[7]`` at
 ``u_load_port/response_read_ptr`` (latest) and
-``u_load_port/response_data[0][7]`` (earliest).
+``u_load_port/response_data[0][7]`` (earliest at SS; ``[1][7]`` at FF).
 
 ==================  ========  =========  ==========  =======  =========  ==========  =======
 Port                Figure    SS signed  SS nominal  SS view  FF signed  FF nominal  FF view
 ==================  ========  =========  ==========  =======  =========  ==========  =======
-``ld_req_data[5]``  setup     -96.5      -152.3      -152.3   -93.0      -136.8      -136.8
-``ld_req_data[5]``  hold      252.7      218.0       218.0    188.5      164.4       164.4
-``nc_sweep_busy``   latest    640.7      610.1       609.3    372.7      354.9       354.3
-``nc_sweep_busy``   earliest  556.2      585.5       603.7    327.5      344.7       353.5
-``ld_rsp_data[7]``  latest    890.8      848.4       845.8    562.5      535.7       532.1
-``ld_rsp_data[7]``  earliest  515.2      542.3       819.5    310.6      327.0       519.8
-``mesh_w_in[143]``  setup     -129.5     -179.1      -179.1   -103.3     -146.0      -146.0
-``mesh_w_in[143]``  hold      250.5      222.5       222.5    193.6      172.6       172.6
-``mesh_e_out[5]``   latest    478.6      455.8       455.5    297.6      283.4       283.1
-``mesh_e_out[5]``   earliest  417.0      439.0       452.0    261.1      274.9       282.4
-``reg_wdata[3]``    setup     300.7      -7.0        -7.0     295.6      -9.3        -9.3
-``reg_wdata[3]``    hold      64.1       48.6        48.6     49.0       36.3        36.3
-``reg_rdata[5]``    latest    251.4      239.4       238.1    143.8      137.0       136.0
-``reg_rdata[5]``    earliest  212.5      223.7       234.1    124.2      130.8       135.5
+``ld_req_data[5]``  setup     -113.1     -169.6      -169.6   -108.0     -152.6      -152.6
+``ld_req_data[5]``  hold      271.8      236.3       236.3    205.3      180.5       180.5
+``nc_sweep_busy``   latest    692.7      659.7       658.8    405.2      385.9       385.2
+``nc_sweep_busy``   earliest  603.4      635.2       657.9    354.8      373.4       384.3
+``ld_rsp_data[7]``  latest    825.3      786.0       783.5    507.9      483.7       480.1
+``ld_rsp_data[7]``  earliest  522.4      549.9       764.2    318.8      335.6       467.8
+``mesh_w_in[143]``  setup     38.3       -19.2       -19.2    -45.5      -92.2       -92.2
+``mesh_w_in[143]``  hold      136.2      103.3       103.3    149.5      125.4       125.4
+``mesh_e_out[5]``   latest    404.0      384.8       384.5    266.2      253.6       253.4
+``mesh_e_out[5]``   earliest  349.4      367.8       382.9    231.2      243.3       252.8
+``reg_wdata[3]``    setup     303.0      -4.8        -4.8     295.4      -9.6        -9.6
+``reg_wdata[3]``    hold      61.7       46.1        46.1     49.1       36.3        36.3
+``reg_rdata[5]``    latest    245.4      233.7       232.7    140.0      133.4       132.5
+``reg_rdata[5]``    earliest  209.0      220.0       229.8    121.5      127.8       132.4
 ==================  ========  =========  ==========  =======  =========  ==========  =======
 
-The largest differences over all 529 inputs and 472 outputs are below,
+The largest differences over all 2,002 port checks of each corner are below,
 in ps. The view columns give the view less the nominal timing of the
 block, and the signed columns give the signed-off timing less the
 nominal one, that is the clock uncertainty and the derates on the inputs
@@ -161,33 +162,34 @@ and the derates alone on the outputs.
 ========  ========  =======  =========  =======  =========
 Figure    Clock     SS view  SS signed  FF view  FF signed
 ========  ========  =======  =========  =======  =========
-setup     core_clk  +0.0     +66.4      +0.0     +49.8
-setup     mesh_clk  +0.0     +57.8      -0.0     +49.7
-setup     reg_clk   +0.0     +317.6     -0.0     +310.6
-hold      core_clk  -0.0     +40.4      +0.0     +27.4
-hold      mesh_clk  +0.0     +36.2      -0.0     +26.9
-hold      reg_clk   -0.0     +20.6      +0.0     +15.4
-latest    core_clk  -19.4    +43.6      -19.9    +27.0
-latest    mesh_clk  -11.7    +33.4      -12.2    +21.6
-latest    reg_clk   -5.6     +16.5      -6.1     +9.5
-earliest  core_clk  +288.8   -36.2      +208.5   -23.7
-earliest  mesh_clk  +20.0    -32.1      +11.2    -20.8
-earliest  reg_clk   +42.6    -15.6      +34.7    -8.4
+setup     core_clk  -0.0     +68.2      -0.0     +51.6
+setup     mesh_clk  -0.0     +57.6      +0.0     +46.7
+setup     reg_clk   +0.0     +317.3     -0.0     +310.4
+hold      core_clk  -0.0     +43.3      +0.0     +28.9
+hold      mesh_clk  +0.0     +32.9      -0.0     +24.5
+hold      reg_clk   +0.0     +20.3      -0.0     +15.3
+latest    core_clk  -19.4    +43.1      -19.9    +26.6
+latest    mesh_clk  -8.0     +37.1      -8.6     +25.4
+latest    reg_clk   -5.7     +16.5      -6.2     +9.7
+earliest  core_clk  +228.5   -36.8      +142.6   -24.4
+earliest  mesh_clk  +18.8    -36.1      +11.5    -24.2
+earliest  reg_clk   +48.3    -14.3      +37.3    -8.1
 ========  ========  =======  =========  =======  =========
 
 The setup and hold times of the views equal the nominal timing of the
-block to 0.002 ps on every input at both corners. The latest output
-delays of the views lie up to 6.0 ps below it on the functional outputs
-and up to 19.9 ps below it on the scan outputs, whose pin wires carry 14
-to 44 fF, because the view leaves out the resistance of that wire. The earliest output delays of the views are
-those of the slowest path, up to 288.8 ps late on ``ld_rsp_data`` and up
-to 20.0 ps (SS) and 11.2 ps (FF) late on the mesh link.
+block to 0.005 ps on every input at both corners. The latest output
+delays of the views lie below it by up to 19.9 ps, on the scan outputs,
+whose pin wires are long, because the view leaves out the resistance of
+that wire. The earliest output delays of the views are those of the
+slowest path, up to 228.5 ps late on ``ld_rsp_data`` and up to 18.8 ps
+(SS) and 11.5 ps (FF) late on the mesh link.
 
 To time a boundary path as the block was signed off, the top level sets
 the block's clock uncertainty on its clocks and adds the derate part of
-the inputs' setup and hold times, which is at most 39.1 and 32.4 ps on
-``core_clk``, 27.8 and 28.2 ps on ``mesh_clk`` and 17.6 and 12.6 ps on
-``reg_clk`` at SS, and 7.4 to 22.5 ps at FF. The earliest change of an
+the inputs' setup and hold times (the signed-off less the nominal
+figure above, less the clock uncertainty of section 4.1), which in run
+034 is at most 40.9 and 35.3 ps on ``core_clk``, 27.6 and 24.9 ps on
+``mesh_clk`` and 17.3 and 12.3 ps on ``reg_clk`` at SS. The earliest change of an
 output is taken from section 4.3, not from the view. A flat timing run
 from the netlist and the SPEF needs neither correction.
 
@@ -211,8 +213,9 @@ files is equal.
 The die is 283.824 x 177.390 um (50,347.5 um2), with the core inset by
 1.728 um on the west and east edges and by 1.080 um on the south and north
 edges. Signals are routed on M2 to M7 and clocks on M4 and above. The
-supply grid uses the M1 and M2 rails, M8 and M9, and M7 stripes over the
-macros (section 6). The abstract blocks M1 to M9 over the whole outline,
+supply grid uses the M1 and M2 rails, M8 and M9, with via stacks from
+the macros' M4 rails and small pads on M5 to M7 only at those stacks
+(section 6). The abstract blocks M1 to M9 over the whole outline,
 so the top level routes nothing over the block. Signals connect only at
 the pins on the edges, and the supply only through the bumps to the M9
 straps.
@@ -289,10 +292,11 @@ From x     To x       Pins, west to east
 =========  =========  ==============================================================
 
 The order is set by ``flow/floorplan.tcl`` and the positions above were
-read from the abstract of run 027. The capacitance of each input pin is
-given in the views. In the SS view of run 027 it lies between 0.6 and
-14.3 fF, and is above 10 fF on some bits of ``reg_addr``, ``nc_pre_axon``
-and ``scan_in`` and on ``reg_req`` and ``nc_epoch_valid``.
+read from the abstract of run 027, which run 034's equals. The
+capacitance of each input pin is given in the views. In the SS view of
+run 034 it lies between 0.6 and 18.5 fF, and is above 10 fF on some
+bits of ``reg_addr`` and ``scan_in`` and on ``reg_req`` and
+``nc_epoch_valid``.
 
 
 3 Clocks and resets
@@ -304,16 +308,16 @@ and ``scan_in`` and on ``reg_req`` and ``nc_epoch_valid``.
 The three clocks are mutually asynchronous, and each enters on its own
 pin. Their periods and the insertion delays from the pin to the registers
 are below, in ps for the insertion delays, which are those of the views
-of run 027: the earliest and the latest rising arrival at the block's
+of run 034: the earliest and the latest rising arrival at the block's
 registers, with nominal delays and no driver on the pin.
 
 ============  ====  =====  =========  ============  ============  ============  ============
 Clock         Edge  Pin    Period     Shift period  SS insertion  TT insertion  FF insertion
                     (fF)
 ============  ====  =====  =========  ============  ============  ============  ============
-``core_clk``  N     17.3   909 ps     10 ns         335 to 473    253 to 372    207 to 315
-``mesh_clk``  W     25.0   1.0 ns     10 ns         255 to 328    206 to 263    177 to 227
-``reg_clk``   S     9.4    10 ns      10 ns         89 to 103     70 to 81      58 to 67
+``core_clk``  N     18.7   909 ps     10 ns         324 to 475    244 to 373    199 to 314
+``mesh_clk``  W     25.7   1.0 ns     10 ns         256 to 305    211 to 255    185 to 226
+``reg_clk``   S     9.4    10 ns      10 ns         92 to 104     72 to 82      61 to 69
 ============  ====  =====  =========  ============  ============  ============  ============
 
 The core tree carries the clock pins of all twelve macros and the five
@@ -379,21 +383,21 @@ every port in ``shift``                    all three  10 ns   4.0 ns      300 ps
 
 Every budget counts from the mean arrival of its clock at the block's
 registers (``at_mean_arrival`` in the common SDC), not from the edge at
-the clock pin. The means of run 027 at sign-off, with a
+the clock pin. The means of run 034 at sign-off, with a
 ``BUFx2_ASAP7_75t_R`` on each clock pin, are below.
 
 ============  =========  =========  =========
 Clock         SS         TT         FF
 ============  =========  =========  =========
-``core_clk``  444.6 ps   325.4 ps   260.0 ps
-``mesh_clk``  371.2 ps   276.6 ps   226.3 ps
-``reg_clk``   142.2 ps   101.2 ps   78.9 ps
+``core_clk``  465.0 ps   341.5 ps   273.4 ps
+``mesh_clk``  369.4 ps   280.5 ps   232.9 ps
+``reg_clk``   141.9 ps   101.1 ps   79.2 ps
 ============  =========  =========  =========
 
 Sign-off times every port register against a budget counted from the
 mean, and requires each port register's clock to arrive within 5% of the
-period of the mean (run 027: at most 32.2 ps off on ``core_clk`` and
-35.8 ps on ``mesh_clk``, both at SS). A neighbour that meets the budgets against the
+period of the mean (run 034: at most 36.1 ps off, on ``core_clk`` at
+SS; the flow reads 21.0 ps on ``mesh_clk``). A neighbour that meets the budgets against the
 mean arrival therefore meets them at every register. The views of
 section 1 count from the clock pin instead.
 
@@ -402,36 +406,37 @@ section 1 count from the clock pin instead.
 
 The worst setup and hold times of each group of inputs against its clock
 pin, as signed off (derates and clock uncertainty included), are below in
-ps for run 027. A negative setup time allows the data after the edge at
-the pin.
+ps for run 034 (``make handoff-ports``, signed-off column, worst of each
+group). A negative setup time allows the data after the edge at the
+pin.
 
 ======================  ========  ========  ========  =======  =======
 Inputs                  Clock     Setup SS  Setup FF  Hold SS  Hold FF
 ======================  ========  ========  ========  =======  =======
-``core_rst_n``          core_clk  -50.2     -79.2     212.2    181.8
-``ld_req_addr``         core_clk  30.6      -39.5     271.7    205.8
-``ld_req_data``         core_clk  6.5       -56.2     279.6    212.1
-``ld_req_valid``        core_clk  100.1     56.1      309.8    206.7
-``ld_req_write``        core_clk  -91.8     -99.2     245.9    198.8
-``ld_rsp_ready``        core_clk  -46.0     -54.6     289.9    200.6
-``nc_epoch_valid``      core_clk  90.5      61.0      232.0    152.6
-``nc_post_neuron``      core_clk  -34.5     -70.9     228.5    181.2
-``nc_post_valid``       core_clk  42.5      -23.6     280.6    207.0
-``nc_pre_axon``         core_clk  -154.7    -95.6     310.0    203.1
-``nc_pre_valid``        core_clk  128.1     50.3      173.7    122.8
-``nc_rwd_valid``        core_clk  -1.1      -8.6      264.0    176.1
-``nc_rwd_value``        core_clk  -54.4     -52.1     312.3    212.2
-``scan_in[0..12]``      core_clk  -68.4     -57.9     301.4    201.6
-``mesh_e_in``           mesh_clk  38.4      43.7      259.0    177.4
-``mesh_rst_n``          mesh_clk  -17.9     -57.7     177.9    155.5
-``mesh_w_in``           mesh_clk  29.8      10.5      256.8    193.6
-``scan_in[13..14]``     mesh_clk  -32.0     -9.9      161.6    151.5
-``reg_addr``            reg_clk   379.2     344.5     50.0     38.1
-``reg_req``             reg_clk   516.6     418.5     28.6     29.8
-``reg_rst_n``           reg_clk   334.5     300.4     28.0     36.3
-``reg_wdata``           reg_clk   414.6     339.9     68.1     52.1
-``reg_we``              reg_clk   332.1     309.8     42.8     38.1
-``scan_in[15]``         reg_clk   297.6     300.8     56.9     40.7
+``core_rst_n``          core_clk  -173.6    -126.3    298.3    213.5
+``ld_req_addr``         core_clk  90.0      -10.4     289.1    220.6
+``ld_req_data``         core_clk  20.5      -55.5     296.8    217.0
+``ld_req_valid``        core_clk  100.1     44.5      282.8    209.3
+``ld_req_write``        core_clk  -103.7    -95.8     246.5    192.2
+``ld_rsp_ready``        core_clk  -13.9     -31.3     256.2    181.8
+``nc_epoch_valid``      core_clk  23.6      26.1      279.9    208.6
+``nc_post_neuron``      core_clk  -45.5     -74.2     237.8    182.9
+``nc_post_valid``       core_clk  31.4      -26.1     300.9    214.2
+``nc_pre_axon``         core_clk  -55.3     -67.6     242.8    186.7
+``nc_pre_valid``        core_clk  103.4     41.3      205.6    132.1
+``nc_rwd_valid``        core_clk  -26.2     -37.9     254.3    186.1
+``nc_rwd_value``        core_clk  -41.4     -58.9     266.4    203.1
+``scan_in[0..12]``      core_clk  -56.0     -52.5     333.4    215.8
+``mesh_e_in``           mesh_clk  9.4       -39.0     206.3    171.1
+``mesh_rst_n``          mesh_clk  10.9      -47.1     145.4    143.7
+``mesh_w_in``           mesh_clk  40.8      -35.0     244.6    190.5
+``scan_in[13..14]``     mesh_clk  25.4      -35.7     188.2    143.9
+``reg_addr``            reg_clk   377.4     344.0     46.7     40.0
+``reg_req``             reg_clk   503.8     411.4     31.7     32.3
+``reg_rst_n``           reg_clk   328.7     296.2     33.7     40.2
+``reg_wdata``           reg_clk   410.3     337.3     70.3     55.5
+``reg_we``              reg_clk   336.9     311.1     39.5     37.4
+``scan_in[15]``         reg_clk   304.2     305.4     50.5     36.3
 ======================  ========  ========  ========  =======  =======
 
 4.3 Delays to the outputs
@@ -439,27 +444,27 @@ Inputs                  Clock     Setup SS  Setup FF  Hold SS  Hold FF
 
 The earliest and latest delay from the clock pin to each group of outputs
 at 4 fF, as signed off (derated, without uncertainty), are below in ps for
-run 027. The earliest figures are the ones to use for hold at the
+run 034 (``make handoff-ports``). The earliest figures are the ones to use for hold at the
 receiving side.
 
 ======================  ========  ===========  =========  ===========  =========
 Outputs                 Clock     SS earliest  SS latest  FF earliest  FF latest
 ======================  ========  ===========  =========  ===========  =========
-``ld_req_ready``        core_clk  591.3        875.5      343.7        541.0
-``ld_rsp_data``         core_clk  493.8        914.6      293.9        567.6
-``ld_rsp_valid``        core_clk  611.5        794.1      356.6        489.9
-``nc_epoch_ready``      core_clk  547.3        798.3      332.2        502.5
-``nc_post_ready``       core_clk  530.9        833.7      332.8        493.6
-``nc_pre_ready``        core_clk  577.2        874.9      345.2        542.8
-``nc_rwd_ready``        core_clk  609.4        727.2      376.4        470.2
-``nc_sweep_busy``       core_clk  556.2        640.7      327.5        372.7
-``scan_out[0..12]``     core_clk  542.1        790.6      342.2        511.5
-``mesh_e_out``          mesh_clk  348.0        670.0      224.7        422.3
-``mesh_w_out``          mesh_clk  362.5        598.9      231.3        365.1
-``scan_out[13..14]``    mesh_clk  529.6        700.9      348.6        452.6
-``reg_ack``             reg_clk   265.5        341.3      146.1        199.5
-``reg_rdata``           reg_clk   199.3        347.0      115.0        183.8
-``scan_out[15]``        reg_clk   248.4        287.2      154.2        176.4
+``ld_req_ready``        core_clk  655.9        904.4      371.7        558.9
+``ld_rsp_data``         core_clk  510.7        879.4      310.0        520.7
+``ld_rsp_valid``        core_clk  610.1        854.8      356.2        516.3
+``nc_epoch_ready``      core_clk  601.7        829.9      375.7        524.9
+``nc_post_ready``       core_clk  537.5        838.4      336.3        518.2
+``nc_pre_ready``        core_clk  596.2        902.8      362.5        555.4
+``nc_rwd_ready``        core_clk  625.0        778.6      379.0        496.8
+``nc_sweep_busy``       core_clk  603.4        692.7      354.8        405.2
+``scan_out[0..12]``     core_clk  536.2        802.9      341.0        532.3
+``mesh_e_out``          mesh_clk  344.1        498.9      228.3        309.9
+``mesh_w_out``          mesh_clk  382.4        585.1      251.6        353.4
+``scan_out[13..14]``    mesh_clk  383.8        778.4      256.0        534.2
+``reg_ack``             reg_clk   266.1        345.7      146.8        202.9
+``reg_rdata``           reg_clk   200.5        326.7      117.0        176.5
+``scan_out[15]``        reg_clk   243.4        282.2      152.1        173.8
 ======================  ========  ===========  =========  ===========  =========
 
 
@@ -494,9 +499,9 @@ The flow places each direction's first flops in a column beside its
 input edge and its second flops in a column beside its output edge
 (``flow/mesh_columns.tcl``, held within 5.4 um of the edge by the
 floorplan check), so only the middle stage crosses the die, on M6 over
-the synapse banks. Run 027 predates these columns: its link flops were
-spread over the die (run 028's record), and no database with the columns
-has been routed yet, so the link figures of section 4 will change.
+the synapse banks. Run 034's database carries them (``make
+check-mesh-link`` passes on its final database: 288 bits, two flops
+each, no logic but the reset gate).
 
 5.2 Reset
 ---------
@@ -516,7 +521,7 @@ each bit within 500 ps after the mean arrival of ``mesh_clk`` at this
 block's registers and hold it until that mean arrival, and it captures
 ``mesh_w_out`` or ``mesh_e_out`` with the other 500 ps of the period.
 Between two copies side by side the link is timed by the figures of
-section 4, which the table below combines for run 027, in ps against each
+section 4, which the table below combines for run 034, in ps against each
 copy's ``mesh_clk`` pin and as signed off, worst over the 144 bits of
 each side. The setup margin is the 1,000 ps period less the sender's
 latest output and the receiver's setup time, and the hold margin is the
@@ -527,18 +532,16 @@ pins.
 ============  ======  =============  ======  ============  ===============  ======  ===========
 Direction     Corner  Latest output  Setup   Setup margin  Earliest output  Hold    Hold margin
 ============  ======  =============  ======  ============  ===============  ======  ===========
-west to east  SS      670.0          29.8    300.2         348.0            256.8   91.1
-west to east  FF      422.3          10.5    567.2         224.7            193.6   31.0
-east to west  SS      598.9          38.4    362.7         362.5            259.0   103.6
-east to west  FF      365.1          43.7    591.2         231.3            177.4   54.0
+west to east  SS      498.9          40.8    460.3         344.1            244.6   99.5
+west to east  FF      309.9          -35.0   725.1         228.3            190.5   37.8
+east to west  SS      585.1          9.4     405.5         382.4            206.3   176.1
+east to west  FF      353.4          -39.0   685.6         251.6            171.1   80.5
 ============  ======  =============  ======  ============  ===============  ======  ===========
 
-Note that hold on the link inputs is open in run 027 (section 8): at FF
-``mesh_w_in[143]`` and ``mesh_w_in[141]`` miss the 0 ps minimum budget
-against the mean arrival by 7.65 and 7.18 ps, so a neighbour that changes
-its output exactly at the block's mean arrival would break hold there.
-Another copy as the neighbour, whose outputs change no earlier than
-224.7 ps after its clock pin at FF, does not, as the table shows.
+Hold on the link inputs is met in run 034 against the 0 ps minimum
+budget from the mean arrival (worst ``mesh_w_in[55]``, +5.3 ps at FF),
+and another copy as the neighbour, whose outputs change no earlier than
+228.3 ps after its clock pin at FF, leaves the margins above.
 
 
 6 Power
@@ -561,8 +564,9 @@ under it, 544 points for VDD and 405 for VSS
 6.2 Straps
 ----------
 
-The grid is built by ``flow/pdn.tcl``. Its layers are below, with the
-M9 straps as the abstract of run 027 gives them.
+The grid is built by ``flow/pdn.tcl`` and ``flow/pdn_macro_stacks.tcl``.
+Its layers are below, with the M9 straps as the abstract of run 034
+gives them.
 
 ======  ==========  ==================================================================
 Layer   Direction   Shapes
@@ -572,15 +576,15 @@ M9      vertical    straps 1.6 um wide at a pitch of 50/7 um (7.143 um), 39 of V
                     y = 1.04 to 176.35 um, which are the supply pins of the abstract
 M8      horizontal  straps 0.15 um wide at a pitch of 0.54 um, one in each gap
                     between two rails, VDD below each VDD rail and VSS above it
-M7      vertical    stripes 0.16 um wide over the macros only, one of each net under
-                    every M9 strap (677.9 um2 in run 027)
+M5 to   pads        over the macros only, one at each via stack from a macro's M4
+M7                  rail to the M8 strap of its net (88.9 um2 of M7 in all)
 M1, M2  horizontal  the rails of the standard-cell rows, joined to M9 by stacks two
                     cuts wide
 ======  ==========  ==================================================================
 
-M3 to M6 carry no grid, and M7 only over the macros. The M7 stripes are
-open against the specification's grid on M8 and M9 (section 8), so the
-grid over the macros may change in the next layout.
+M3 and M4 carry no grid outside the macros, and M5 to M7 only the pads
+of the stacks over the macros, so those layers stay free for signals as
+the specification asks.
 
 6.3 Supply
 ----------
@@ -607,17 +611,19 @@ points, in percent of 0.70 V. The figures are below.
 Load     Standard  SRAM,     Total,    VDD drop     VSS drop     Run
          cells     stated    estimate
 =======  ========  ========  ========  ===========  ===========  ===========
-Full     37.45 mW  44.0 mW   81.4 mW   1.41%        1.87%        027
-                                       (9.89 mV)    (13.06 mV)
-Partial  8.21 mW   7.0 mW    15.2 mW   not run      not run      027
-Idle     4.64 mW   1.2 mW    5.8 mW    not run      not run      027
+Full     38.07 mW  44.0 mW   82.1 mW   1.43%        1.30%        034
+                                       (9.98 mV)    (9.08 mV)
+Partial  7.93 mW   7.0 mW    14.9 mW   1.01%        1.15%        034
+Idle     4.35 mW   1.2 mW    5.6 mW    1.01%        1.15%        034
 =======  ========  ========  ========  ===========  ===========  ===========
 
-The drop at full load is that of sign-off, which draws 109.4 mW at the
-typical corner because it adds each macro's Liberty power to its stated
-figure. Scaled to 1.25 times full load it is 1.77% on VDD and 2.33% on
-VSS (``make ir-margin``), against the specification's limit of 3% per
-rail. The whole of that limit is spent inside the block, between the
+The drop is that of ``make ir-loads`` with the stated SRAM figures
+(the Quendar-SPE power and drop notes, section 6); at 1.25 times full
+load it is 1.78% on VDD and 1.62% on VSS. Sign-off, which draws 110.0 mW
+at the typical corner because it adds each macro's Liberty power to its
+stated figure, reads 1.23% and 1.45%, and scaled to 1.25 times 1.53%
+and 1.81% (``make ir-margin``), against the specification's limit of 3%
+per rail. The whole of that limit is spent inside the block, between the
 bump pads and the cell rails, so the drop of the chip's bumps and package
 comes on top of it.
 
@@ -631,7 +637,7 @@ comes on top of it.
 The block has full scan in 16 chains, with ``scan_in[k]`` and
 ``scan_out[k]`` as the ends of chain ``k``, all on the south edge. No
 chain crosses a clock domain, and the synchronizer and reset-synchronizer
-flops are left off the chains. The chains of run 027's database are
+flops are left off the chains. The chains of run 034's database are
 below, as ``make scan-shift`` flushed them (16 chains, 8,645 flops, 1,294
 cycles). A chain marked inverted delivers the complement of the bits shifted
 into it.
@@ -707,28 +713,15 @@ must reload the row table, synapses and traces before the next epoch.
 The spike, epoch and load ports are not ready while the test runs, and
 each register access takes a few ``reg_clk`` cycles for the crossing.
 The testbench runs the test on all twelve macros on the final netlist of
-run 027 (gatesim, 24 of 24 passing).
+run 034 (gatesim, 24 of 24 passing).
 
 
 8 Open items
 ============
 
-The block is not signed off. The items that sign-off leaves open are
-listed in ``signoff/pending`` and below.
-
-=================  ======================================================================
-Item               State in run 027
-=================  ======================================================================
-Hold               Missed by 7.65 ps at FF on ``mesh_w_in[143]`` and ``mesh_w_in[141]``
-                   (2 of 19,038 endpoints, both modes), and by 1.46 ps at SS on one
-                   scan path of the link (``u_mesh_link/e_out[98]`` to
-                   ``e2w_first[93]/SI``). Setup is met at every corner (+5.4 ps at SS).
-Grid layers        The grid adds M7 stripes over the macros against the
-                   specification's grid on M8 and M9.
-Run record         ``runs/signoff.csv`` is written only by a run that passes.
-=================  ======================================================================
-
-The mesh link columns of the current flow change the link's clock tree,
-its chains and its port timing, and the next routed database shows
-whether the hold misses remain. Until then every figure above is run
-027's, and the views under ``handoff/`` are that database's.
+The block is not signed off yet. Sign-off on run 034's final database
+passed every group but two, which wait for a whole run from a clean
+checkout: ``rebuilt`` (that run must rebuild the committed views equal)
+and ``record`` (``runs/signoff.csv`` is written by such a run). The
+project's own row in ``signoff/pending``, ``grid_layers``, stands until
+that run passes with the grid of section 6.
