@@ -12,14 +12,17 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 027, cells coloured by unit:
+The picture shows the final database of run 034, cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
 edge, the two post-trace banks lie in the south half, the row table and
-the pre-trace macro in the south-west corner. It is drawn by
+the pre-trace macro in the south-west corner; the mesh link's flops
+stand in columns along the west and east edges. It is drawn by
 `scripts/picture.tcl` and `scripts/picture.py` (`make picture` draws the
-placed database) and reduced to 800 x 500 pixels.
+placed database; this one ran the two scripts with `PICTURE_DB` set to
+the final `6_final.odb`) and reduced to 800 x 500 pixels with
+ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
