@@ -364,7 +364,8 @@ closes it.
        input now ``mesh_w_in[55]``, +5.3 ps), link scan hop 1 to 0, scan
        input (run 032) 1 to 0. Nothing is left for the routed-database
        repair (``flow/eco_route.tcl``), which has therefore not run to
-       its end
+       its end; run 035 (whole run from a clean checkout) reads the same
+       and passes sign-off
      - closed
    * - C3
      - Setup holds only after the Vt swaps on the routed database (-54.2 ps
@@ -400,7 +401,7 @@ closes it.
        with the port net renamed (run 027: 1.41% and 1.87%); run 034:
        grid 7 of 7 and drop 1.23% (VDD) and 1.45% (VSS) at sign-off, and
        1.78% and 1.62% at 1.25 times full load with the stated SRAM
-       figures
+       figures; run 035 passes sign-off with the same grid
      - closed
    * - C5
      - The link columns have never been routed.
@@ -417,7 +418,8 @@ closes it.
        run 034 (run 033's routed database): clocks 22 of 22 (mesh_clk's
        port registers -21.0 ps), ``make check-mesh-link`` on the final
        database passes (288 bits, two flops each, no logic but the reset
-       gate), equivalence and gate-level simulation pass
+       gate), equivalence and gate-level simulation pass; run 035 passes
+       sign-off with them
      - closed
    * - C6
      - Layout stages rebuild by file dates, so a changed script does not

@@ -40,6 +40,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 032    frozen RTL, clean checkout     sign-off (3)      +5.4         0           -4.47      0         0      10,460
 033    frozen RTL, register advance   sign-off (4)      +5.3         0           +1.5       0         0      10,502
 034    run 033 routed, clock leaves   sign-off (5)      +5.25        0           +1.46      0         0      10,502
+035    frozen RTL, clean checkout     sign-off (6)      +5.25        0           +1.46      0         0      10,502
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -58,3 +59,5 @@ here are those of its Vt step on the routed database.
 (5) SIGNOFF OPEN: every group passed but rebuilt (the views then
 committed were run 027's) and record (no runs/signoff.csv yet), both on
 their pending rows.
+
+(6) SIGNOFF PASS, with --record (runs/signoff.csv).

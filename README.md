@@ -26,32 +26,32 @@ ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 3d1c1ae,
-whose netlist of 73,693 cells set the outline: die 283.824 x 177.390 um
-(50,347.5 um2), core 280.368 x 175.230 um, 52.0% utilization at
-floorplan. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+The design is **signed off**: run 035, `make signoff NUM_CORES=12
+SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 283f65f
+(`runs/035_make_signoff_clean_checkout.rst`), ended in `SIGNOFF PASS`
+with 29 groups passing in both modes at every corner (function, logic,
+layout, DRC, LVS, timing, clocks, electrical, power, drop, goals, the
+rebuilt views and the lock), and wrote `runs/signoff.csv`. The
+project's scripts in the same run (`make -k signoff-scripts`) are
+listed in its record. Every figure below is run 035's unless its row
+names another run; run 034, run 033's routed database carried through
+the same Vt step, gave the same figures.
 
-Run 034 (`runs/034_vt_clock_leaves.rst`) is the closest to sign-off: run
-033's routed database (`make signoff NUM_CORES=12` from a clean checkout,
-flow of commit 43215e5) carried through the Vt step of commit 1b579af,
-the final stage and `make handoff`. The new step
-(`flow/eco_vt_clock.tcl`) gave eleven leaf buffers of the late port
-registers a faster flavour, which took core_clk's port registers from
-48.5 ps (run 033, over sign-off's 45.45 ps) to 36.1 ps off the mean at
-SS without changing a wire. Sign-off on its final database ended in
-`SIGNOFF OPEN`: 28 groups pass (function, logic, layout, DRC, LVS,
-timing in both modes at every corner, clocks, electrical, power, drop,
-goals), and only `rebuilt` (the committed views were then run 027's) and
-`record` (no `runs/signoff.csv` yet) stood open on their pending rows.
-The project's scripts on the same database pass so far (reset-xcheck,
-check-final, scan-shift). Its Liberty views are committed under
-`handoff/` (commit 2e1c23a).
+The RTL is frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
+the outline: die 283.824 x 177.390 um (50,347.5 um2), core 280.368 x
+175.230 um, 52.0% utilization at floorplan. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
-What remains for sign-off is a whole run from a clean checkout that
-rebuilds those views equal and writes `runs/signoff.csv` (`make signoff
-SIGNOFF_RUN_ARGS=--record`), run 035 from commit 283f65f. Its stages up
-to the tree stage came out byte-equal to run 033's.
+Run 035 rebuilt the views committed under `handoff/` byte for byte from
+committed files, in 4 h 30 min on 12 threads (detailed routing 1 h 49
+min, 35.8 GB). What made the difference over run 033 (48.5 ps against
+sign-off's 45.45 ps on core_clk's port registers) is the Vt step's clock
+leaf swaps (`flow/eco_vt_clock.tcl`): eleven leaf buffers of late port
+registers take a faster flavour, with no wire changed, for 36.1 ps.
+
+Release 1.0 (`doc/release.rst`) is not yet made: `signoff run
+--release` has not run, and the release commit still needs its own
+whole run.
 
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
@@ -61,26 +61,26 @@ figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 034 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 034 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 034 |
-| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 034 |
-| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 034 |
-| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 034 (bench) |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 034 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 034 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 034 |
-| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 034 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 034 |
-| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 034 (routed in run 033) |
-| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 034 |
-| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 034 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%) | 034 |
-| Idle and partial-load power | at most 15% and 35% of full load | 12.4% and 21.9% (standard cells 4.64, 8.21 and 37.45 mW, extracted parasitics) | 027 (`make power-loads`) |
-| Total power at full load | estimate | sign-off reads 110.0 mW (macros 75.7 mW: Liberty power and the stated SRAM figures); run 027's project figure 81.4 mW with the stated SRAM figures (44 mW) | 034, 027 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 034 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 034 |
-| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 034 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 035 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 035 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 035 |
+| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 035 |
+| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 035 |
+| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 035 (bench) |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 035 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 035 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 035 |
+| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 035 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 035 |
+| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 035 |
+| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 035 |
+| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 035 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`, run 034) | 035 |
+| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 034 (`make power-loads`) |
+| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 034, 035 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 035 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 035 |
+| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 035 |
 
 ## Use
 
@@ -146,22 +146,22 @@ from synthesis.
 
 ## Open items
 
-Each open item of the sign-off stands in `signoff/pending` with its figure.
-The main ones are below.
+Nothing stands in `signoff/pending`. Run 035 passed sign-off with one
+row of the project's own there, `grid_layers` (the specification's grid
+on M8 and M9), which sign-off does not judge; the run carried that grid
+with the grid check passing (7 of 7), so the row is removed. The open items below are the project's own findings and
+limits (the design review's closure findings C1, C3 and C8 among them).
 
-* The pending list holds one row of the project's own: `grid_layers`,
-  for the specification's grid on M8 and M9. Since run 029 each macro
-  rail joins M8 by via stacks with pads on M5 to M7 only at the stacks
-  (88.9 um2 of M7 against run 027's 677.9 um2 of stripes), and run 034
-  passes sign-off's grid check (7 of 7) and drop (VSS 1.45%, VDD 1.23% at
-  sign-off's workload) with it; the row goes once a whole run from a
-  clean checkout passes with it.
+* Release 1.0 needs `signoff run --release` on the signed-off database
+  and a whole run from a clean checkout of the release commit; neither
+  has run. The `--release` bars may take much longer (its DRC, for one,
+  may cover more than sign-off's sample of 105 of 522 windows).
 * Setup is met only after the Vt swaps on the routed database: -34.6 ps
   at SS before them in run 033, +5.25 ps after (92 cells to SLVT, 5 to
   RVT; SLVT share 25.5%). The global-route stage ends at -24.1 ps.
 * core_clk's port registers are held within sign-off's 45.45 ps by the
-  Vt step's clock leaf swaps (`flow/eco_vt_clock.tcl`; run 034: 48.5 to
-  36.1 ps). Leaves 28 and 29 of `core_clk_regs` stay at +35.1 and
+  Vt step's clock leaf swaps (`flow/eco_vt_clock.tcl`; runs 034 and 035:
+  48.5 to 36.1 ps), 9.4 ps inside the bound. Leaves 28 and 29 of `core_clk_regs` stay at +35.1 and
   +36.1 ps: their buffers are SLVT, and so is the repair buffer above
   them (`wire13815`, BUFx16f), which drives a 166 um net along the north
   banks. The tree and global-route stages' leaf balance moved further
@@ -179,7 +179,8 @@ The main ones are below.
   509.4 and 429.3 with the platform's values and 465.2 and 369.4 from its
   own extraction, but read setup 31.5 ps better than extraction (the
   platform's values: 10.5 ps); the flow does not use it yet.
-* Detailed routing took 1 h 41 min on 12 threads in run 033 (36.2 GB).
+* Detailed routing took 1 h 49 min on 12 threads in run 035 (35.8 GB);
+  a whole run takes about 4 h 30 min.
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
   banks it writes (`runs/027_setup_classes.rst`). Since run 033 the
@@ -191,8 +192,12 @@ The main ones are below.
   port registers, which the step leaves alone, and `select_bank_s1`'s
   tree net two levels up lies out of its 60 um reach.
 * The routed-database repair by new cells (`flow/eco_route.tcl`, `make
-  layout ECO=1`) has not run to its end; run 034 left it nothing to do
-  (no endpoint short of setup or hold at sign-off).
+  layout ECO=1`) has not run to its end; runs 034 and 035 left it nothing
+  to do (no endpoint short of setup or hold at sign-off).
+* Hold at FF has 1.46 ps of margin (`g_lane[3].u_lane/operand_b_s2[0][8]`
+  to `u_syn_array/bank_wdata_q[40]/SI`, a scan hop), and setup at SS
+  5.25 ps (`u_sweep_seq/select_bank_s1` into a post bank); see
+  `runs/035_worst_paths.rst`.
 * The block is 73,693 cells against a planned 50,000. The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
