@@ -49,7 +49,7 @@ Vt step                  05:34       11 clock leaf buffers and 92 cells to
                                      SLVT, 5 to RVT; setup +5.3 ps at SS,
                                      port registers +36.1 ps (as run 034)
 final stage, GDS         05:52
-``make handoff``         about 06:00
+``make handoff``         06:00
 =======================  ==========  ===========================================
 
 Times are UTC on the day of the run; the tree stage ran from 02:16.
