@@ -14,9 +14,9 @@ All figures in this document come from the final database of run 034
 (run 033's routed database, a whole ``make signoff`` from a clean
 checkout, carried through the Vt step of commit 1b579af), with the
 flow's own extraction of that database, made by ``make signoff``'s own
-scripts in that run. Sign-off on the same database ended with every
-group passing but the two that wait for a whole run from a clean
-checkout (``rebuilt`` and ``record``).
+scripts in that run. Run 035, the whole run from a clean checkout of
+commit 283f65f that passed sign-off, rebuilt the same netlist and views,
+and its scripts gave every figure of sections 2, 3, 4 and 6 unchanged.
 
 
 1 Loads

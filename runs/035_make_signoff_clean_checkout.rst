@@ -99,9 +99,17 @@ The project's scripts on the final database
   reset;
 * check-final: 0 failures (outline, utilization, pin sides, scan, layers,
   macro stacks, port nets);
-* scan-shift, power-loads, ir-margin, vt-share and check-mesh-link were
-  still running when this record was written; on run 034's final
-  database, with the same netlist, all five passed (16 chains flushed in
-  1,294 cycles; idle 11.4% and partial load 20.8% of full load; drop at
-  1.25 times full load VDD 1.53% and VSS 1.81% from sign-off's results;
-  SLVT 25.5%; 288 link bits of two flops each).
+* scan-shift: 16 chains, 8,645 flops, flushed in 1,294 cycles;
+* power-loads: standard cells 38.07 mW at full load, 7.93 mW partial
+  (20.8%), 4.35 mW idle (11.4%); totals with the stated SRAM figures
+  82.1, 14.9 and 5.6 mW (estimates);
+* ir-loads and ir-margin: at 1.25 times full load VDD 12.48 mV (1.78%)
+  and VSS 11.35 mV (1.62%) with the stated SRAM figures, and 1.53% and
+  1.81% from sign-off's drop results;
+* vt-share: SLVT 25.5% (limit 32%);
+* check-mesh-link: 288 bits of two flops each, no logic but the reset
+  gate.
+
+Every figure equals run 034's (``doc/power.rst``). No make error
+appears in the log after the restart (the first attempt's tree stage
+ended as "Terminated" when it was stopped).

@@ -32,8 +32,9 @@ SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 283f65f
 with 29 groups passing in both modes at every corner (function, logic,
 layout, DRC, LVS, timing, clocks, electrical, power, drop, goals, the
 rebuilt views and the lock), and wrote `runs/signoff.csv`. The
-project's scripts in the same run (`make -k signoff-scripts`) are
-listed in its record. Every figure below is run 035's unless its row
+project's scripts in the same run (`make -k signoff-scripts`: reset-xcheck,
+check-final, scan-shift, power-loads, ir-margin, vt-share,
+check-mesh-link) all pass. Every figure below is run 035's unless its row
 names another run; run 034, run 033's routed database carried through
 the same Vt step, gave the same figures.
 
@@ -75,9 +76,9 @@ figure.
 | Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 035 |
 | DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 035 |
 | Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 035 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`, run 034) | 035 |
-| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 034 (`make power-loads`) |
-| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 034, 035 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`) | 035 |
+| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 035 (`make power-loads`) |
+| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 035 |
 | Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 035 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 035 |
 | Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 035 |
