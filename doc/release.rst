@@ -10,11 +10,12 @@ constraints of both modes and the integration notes.
 
 The release is not yet made. Its database is that of run 035 (``make
 signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
-commit 283f65f), whose sign-off ended in ``SIGNOFF PASS``. Two steps remain:
-``signoff run signoff/quendar_spe.toml --release`` on that database,
-and a whole ``make signoff`` from a clean checkout of the release commit
-whose figures match ``runs/signoff.csv`` within sign-off's record
-tolerance. Neither has run yet.
+commit 283f65f), whose sign-off ended in ``SIGNOFF PASS``, and
+``signoff run signoff/quendar_spe.toml --release`` on that database
+ended in ``SIGNOFF PASS`` too (the record of run 035's release bars in
+``runs/``). One step remains: a whole ``make signoff`` from a clean
+checkout of the release commit whose figures match ``runs/signoff.csv``
+within sign-off's record tolerance.
 
 
 1 Release
@@ -29,7 +30,9 @@ Release commit              not yet fixed
 Database                    run 035, ``make signoff`` from a clean checkout of 283f65f
 Verdict of run 035          SIGNOFF PASS: 29 groups passed; frozen, antenna, levels, faults
                             and record not applicable (record written with ``--record``)
-``--release`` run           not run
+``--release`` run           SIGNOFF PASS on run 035's database: 30 groups passed, frozen,
+                            antenna, levels and faults not applicable, nothing held open;
+                            record compared 17 figures, every one equal
 Tools                       OpenROAD 26Q2 and ORFS in ``/opt/orfs/flow``, the installed
                             ``signoff``
 ==========================  ==============================================================
@@ -112,8 +115,6 @@ Every target of the specification is met in run 035, and
 =====================  ===============================================================
 Item                   State
 =====================  ===============================================================
-``--release``          ``signoff run signoff/quendar_spe.toml --release`` has not run
-                       on run 035's database.
 Release run            The release commit is not fixed, and no whole run from a clean
                        checkout of it has been recorded.
 =====================  ===============================================================

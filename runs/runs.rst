@@ -61,3 +61,5 @@ committed were run 027's) and record (no runs/signoff.csv yet), both on
 their pending rows.
 
 (6) SIGNOFF PASS, with --record (runs/signoff.csv).
+On the same database, ``signoff run --release`` ended in SIGNOFF PASS
+(``035_release_bars.rst``).

@@ -50,9 +50,10 @@ sign-off's 45.45 ps on core_clk's port registers) is the Vt step's clock
 leaf swaps (`flow/eco_vt_clock.tcl`): eleven leaf buffers of late port
 registers take a faster flavour, with no wire changed, for 36.1 ps.
 
-Release 1.0 (`doc/release.rst`) is not yet made: `signoff run
---release` has not run, and the release commit still needs its own
-whole run.
+Release 1.0 (`doc/release.rst`) is not yet made. `signoff run
+--release` on run 035's database ended in `SIGNOFF PASS`, nothing held
+open (`runs/035_release_bars.rst`); the release commit still needs its
+own whole run.
 
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
@@ -153,10 +154,10 @@ on M8 and M9), which sign-off does not judge; the run carried that grid
 with the grid check passing (7 of 7), so the row is removed. The open items below are the project's own findings and
 limits (the design review's closure findings C1, C3 and C8 among them).
 
-* Release 1.0 needs `signoff run --release` on the signed-off database
-  and a whole run from a clean checkout of the release commit; neither
-  has run. The `--release` bars may take much longer (its DRC, for one,
-  may cover more than sign-off's sample of 105 of 522 windows).
+* Release 1.0 needs a whole run from a clean checkout of the release
+  commit. `signoff run --release` on run 035's database passed in 40
+  minutes on 6 threads; its DRC ran on the same sample of 105 of the
+  die's 522 windows as sign-off's.
 * Setup is met only after the Vt swaps on the routed database: -34.6 ps
   at SS before them in run 033, +5.25 ps after (92 cells to SLVT, 5 to
   RVT; SLVT share 25.5%). The global-route stage ends at -24.1 ps.
