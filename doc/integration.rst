@@ -719,9 +719,19 @@ run 034 (gatesim, 24 of 24 passing).
 8 Open items
 ============
 
-The block is not signed off yet. Sign-off on run 034's final database
-passed every group but two, which wait for a whole run from a clean
-checkout: ``rebuilt`` (that run must rebuild the committed views equal)
-and ``record`` (``runs/signoff.csv`` is written by such a run). The
-project's own row in ``signoff/pending``, ``grid_layers``, stands until
-that run passes with the grid of section 6.
+The block is signed off: run 035, ``make signoff`` from a clean checkout
+of commit 283f65f, ended in ``SIGNOFF PASS``, and ``signoff run
+--release`` on the same database passed too. ``signoff/pending`` is
+empty. Three points remain for the top level:
+
+* Hold inside the block is met by 1.46 ps at FF in sign-off's own
+  analysis, on top of the specification's 8 ps of hold uncertainty.
+  A flat run at the top level that extracts the block again, or in
+  which coupling to the top's wires over the block differs, can read
+  hold inside the block a few ps apart from that, and the block keeps
+  no further margin for it.
+* The earliest output delays of the views are those of each output's
+  slowest path (section 1.4). Hold at a receiver is taken from section
+  4.3 or from a flat run.
+* Power and drop with the macros rest on the stated SRAM figures and
+  are estimates (section 6.4).
