@@ -13,8 +13,9 @@ the Quendar-SPE design specification.
 
 The figures come from the final database of run 034 (run 033's routed
 database, ``make signoff`` from a clean checkout, carried through the Vt
-step of commit 1b579af), on which sign-off left open only the two items
-that wait for a whole run from a clean checkout (section 8). It carries
+step of commit 1b579af). Run 035, a whole run from a clean checkout,
+gave the same figures, rebuilt the same views byte for byte and was
+signed off (section 8). The database carries
 the mesh link flops in columns beside their edges (section 5) and the
 grid over the macros by via stacks (section 6). Its views are the ones
 committed under ``handoff/``.
