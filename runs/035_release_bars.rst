@@ -36,7 +36,20 @@ What differs from the run's own sign-off
 Further DRC draws
 =================
 
-Sign-off checks the deck on a fifth of the die's windows. The same
-database is checked on other draws by ``signoff run
-signoff/quendar_spe.toml --only drc --seed N`` (each its own
-``--out``); their results are in the release notes.
+Sign-off checks the deck on a fifth of the die's windows, drawn by its
+seed. Three other draws ran on the same GDS, each with ``signoff run
+signoff/quendar_spe.toml --only drc --seed N -j 3`` and its own
+``--out`` (each ``SIGNOFF PARTIAL``, since only one group ran).
+
+=====  ========================  ==========  =================  =================
+Seed   Windows                   Violations  Stock markers      Time
+=====  ========================  ==========  =================  =================
+none   105 of 522 (sign-off's)   0           69,438 (20 rules)  38 min, 6 threads
+1      105 of 522                0           67,155 (20 rules)  31 min, 3 threads
+2      105 of 522                0           70,034 (20 rules)  31 min, 3 threads
+3      105 of 522                0           66,254 (20 rules)  32 min, 3 threads
+=====  ========================  ==========  =================  =================
+
+The draws may overlap, and their union was not counted, so the four
+cover at most 420 of the 522 windows. The stock markers lie in the
+rules that sign-off lists for stock blocks, and are not judged.
