@@ -41,6 +41,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 033    frozen RTL, register advance   sign-off (4)      +5.3         0           +1.5       0         0      10,502
 034    run 033 routed, clock leaves   sign-off (5)      +5.25        0           +1.46      0         0      10,502
 035    frozen RTL, clean checkout     sign-off (6)      +5.25        0           +1.46      0         0      10,502
+036    frozen RTL, release 37fea4e    sign-off (7)      +5.25        0           +1.46      0         0      10,502
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -63,3 +64,6 @@ their pending rows.
 (6) SIGNOFF PASS, with --record (runs/signoff.csv).
 On the same database, ``signoff run --release`` ended in SIGNOFF PASS
 (``035_release_bars.rst``).
+
+(7) Release 1.0: SIGNOFF PASS with --release from a clean checkout of
+the release commit, every recorded figure equal to run 035's.
