@@ -8,44 +8,45 @@ integration: one flat ASAP7 level with twelve fakeram macros and a
 views that ``make handoff`` writes from a signed-off database, the
 constraints of both modes and the integration notes.
 
-The release is not yet made. Its database is that of run 035 (``make
-signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
-commit 283f65f), whose sign-off ended in ``SIGNOFF PASS``, and
-``signoff run signoff/quendar_spe.toml --release`` on that database
-ended in ``SIGNOFF PASS`` too (the record of run 035's release bars in
-``runs/``). One step remains: a whole ``make signoff`` from a clean
-checkout of the release commit whose figures match ``runs/signoff.csv``
-within sign-off's record tolerance.
+Release 1.0 is commit 37fea4e. Its database is that of run 036, ``make
+signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release`` from a clean checkout
+of that commit, whose sign-off applied the release bars and ended in
+``SIGNOFF PASS`` with every recorded figure equal to ``runs/signoff.csv``.
+Later commits change only documents and run records.
 
 
 1 Release
 =========
 
-The state of the release is below.
+The release is described below.
 
 ==========================  ==============================================================
 Item                        State
 ==========================  ==============================================================
-Release commit              not yet fixed
-Database                    run 035, ``make signoff`` from a clean checkout of 283f65f
-Verdict of run 035          SIGNOFF PASS: 29 groups passed; frozen, antenna, levels, faults
-                            and record not applicable (record written with ``--record``)
-``--release`` run           SIGNOFF PASS on run 035's database: 30 groups passed, frozen,
-                            antenna, levels and faults not applicable, nothing held open;
+Release commit              37fea4e
+Database                    run 036, ``make signoff`` from a clean checkout of 37fea4e
+                            (record of run 036 in ``runs/``)
+Verdict of run 036          SIGNOFF PASS under the release bars: 30 groups passed; frozen,
+                            antenna, levels and faults not applicable; nothing held open;
                             record compared 17 figures, every one equal
+Earlier runs                run 035 (clean checkout of 283f65f, which builds the same
+                            database) signed off the same figures, and ``--release`` on
+                            its database passed too
+DRC beyond the sample       three more draws of 105 windows on run 035's GDS (equal to
+                            run 036's but for timestamps), 0 violations
 Tools                       OpenROAD 26Q2 and ORFS in ``/opt/orfs/flow``, the installed
-                            ``signoff``
+                            ``signoff`` (1.6d)
 ==========================  ==============================================================
 
 
 2 Targets
 =========
 
-The targets of the specification are set against run 035's figures
-below (sign-off's report unless named).
+The targets of the specification are set against run 036's figures
+below (sign-off's report unless named). Each equals run 035's.
 
 ==========================================  ==========================  ===============================  ======
-Target                                      Limit                       Run 035                          State
+Target                                      Limit                       Run 036                          State
 ==========================================  ==========================  ===============================  ======
 Setup at SS, 5% OCV, 3% uncertainty         no violation                +5.25 ps (SS), +154.3 ps (TT),   met
                                                                         +224.9 ps (FF)
@@ -78,20 +79,24 @@ scripts on the same database (``make -k signoff-scripts``).
 3 Hand-off views
 ================
 
-The views below were written by ``make handoff`` inside run 035 from its
+The views below were written by ``make handoff`` inside run 036 from its
 final database, and are listed with their SHA-256 checksums. The GDS,
 the netlist without physical cells and the SPEF are the flow's own
 ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` of that run. The LEF
-and the Liberty views are committed under ``handoff/``, and run 035's
-``rebuilt`` check found them equal to the ones it built.
+and the Liberty views are committed under ``handoff/``, and run 036's
+``rebuilt`` check found them equal to the ones it built. The netlists,
+the LEF and the Liberty views are byte-identical to run 035's. Run 035's
+SPEF differs only in its ``*DATE`` line and its GDS only in the
+timestamps of its library and structure records, so a rebuild from the
+release commit gives other checksums for those two files.
 
 ==========================================  ================================================================
-File                                        SHA-256, run 035
+File                                        SHA-256, run 036
 ==========================================  ================================================================
-``quendar_spe.gds``                         ``55c69c34170c1cd5c7200162d1e2e188ca98c64ece2997d36a4154c01e2c93a5``
+``quendar_spe.gds``                         ``b207f028e531193414a7b694a3b99be26501bafbb751ac002f5eaa564a240d4a``
 ``quendar_spe.v``                           ``560190fb8d9163879e465467e8e4aaf4791e37ee386fd494d27d7894b57a26ae``
 ``quendar_spe_physical.v``                  ``062d6914698f90a9f2bbe597b7d3bf343832d9c5a61d0e817101df5fd4dfd487``
-``quendar_spe.spef``                        ``aa8b04cf80fd3a64d2b0afe21a6162f054746180cf5b2d86c782e7ba8bb00577``
+``quendar_spe.spef``                        ``a7e718359037012ce09b1ec7bf9a9ab5c683a50a86f7159eba55893b2f44f8b4``
 ``quendar_spe.lef``                         ``94b483cdf71001385a0018d7f205fd4a196551e7bcae98f44f413a3e78212835``
 ``quendar_spe_SS.lib``                      ``bd5f65f53a881399b9b9f305b9e518b957cec6550b8226f19f1a0e88d60d4a2c``
 ``quendar_spe_TT.lib``                      ``f47a0853c81a4281b2dc92f4c5e89efcfa0c5b84db251cbbc3859ecc56984a55``
@@ -109,17 +114,25 @@ figures and are estimates.
 4 Closed and open
 =================
 
-Every target of the specification is met in run 035, and
-``signoff/pending`` is empty. What is open before the release is below.
+Every target of the specification is met in run 036, sign-off passed
+under the release bars, and ``signoff/pending`` is empty. What stays
+open is the project's own, and none of it holds the release back:
 
 =====================  ===============================================================
 Item                   State
 =====================  ===============================================================
-Release run            The release commit is not fixed, and no whole run from a clean
-                       checkout of it has been recorded.
+Hold margin at FF      +1.46 ps inside the block on top of the 8 ps hold uncertainty,
+                       with no margin kept for a flat analysis at the top level
+                       (integration notes, open items)
+Setup margin at SS     +5.25 ps, met only after the Vt swaps on the routed database
+                       (-34.6 ps before them); design review finding C3
+Global-route estimate  the global-route stage reads setup 10.5 ps optimistic with
+                       the platform's layer values; design review finding C1
+Mutants                survivors 25, 91, 93 and 106 of sign-off's draw (29 of 30 and
+                       17 of 20 caught); 93 changes only a sweep's length, which the
+                       specification allows; design review finding C8
+DRC coverage           sign-off's sample and three more draws, 105 of 522 windows
+                       each; their union was not counted
+SRAM figures           power and drop with the macros rest on the stated SRAM figures
+                       and are estimates
 =====================  ===============================================================
-
-The design review's closure findings C1 (the global-route estimates do
-not predict the routed data paths), C3 (setup holds only after the Vt
-swaps) and C8 (mutant 93 survives, argued in the README) stay open and
-do not hold the release back.

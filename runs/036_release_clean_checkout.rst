@@ -103,3 +103,26 @@ File                                        SHA-256
 ``quendar_spe_TT.lib``                      ``f47a0853c81a4281b2dc92f4c5e89efcfa0c5b84db251cbbc3859ecc56984a55``
 ``quendar_spe_FF.lib``                      ``972e2780a269a9a1be44efe1c4640be6c105c4092346567bc85c409050d453c8``
 ==========================================  ================================================================
+
+The project's scripts on the final database
+===========================================
+
+``make -k signoff-scripts`` ran after the sign-off run and ended at
+12:30, every script passing with the figures of run 035:
+
+* reset-xcheck: 8 control outputs known for 600 core cycles after
+  reset;
+* check-final: 0 failures;
+* scan-shift: 16 chains, 8,645 flops, flushed in 1,294 cycles;
+* power-loads: standard cells 38.07 mW at full load, 7.93 mW partial
+  (20.8%), 4.35 mW idle (11.4%); totals with the stated SRAM figures
+  82.1, 14.9 and 5.6 mW (estimates); full load draws the most;
+* ir-loads and ir-margin: at 1.25 times full load VDD 12.48 mV (1.78%)
+  and VSS 11.35 mV (1.62%) with the stated SRAM figures, and 1.53% and
+  1.81% from sign-off's drop results;
+* vt-share: SLVT 25.5% of 76,548 cells (limit 32%);
+* check-mesh-link: 288 bits of two flops each, no logic but the reset
+  gate.
+
+The whole command took 4 h 29 min on 12 threads. No make error appears
+in its log.

@@ -12,7 +12,8 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 035, cells coloured by unit:
+The picture shows the final database of run 035 (equal to release run
+036's but for record order), cells coloured by unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -26,34 +27,33 @@ ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
-The design is **signed off**: run 035, `make signoff NUM_CORES=12
-SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 283f65f
-(`runs/035_make_signoff_clean_checkout.rst`), ended in `SIGNOFF PASS`
-with 29 groups passing in both modes at every corner (function, logic,
-layout, DRC, LVS, timing, clocks, electrical, power, drop, goals, the
-rebuilt views and the lock), and wrote `runs/signoff.csv`. The
-project's scripts in the same run (`make -k signoff-scripts`: reset-xcheck,
-check-final, scan-shift, power-loads, ir-margin, vt-share,
-check-mesh-link) all pass. Every figure below is run 035's unless its row
-names another run; run 034, run 033's routed database carried through
-the same Vt step, gave the same figures.
+This is **release 1.0**, commit 37fea4e (`doc/release.rst`). Run 036,
+`make signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release` from a clean
+checkout of that commit (`runs/036_release_clean_checkout.rst`), ended in
+`SIGNOFF PASS` under the release bars: 30 groups passing in both modes
+at every corner (function, logic, layout, DRC, LVS, timing, clocks,
+electrical, power, drop, goals, the rebuilt views, the lock and the
+record, whose 17 figures equal `runs/signoff.csv`), nothing held open.
+The project's scripts in the same run (`make -k signoff-scripts`:
+reset-xcheck, check-final, scan-shift, power-loads, ir-margin, vt-share,
+check-mesh-link) all pass. Every figure below is run 036's unless its
+row names another run. Runs 034 and 035 (`make signoff` from a clean
+checkout of 283f65f, which wrote `runs/signoff.csv`) gave the same
+figures, and `signoff run --release` on run 035's database passed too
+(`runs/035_release_bars.rst`). Commits after 37fea4e change only
+documents and run records.
 
 The RTL is frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
 the outline: die 283.824 x 177.390 um (50,347.5 um2), core 280.368 x
 175.230 um, 52.0% utilization at floorplan. A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-Run 035 rebuilt the views committed under `handoff/` byte for byte from
-committed files, in 4 h 30 min on 12 threads (detailed routing 1 h 49
-min, 35.8 GB). What made the difference over run 033 (48.5 ps against
+Run 036 rebuilt the views committed under `handoff/` byte for byte from
+committed files, in 4 h 29 min on 12 threads (detailed routing 1 h 31
+min, 35.6 GB). What made the difference over run 033 (48.5 ps against
 sign-off's 45.45 ps on core_clk's port registers) is the Vt step's clock
 leaf swaps (`flow/eco_vt_clock.tcl`): eleven leaf buffers of late port
 registers take a faster flavour, with no wire changed, for 36.1 ps.
-
-Release 1.0 (`doc/release.rst`) is not yet made. `signoff run
---release` on run 035's database ended in `SIGNOFF PASS`, nothing held
-open (`runs/035_release_bars.rst`); the release commit still needs its
-own whole run.
 
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
@@ -63,26 +63,26 @@ figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 035 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 035 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 035 |
-| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 035 |
-| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 035 |
-| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 035 (bench) |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 035 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 035 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 035 |
-| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 035 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 035 |
-| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 035 |
-| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 035 |
-| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 035 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`) | 035 |
-| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 035 (`make power-loads`) |
-| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 035 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 035 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 035 |
-| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 035 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 036 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 036 |
+| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 036 |
+| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 036 |
+| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 036 |
+| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 036 (bench) |
+| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 036 (gatesim) |
+| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 036 |
+| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 036 |
+| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 036 |
+| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 036 |
+| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 036 |
+| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 036 |
+| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 036 |
+| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`) | 036 |
+| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 036 (`make power-loads`) |
+| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 036 |
+| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 036 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 036 |
+| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 036 |
 
 ## Use
 
@@ -148,16 +148,14 @@ from synthesis.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Run 035 passed sign-off with one
-row of the project's own there, `grid_layers` (the specification's grid
-on M8 and M9), which sign-off does not judge; the run carried that grid
-with the grid check passing (7 of 7), so the row is removed. The open items below are the project's own findings and
-limits (the design review's closure findings C1, C3 and C8 among them).
+Nothing stands in `signoff/pending`, and the release bars held nothing
+open. The open items below are the project's own findings and limits
+(the design review's closure findings C1, C3 and C8 among them).
 
-* Release 1.0 needs a whole run from a clean checkout of the release
-  commit. `signoff run --release` on run 035's database passed in 40
-  minutes on 6 threads; its DRC ran on the same sample of 105 of the
-  die's 522 windows as sign-off's.
+* Sign-off's DRC runs on a sample of 105 of the die's 522 windows.
+  Three more draws of 105 (`--only drc --seed 1` to `3`) on run 035's
+  GDS, equal to run 036's but for timestamps, found 0 violations; their
+  union with the sample was not counted.
 * Setup is met only after the Vt swaps on the routed database: -34.6 ps
   at SS before them in run 033, +5.25 ps after (92 cells to SLVT, 5 to
   RVT; SLVT share 25.5%). The global-route stage ends at -24.1 ps.
@@ -181,8 +179,8 @@ limits (the design review's closure findings C1, C3 and C8 among them).
   509.4 and 429.3 with the platform's values and 465.2 and 369.4 from its
   own extraction, but read setup 31.5 ps better than extraction (the
   platform's values: 10.5 ps); the flow does not use it yet.
-* Detailed routing took 1 h 49 min on 12 threads in run 035 (35.8 GB);
-  a whole run takes about 4 h 30 min.
+* Detailed routing took 1 h 31 min on 12 threads in run 036 (35.6 GB;
+  1 h 49 min in run 035); a whole run takes about 4 h 30 min.
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
   banks it writes (`runs/027_setup_classes.rst`). Since run 033 the
@@ -194,7 +192,7 @@ limits (the design review's closure findings C1, C3 and C8 among them).
   port registers, which the step leaves alone, and `select_bank_s1`'s
   tree net two levels up lies out of its 60 um reach.
 * The routed-database repair by new cells (`flow/eco_route.tcl`, `make
-  layout ECO=1`) has not run to its end; runs 034 and 035 left it nothing
+  layout ECO=1`) has not run to its end; runs 034 to 036 left it nothing
   to do (no endpoint short of setup or hold at sign-off).
 * Hold at FF has 1.46 ps of margin (`g_lane[3].u_lane/operand_b_s2[0][8]`
   to `u_syn_array/bank_wdata_q[40]/SI`, a scan hop), and setup at SS
