@@ -15,7 +15,8 @@ The figures come from the final database of run 034 (run 033's routed
 database, ``make signoff`` from a clean checkout, carried through the Vt
 step of commit 1b579af). Run 035, a whole run from a clean checkout,
 gave the same figures, rebuilt the same views byte for byte and was
-signed off (section 8). The database carries
+signed off (section 8), and so did run 036, the whole run from a clean
+checkout of release commit 37fea4e that signed off release 1.0. The database carries
 the mesh link flops in columns beside their edges (section 5) and the
 grid over the macros by via stacks (section 6). Its views are the ones
 committed under ``handoff/``.
@@ -720,10 +721,10 @@ run 034 (gatesim, 24 of 24 passing).
 8 Open items
 ============
 
-The block is signed off: run 035, ``make signoff`` from a clean checkout
-of commit 283f65f, ended in ``SIGNOFF PASS``, and ``signoff run
---release`` on the same database passed too. ``signoff/pending`` is
-empty. Three points remain for the top level:
+Release 1.0 is signed off: run 036, ``make signoff`` from a clean
+checkout of release commit 37fea4e, ended in ``SIGNOFF PASS`` under the
+release bars (``signoff run --release``), as did run 035's database
+before it. ``signoff/pending`` is empty. Three points remain for the top level:
 
 * Hold inside the block is met by 1.46 ps at FF in sign-off's own
   analysis, on top of the specification's 8 ps of hold uncertainty.

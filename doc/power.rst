@@ -17,6 +17,8 @@ flow's own extraction of that database, made by ``make signoff``'s own
 scripts in that run. Run 035, the whole run from a clean checkout of
 commit 283f65f that passed sign-off, rebuilt the same netlist and views,
 and its scripts gave every figure of sections 2, 3, 4 and 6 unchanged.
+So did run 036, the whole run from a clean checkout of release commit
+37fea4e that signed off release 1.0.
 
 
 1 Loads
