@@ -363,7 +363,9 @@ module quendar_spe
     end
   end
 
-  assign bist_active = bist_request | bist_launch | mbist_busy;
+  // The registered start closes the ports and sets STATUS[3] in the cycle
+  // after the CONTROL write executes
+  assign bist_active = bist_start | bist_request | bist_launch | mbist_busy;
 
   spe_mbist u_mbist (
     .clk        (bist_clk),
@@ -424,14 +426,14 @@ module quendar_spe
       load_clock_enable  <= 1'b1;
       bist_clock_enable  <= 1'b1;
     end else begin
-      sweep_clock_enable <= epoch_fire | sweep_busy | clear_busy | (|lfsr_load) | bist_active | bist_start
+      sweep_clock_enable <= epoch_fire | sweep_busy | clear_busy | (|lfsr_load) | bist_active
                             | load_accept | load_busy;
       post_clock_enable  <= !post_idle | post_accept | load_accept | load_busy | epoch_fire | sweep_busy
-                            | scrub_busy | clear_busy | bist_active | bist_start;
+                            | scrub_busy | clear_busy | bist_active;
       pre_clock_enable   <= !pre_idle | pre_accept | load_accept | load_busy | epoch_fire | sweep_busy
-                            | scrub_busy | clear_busy | bist_active | bist_start;
+                            | scrub_busy | clear_busy | bist_active;
       load_clock_enable  <= load_accept | load_busy | load_rsp_pending;
-      bist_clock_enable  <= bist_start | bist_active;
+      bist_clock_enable  <= bist_active;
     end
   end
 

@@ -54,7 +54,6 @@ module spe_load_port (
   logic       issue;
   logic       trace_done;
   logic       row_blocked;
-  logic       read_blocked;
 
   logic       target_syn;
   logic       target_row;
@@ -101,7 +100,7 @@ module spe_load_port (
     end
   end
 
-  assign issue      = request_valid && !request_started && !row_blocked && !read_blocked;
+  assign issue      = request_valid && !request_started && !row_blocked;
   assign syn_start  = issue && request_syn;
   assign row_start  = issue && request_row;
   assign pre_start  = issue && request_pre;
@@ -163,9 +162,10 @@ module spe_load_port (
   // Response queue
   // ---------------------------------------------------------------------------
 
-  // Reads are counted from issue until their response is taken, so the
-  // queue always has room for every read in flight. A read waits in the
-  // request register while the queue is spoken for.
+  // Reads are counted from their acceptance until their response is taken,
+  // and no request is accepted while the queue is spoken for, so every
+  // accepted read issues at once and finds room for its response. Nothing
+  // that waits on busy waits on the host taking a response.
   logic [1:0]   reads_open;
   logic         response_pop;
   logic [127:0] response_data [RESPONSE_DEPTH];
@@ -179,7 +179,7 @@ module spe_load_port (
     if (rst) begin
       reads_open <= 2'd0;
     end else begin
-      reads_open <= reads_open + 2'(issue && !request_write) - 2'(response_pop);
+      reads_open <= reads_open + 2'(accept && !write) - 2'(response_pop);
     end
   end
 
@@ -206,8 +206,7 @@ module spe_load_port (
   assign rsp_valid = (response_count != 2'd0);
   assign rsp_data  = response_data[response_read_ptr];
 
-  assign read_blocked = !request_write && (reads_open == 2'(RESPONSE_DEPTH));
-  assign can_accept   = !request_valid || (issue && !request_trace);
+  assign can_accept   = (!request_valid || (issue && !request_trace)) && (reads_open != 2'(RESPONSE_DEPTH));
   assign busy         = request_valid || (stage_valid != 3'd0);
 
 endmodule

@@ -50,7 +50,7 @@ module spe_post_unit
   output logic [1:0]    bist_fail
 );
 
-  localparam int QUEUE_DEPTH = 80;
+  localparam int QUEUE_DEPTH = 96;
   localparam int YIELD_LEVEL = 76;
   localparam int ENTRIES     = 3;
   localparam int ENTRY_BITS  = 2;
@@ -159,12 +159,16 @@ module spe_post_unit
   logic       scrub_in_flight;
   logic       load_pending;
   logic       scrub_fill;
+  logic       scrub_turn;
+  logic       spike_waiting;
   logic       load_fill;
   logic       s0_load;
 
   // The head refills only while empty, which keeps the operation issue
-  // logic off the queue pointers
-  assign scrub_fill   = !head_valid && scrub_active && !scrub_next[5];
+  // logic off the queue pointers. The scrub and the queued spikes take
+  // turns, so the spikes keep one fill in two while the scrub runs.
+  assign spike_waiting = staging_valid || (queue_count != 7'd0);
+  assign scrub_fill    = !head_valid && scrub_active && !scrub_next[5] && (scrub_turn || !spike_waiting);
   assign load_fill    = !head_valid && !scrub_fill && load_pending && !staging_valid && (queue_count == 7'd0);
   assign queue_pop    = !head_valid && !scrub_fill && (queue_count != 7'd0);
   assign queue_bypass = !head_valid && !scrub_fill && staging_valid && (queue_count == 7'd0);
@@ -451,6 +455,16 @@ module spe_post_unit
   always_ff @(posedge gclk) begin
     if (scrub_start) begin
       scrub_quarter_q <= scrub_quarter;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || scrub_start) begin
+      scrub_turn <= 1'b1;
+    end else if (scrub_fill) begin
+      scrub_turn <= 1'b0;
+    end else if (queue_pop || queue_bypass) begin
+      scrub_turn <= 1'b1;
     end
   end
 

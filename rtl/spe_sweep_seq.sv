@@ -48,7 +48,7 @@ module spe_sweep_seq
   output logic          bist_fail
 );
 
-  localparam int ROW_QUEUE_DEPTH = 8;
+  localparam int ROW_QUEUE_DEPTH = 16;
 
   logic sweep_active;
 
@@ -282,9 +282,9 @@ module spe_sweep_seq
   logic [3:0]  queue_length [ROW_QUEUE_DEPTH];
   logic [7:0]  queue_base   [ROW_QUEUE_DEPTH];
   logic [11:0] queue_pre    [ROW_QUEUE_DEPTH];
-  logic [2:0]  queue_write_ptr;
-  logic [2:0]  queue_read_ptr;
-  logic [3:0]  queue_count;
+  logic [3:0]  queue_write_ptr;
+  logic [3:0]  queue_read_ptr;
+  logic [4:0]  queue_count;
 
   logic        push_even;
   logic        push_odd;
@@ -294,9 +294,11 @@ module spe_sweep_seq
   assign push_even = fetch_valid_f3 && (length_even_f3 != 4'd0);
   assign push_odd  = fetch_valid_f3 && (length_odd_f3 != 4'd0);
 
-  // Room for both rows of every fetch in flight
+  // Room for both rows of every fetch in flight. With 16 entries three
+  // fetches stay in flight while up to eight rows wait, so a table whose
+  // row-table words each yield one one-word row still issues every cycle.
   assign inflight   = 3'(fetch_valid_f1) + 3'(fetch_valid_f2) + 3'(fetch_valid_f3);
-  assign fetch_room = ({2'b0, queue_count} + {2'b0, inflight, 1'b0}) <= 6'd6;
+  assign fetch_room = ({1'b0, queue_count} + {2'b0, inflight, 1'b0}) <= 6'd14;
 
   always_ff @(posedge clk) begin
     if (push_even) begin
@@ -306,22 +308,22 @@ module spe_sweep_seq
       queue_pre[queue_write_ptr]    <= pre_trace_even_f3;
     end
     if (push_odd) begin
-      queue_first[queue_write_ptr + 3'(push_even)]  <= first_odd_f3;
-      queue_length[queue_write_ptr + 3'(push_even)] <= length_odd;
-      queue_base[queue_write_ptr + 3'(push_even)]   <= base_odd_f3;
-      queue_pre[queue_write_ptr + 3'(push_even)]    <= pre_trace_odd_f3;
+      queue_first[queue_write_ptr + 4'(push_even)]  <= first_odd_f3;
+      queue_length[queue_write_ptr + 4'(push_even)] <= length_odd;
+      queue_base[queue_write_ptr + 4'(push_even)]   <= base_odd_f3;
+      queue_pre[queue_write_ptr + 4'(push_even)]    <= pre_trace_odd_f3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
-      queue_write_ptr <= 3'd0;
-      queue_read_ptr  <= 3'd0;
-      queue_count     <= 4'd0;
+      queue_write_ptr <= 4'd0;
+      queue_read_ptr  <= 4'd0;
+      queue_count     <= 5'd0;
     end else begin
-      queue_write_ptr <= queue_write_ptr + 3'(push_even) + 3'(push_odd);
-      queue_read_ptr  <= queue_read_ptr + 3'(queue_pop);
-      queue_count     <= queue_count + 4'(push_even) + 4'(push_odd) - 4'(queue_pop);
+      queue_write_ptr <= queue_write_ptr + 4'(push_even) + 4'(push_odd);
+      queue_read_ptr  <= queue_read_ptr + 4'(queue_pop);
+      queue_count     <= queue_count + 5'(push_even) + 5'(push_odd) - 5'(queue_pop);
     end
   end
 
@@ -359,13 +361,13 @@ module spe_sweep_seq
   assign issue     = current_valid && !yield && !issue_hold && !same_word && !bank_busy;
 
   assign current_next_row = (!current_valid || (issue && (current_left == 4'd1)));
-  assign queue_pop        = current_next_row && (queue_count != 4'd0);
+  assign queue_pop        = current_next_row && (queue_count != 5'd0);
 
   always_ff @(posedge clk) begin
     if (rst || sweep_start) begin
       current_valid <= 1'b0;
     end else if (current_next_row) begin
-      current_valid <= (queue_count != 4'd0);
+      current_valid <= (queue_count != 5'd0);
     end
   end
 
@@ -504,7 +506,7 @@ module spe_sweep_seq
   // Done once the last word is in its write-back cycle. An empty table
   // still waits for the post spikes of the closing epoch.
   assign sweep_done = sweep_active && !issue_hold && !search_any && !fetch_valid_f1 && !fetch_valid_f2 && !fetch_valid_f3
-                      && (queue_count == 4'd0) && !current_valid && !history_any;
+                      && (queue_count == 5'd0) && !current_valid && !history_any;
 
   always_ff @(posedge clk) begin
     if (rst) begin
