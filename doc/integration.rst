@@ -84,9 +84,23 @@ The flow extracts one SPEF with OpenRCX and the platform's
 it. The sign-off extraction of run 027 is the same file: apart from its
 header, its 156 MB of nets, resistances and capacitances equal the flow's
 ``6_final.spef`` line for line. The fakeram macros have typical Liberty
-views only. No port path of the block passes through a macro (in run
-027's views every arc starts or ends at a flop), so the views do not rest
-on them, while the power figures of section 6.4 do.
+views only (0.70 V, 25 C), which every corner reads with a derate of 10%
+on the macros' cell delays. No port path of the block passes through a
+macro (in run 027's views every arc starts or ends at a flop), so the views
+do not rest on them, while the power figures of section 6.4 do.
+
+Inside the block the derate reaches the macros' clock-to-output delays but
+not their setup and hold times, which are constraints, so sign-off takes
+those at their typical values at SS and FF. The figures of paths that end
+or start at a macro are therefore estimates. Of the worst paths of each
+clock, mode, corner and check, only the worst setup path of the functional
+mode at SS ends at a macro, at pin ``wd_in[141]`` of post bank 1
+(``u_post_unit/g_bank[1].u_post_bank/u_macro``) against the 50 ps setup
+time of the typical view, so its +5.25 ps (run 036) is an estimate. The
+worst hold path at FF (+1.46 ps, run 036) runs between two flops and rests
+on no macro view. Hold at FF on the paths from the macros' ``rd_out`` and
+on the BIST broadcasts into the macros rests on the typical view and is an
+estimate.
 
 1.3 How the timing views are written
 ------------------------------------

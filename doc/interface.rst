@@ -131,7 +131,8 @@ Output              0 while
 ``nc_rwd_ready``    core reset, clear
 ``nc_epoch_ready``  core reset, clear, sweep pending or running, scrub, BIST
 ``ld_req_ready``    core reset, clear, BIST, sweep pending or running, scrub,
-                    an accepted request not yet issued (section 5.3)
+                    an accepted request not yet issued, two reads open
+                    (section 5.3)
 ``ld_rsp_valid``    core reset, clear, no response waiting
 ``reg_ack``         register-port reset, no access done
 ==================  ===========================================================
@@ -271,11 +272,15 @@ as done once the memory has been read, so a response may still wait on
 The block holds one accepted request until it issues, and ``ld_req_ready``
 is 0 while that request waits. A synapse, row-table or unmapped write issues
 in the cycle after its acceptance, so writes are accepted one per cycle. A
-read waits while two reads are open, counted from their issue until their
-response is taken, so reads are accepted one per two cycles on average with
-``ld_rsp_ready`` held at 1. A row-table read that follows a synapse read
-waits one cycle, so that the two responses stay in order. A trace load
-holds the request until it has written or read its word.
+read that need not wait issues in the cycle after its acceptance, as a write
+does. A row-table read that follows a synapse or unmapped read waits one
+cycle, so that the two responses stay in order. A trace load holds the
+request until it has written or read its word.
+
+A read is open from its acceptance until its response is taken. No request
+is accepted while two reads are open, so every accepted read finds room for
+its response. With ``ld_rsp_ready`` held at 1, synapse and unmapped reads
+are accepted one per three cycles and row-table reads two per five cycles.
 
 A trace load orders against the spikes of its trace unit. Spikes accepted
 before it or at the same edge are applied first, and the unit's spike port
@@ -312,7 +317,8 @@ Address         Name          Access  Fields                                    
 0x003           BIST_FAIL     RO      [11:0] fail flag per macro                          0
 0x004           SPIKE_INC     RW      [7:0] post increment, [15:8] pre increment          0
 0x005           REWARD        RO      [7:0] last accepted reward, [15:8] sweep reward     0
-0x006           SWEEP_CYCLES  RO      [15:0] sweep-cycle figure of the last sweep         0
+0x006           SWEEP_CYCLES  RO      [15:0] sweep-cycle figure of the last sweep,        0
+                                      modulo 2^16
 0x010 + k       TERM k        RW      term ``k`` of the rule, ``k < RULE_TERMS``          0
 0x020 + a       POST_DECAY a  RW      [7:0] post factor for age ``a``, 0 to 11            0xFF
 0x030 + a       PRE_DECAY a   RW      [7:0] pre factor for age ``a``, 0 to 11             0xFF
@@ -338,10 +344,12 @@ Bits     Meaning
 [11:8]   epoch counter
 =======  ===================================================================
 
-Bits 0 to 7 of BIST_FAIL belong to ``u_syn_bank[0]`` to ``u_syn_bank[7]``,
-bits 8 and 9 to ``u_post_bank[0]`` and ``u_post_bank[1]``, bit 10 to
-``u_pre_trace`` and bit 11 to ``u_row_table``. BIST_FAIL is cleared when a
-test begins and reads 0 after a core reset.
+Bits 0 to 7 of BIST_FAIL belong to ``u_syn_array.g_bank[0].u_syn_bank`` to
+``u_syn_array.g_bank[7].u_syn_bank``, bits 8 and 9 to
+``u_post_unit.g_bank[0].u_post_bank`` and
+``u_post_unit.g_bank[1].u_post_bank``, bit 10 to ``u_pre_unit.u_pre_trace``
+and bit 11 to ``u_sweep_seq.u_row_table``. BIST_FAIL is cleared when a test
+begins and reads 0 after a core reset.
 
 The fields of a TERM register are below. Their use is defined in the design
 specification, section 5.
@@ -366,9 +374,11 @@ loads 1. A read returns the lane's current state.
 Every register write, to any address, is deferred while a sweep is pending
 or running, a scrub or the clear runs, or BIST runs. A deferred write is
 neither executed nor acknowledged until that condition ends, and then it is
-executed once. Reads execute at once, so STATUS, REWARD and the LFSR states
-can be watched during a sweep. The rule's registers therefore never change
-during a sweep.
+executed once. A write deferred by a sweep or a test executes at the first
+edge after the scrub or the test ends, at which the ports are already ready,
+so a transfer at that edge meets it as in section 10. Reads execute at once,
+so STATUS, REWARD and the LFSR states can be watched during a sweep. The
+rule's registers therefore never change during a sweep.
 
 
 7 Memory BIST
@@ -381,9 +391,10 @@ register port. The procedure is:
    (section 6.4). When it executes, STATUS[3] is set, and the spike, epoch
    and load ports become not ready at once (section 3.1).
 2. The block first completes any sweep and scrub already started, the
-   spikes it has queued and the loads it has accepted. The test then
-   begins. BIST_FAIL, STATUS[4] and the non-empty mask are cleared at
-   that point.
+   spikes it has queued and the loads it has accepted. The test begins at
+   most four cycles after the write executes, or after the last queued
+   spike and accepted load are done and any such scrub has ended.
+   BIST_FAIL, STATUS[4] and the non-empty mask are cleared when it begins.
 3. Poll STATUS until bit 3 is 0. The test makes 2,560 accesses to each
    macro and keeps the controller busy for 2,562 core cycles. STATUS[4] is
    set, two cycles after the last access so that its compare counts, at the
@@ -391,6 +402,8 @@ register port. The procedure is:
    test just started, because the done flag of the test before is cleared
    only when the new one begins.
 4. Read BIST_FAIL. A 1 marks a macro that failed, and STATUS[5] is their OR.
+   BIST_FAIL and STATUS[5] are set as the test finds each fault, and are
+   final once STATUS[3] is 0.
 
 A CONTROL write during a test is deferred and starts a second test when the
 first ends.
@@ -476,8 +489,9 @@ the ready conditions of section 3.1.
    * - Register write during a sweep, scrub, clear or BIST
      - Deferred (section 6.4).
    * - Register write executed at the edge of the epoch handshake
-     - Takes effect before the sweep. A BIST start at that edge is deferred
-       until the scrub ends.
+     - Takes effect before the sweep. A CONTROL write executed at that edge
+       sets STATUS[3] and closes the ports at once (section 3.1), and its
+       test begins when the scrub ends.
    * - BIST start and queued spikes or accepted loads
      - The spikes and loads complete first (section 7), and read responses
        carry the data from before the test.
@@ -511,23 +525,24 @@ bit falls.
      - The core ports are not ready (section 3.1), ``nc_sweep_busy`` is 0
        and the core executes no register access. Any sweep, scrub, BIST and
        load is aborted. Accepted load reads are discarded without a
-       response, so the load requester must share ``core_rst_n``. Every
-       synapse word keeps either its old or its new value. Spikes, rewards
-       and epochs accepted before the reset have no lasting effect.
+       response, so the load requester must share ``core_rst_n``. Spikes,
+       rewards and epochs accepted before the reset have no lasting effect.
        BIST_FAIL is cleared.
      - The clear of section 3.2 runs with the ports still not ready.
        Registers, the epoch counter and the LFSRs hold their reset values,
-       every trace reads zero, and the mask matches the row table. The first
-       transfer after the clear is accepted normally. A valid held high
-       across the reset is accepted at the first edge at which its port is
-       ready. A register access open across the reset is executed once,
+       and every trace reads zero. Every synapse and row-table word keeps
+       either its old or its new value, and the mask matches the word kept.
+       The first transfer after the clear is accepted normally. A valid held
+       high across the reset is accepted at the first edge at which its port
+       is ready. A register access open across the reset is executed once,
        after the clear and on the reset values, and then acknowledged. An
        access that the core completed just before the reset bit rose is
        acknowledged either up to about three ``reg_clk`` cycles after that
        rise, with the register then at its reset value, or after the clear,
        executed once more on the reset values.
    * - Mesh
-     - ``mesh_e_out`` and ``mesh_w_out`` are 0.
+     - ``mesh_e_out`` and ``mesh_w_out`` are 0 from the first edge after the
+       reset bit rises.
      - The outputs stay 0 for two more cycles. A word sampled at the first
        edge after the reset ends appears two edges later, as in normal
        operation.

@@ -48,10 +48,12 @@ below (sign-off's report unless named). Each equals run 035's.
 ==========================================  ==========================  ===============================  ======
 Target                                      Limit                       Run 036                          State
 ==========================================  ==========================  ===============================  ======
-Setup at SS, 5% OCV, 3% uncertainty         no violation                +5.25 ps (SS), +154.3 ps (TT),   met
-                                                                        +224.9 ps (FF)
+Setup at SS, 5% OCV, 3% uncertainty         no violation                +5.25 ps (SS, estimate),         met
+                                                                        +154.3 ps (TT), +224.9 ps (FF)
 Hold at SS, TT and FF, 8 ps uncertainty     no violation                +14.8 ps (SS), +11.6 ps (TT),    met
-                                                                        +1.46 ps (FF), both modes
+                                                                        +1.46 ps (FF, between flops),
+                                                                        both modes; estimate at FF on
+                                                                        paths at the macros
 Port registers near the mean arrival        5% of the period            36.1 ps (core_clk, SS)           met
 Clock pin slew at TT                        60 ps                       48.0 ps                          met
 Slew and capacitance                        Liberty and SDC limits      no pin over a limit              met
@@ -74,6 +76,17 @@ Scan                                        16 chains, full scan        16 chain
 
 The power, drop and scan figures are those of ``make signoff``'s own
 scripts on the same database (``make -k signoff-scripts``).
+
+The fakeram macros were timed at every corner with their only Liberty
+view, the typical one (0.70 V, 25 C), under a derate of 10% on their cell
+delays. Their setup and hold times at SS and FF are therefore the typical
+ones, and the figures of paths that end or start at a macro are estimates.
+The worst setup path at SS ends at pin ``wd_in[141]`` of post bank 1
+(``u_post_unit/g_bank[1].u_post_bank/u_macro``), against the 50 ps setup
+time of the typical view. The worst hold path at FF runs between two flops
+and rests on no macro view, while hold at FF on the paths from the macros'
+``rd_out`` and on the BIST broadcasts into the macros rests on the typical
+view.
 
 
 3 Hand-off views
@@ -134,5 +147,6 @@ Mutants                survivors 25, 91, 93 and 106 of sign-off's draw (29 of 30
 DRC coverage           sign-off's sample and three more draws, 105 of 522 windows
                        each; their union was not counted
 SRAM figures           power and drop with the macros rest on the stated SRAM figures
-                       and are estimates
+                       and are estimates, and setup and hold at the macros on their
+                       typical view (section 2)
 =====================  ===============================================================

@@ -149,14 +149,16 @@ Twelve macros hold all state except the registers, the queues and the mask.
 Each sits behind one wrapper module per kind, which also holds its BIST
 collar. The macros are listed below.
 
-=====================  ===================  ===============  ==================
-Instance               Macro                Size (um)        Wrapper
-=====================  ===================  ===============  ==================
-``u_syn_bank[0..7]``   ``fakeram_256x128``  16.72 x 84.00    ``spe_sram_256x128``
-``u_post_bank[0..1]``  ``fakeram7_64x256``  33.25 x 46.80    ``spe_sram_64x256``
-``u_pre_trace``        ``fakeram7_256x32``  8.36 x 42.00     ``spe_sram_256x32``
-``u_row_table``        ``fakeram_256x64``   16.72 x 42.00    ``spe_sram_256x64``
-=====================  ===================  ===============  ==================
+=========================================  ===================  =============  ======================
+Instance                                   Macro                Size (um)      Wrapper
+=========================================  ===================  =============  ======================
+``u_syn_array.g_bank[0..7].u_syn_bank``    ``fakeram_256x128``  16.72 x 84.00  ``spe_sram_256x128``
+``u_post_unit.g_bank[0..1].u_post_bank``   ``fakeram7_64x256``  33.25 x 46.80  ``spe_sram_64x256``
+``u_pre_unit.u_pre_trace``                 ``fakeram7_256x32``  8.36 x 42.00   ``spe_sram_256x32``
+``u_sweep_seq.u_row_table``                ``fakeram_256x64``   16.72 x 42.00  ``spe_sram_256x64``
+=========================================  ===================  =============  ======================
+
+Each wrapper holds its macro as ``u_macro``.
 
 Every macro is single-ported with the pins ``clk``, ``ce_in``, ``we_in``,
 ``addr_in``, ``wd_in`` and ``rd_out`` on its west side on M4. A macro has no
@@ -174,12 +176,15 @@ macro. At an edge with ``ce_in`` at 1 the model writes ``wd_in`` when
 edge with ``ce_in`` at 0 it drives ``rd_out`` to X. An unknown ``we_in`` or
 ``addr_in`` does not corrupt the stored words.
 
-For the memory BIST the models can also inject a fault into one named
+For the memory BIST the models can also inject a fault into a named
 instance, chosen at run time and off by default. ``+sram_stuck=NAME:BIT:VALUE``
 holds one data bit of every word (or of one word, given as a fourth field)
 at a fixed value, and ``+sram_alias=NAME:BIT:write`` or ``:read`` ignores one
-address bit on write or on read. ``NAME`` is matched against the instance's
-hierarchical name, so the same plusarg serves the RTL and the netlists.
+address bit on write or on read. ``NAME`` may be any part of the macro's
+hierarchical name, for example ``g_bank[3].u_syn_bank``, and every macro
+whose name contains it takes the fault, so ``u_post_bank`` alone names both
+post banks. A slash in a netlist name is read as a dot, so the same plusarg
+serves the RTL and the netlists.
 
 3.2 Data formats
 ----------------
@@ -574,6 +579,11 @@ pre-trace macro is otherwise idle, so four entries suffice. The pre unit
 uses the same pending-write forwarding as the post unit. One epoch flag
 covers all its pending operations, which holds because pre spikes and loads
 are held off from the epoch handshake until the scrub ends.
+
+Outside sweeps and scrubs each trace unit applies at least one queued spike
+every four cycles. The slowest case is a run of spikes on one word, because
+each of them trails the update before it by four cycles so that it sees
+that update.
 
 7.3 Order of trace-unit work
 ----------------------------
@@ -1037,34 +1047,24 @@ it. The sign-off modes hold ``scan_en`` at 0 in ``func`` and at 1 in
 ======================
 
 The targets of the block and the margins that this plan derives are
-collected below with the measured figures and the runs that made them.
-Run 020 is ``make signoff`` from a clean checkout: the routed database,
-the whole sign-off run and the project's scripts.
+collected below. The signed-off figures, with the runs that made them, are
+given in the Quendar-SPE release notes, section 2.
 
-==========================================  ====================  ==========================  ==============
-Item                                        Target or plan        Measured                    Source
-==========================================  ====================  ==========================  ==============
-Setup at SS 0.63 V 100 C, 5% OCV            no violation          core_clk -43.4 ps,          run 020
-                                                                  122 endpoints
-Hold at SS, TT and FF, 8 ps uncertainty     no violation          -22.2 ps at FF,             run 020
-                                                                  10 endpoints
-Synthesized cells, trial                    about 50,000          85,384                      run 001
-Synthesized cells, RTL as built             about 50,000          73,693                      run 016
-Sweep of a full table, rated post spikes    at most 2,080 cycles  2,065                       testbench,
-                                                                                              workload
-Post queue depth                            80 (73 needed)        by design
-Read-to-writeback window                    8 cycles              by design
-SLVT share of cells                         at most 32%           25.8%                       run 020
-Idle standard-cell power                    at most 15% of full   12.0% (4.47 of 37.31 mW)    run 020,
-                                                                                              power-loads
-Partial-load standard-cell power            at most 35% of full   21.6% (8.05 of 37.31 mW)    run 020,
-                                                                                              power-loads
-Static IR drop at full load, per rail       at most 2.4%          1.45% (10.2 mV)             run 020
-Utilization and aspect ratio                52%, 1.6 to 1         52.0% at floorplan, 53.1%   run 020
-                                                                  final, 1.600 to 1
-Channel width                               at least 14 um        16.11 to 16.54 um           run 020
-Pins north, west, east, south               313, 290, 288, 114    every pin on its edge       run 020,
-                                                                                              check-final
-Scan chains                                 16 (13, 2, 1)         16 (13, 2, 1), all flushed  run 020,
-                                                                                              scan-shift
-==========================================  ====================  ==========================  ==============
+==========================================  ==========================
+Item                                        Target or plan
+==========================================  ==========================
+Setup at SS 0.63 V 100 C, 5% OCV            no violation
+Hold at SS, TT and FF, 8 ps uncertainty     no violation
+Synthesized cells                           about 50,000
+Sweep of a full table, rated post spikes    at most 2,080 cycles
+Post queue depth                            as derived in section 7.1
+Read-to-writeback window                    8 cycles
+SLVT share of cells                         at most 32%
+Idle standard-cell power                    at most 15% of full
+Partial-load standard-cell power            at most 35% of full
+Static IR drop at full load, per rail       at most 2.4%
+Utilization and aspect ratio                52%, 1.6 to 1
+Channel width                               at least 14 um
+Pins north, west, east, south               313, 290, 288, 114
+Scan chains                                 16 (13, 2, 1)
+==========================================  ==========================

@@ -59,12 +59,17 @@ The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
 
 The table below sets each target of the specification against its measured
-figure.
+figure. The signed-off figures of the release are those of the Quendar-SPE
+release notes, section 2. The fakeram macros are timed at every corner with
+their only Liberty view, the typical one (0.70 V, 25 C), under a 10% derate
+on their cell delays, so their setup and hold times at SS and FF are the
+typical ones and every figure of a path that ends or starts at a macro is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 036 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF, in both modes (passes; run 027: -7.65 ps at FF) | 036 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, an estimate, since the path ends at `wd_in[141]` of post bank 1 (`u_post_unit/g_bank[1].u_post_bank/u_macro`); +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 036 |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF between two flops, in both modes; hold at FF on the paths from the macros' `rd_out` and on the BIST broadcasts into the macros is an estimate (passes; run 027: -7.65 ps at FF) | 036 |
 | Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 036 |
 | Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 036 |
 | Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 036 |
@@ -204,10 +209,10 @@ open. The open items below are the project's own findings and limits
 * Four mutants survive the two draws of the mutants check on the RTL with
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
-  whose stuck-at fault in `u_post_bank[1]` that flag must report. Three of
-  the four are equivalent, and the fourth changes only the sweep's length.
-  The counts below come from a monitor bound into the RTL in a separate
-  simulation of the twelve runs, which is not part of the bench.
+  whose stuck-at fault in `g_bank[1].u_post_bank` that flag must report.
+  Three of the four are equivalent, and the fourth changes only the sweep's
+  length. The counts below come from a monitor bound into the RTL in a
+  separate simulation of the twelve runs, which is not part of the bench.
   * Mutant 25 counts a load write instead of a load read in stage s3 of the
     pre unit's pending flag. The flag leaves the unit only through the
     sweep start, which also waits for the load port's busy signal, and a
