@@ -50,7 +50,7 @@ module spe_post_unit
   output logic [1:0]    bist_fail
 );
 
-  localparam int QUEUE_DEPTH = 96;
+  localparam int QUEUE_DEPTH = 104;
   localparam int YIELD_LEVEL = 76;
   localparam int ENTRIES     = 3;
   localparam int ENTRY_BITS  = 2;
