@@ -72,12 +72,12 @@
       "+test=idle +then=partial",
       "+test=reset_core",
       "+test=reset_mesh",
-      "+test=reset_reg",
+      "+test=reset_reg +then=bist_start",
       "+test=bist +sram_stuck=g_bank[1].u_post_bank:200:0,u_row_table:37:1",
       "+test=bist_alias +sram_alias=u_pre_trace:5:read,g_bank[6].u_syn_bank:2:write",
-      "+test=load",
-      "+test=hazards",
-      "+test=queue",
+      "+test=load +then=held_reads",
+      "+test=hazards +then=sparse",
+      "+test=queue +then=scrub_stream",
       "+test=epoch",
       "+test=rule"
     ]
