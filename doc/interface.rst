@@ -127,7 +127,7 @@ Output              0 while
 ``nc_pre_ready``    core reset, clear, BIST, sweep pending or running, scrub,
                     a pre-trace load in progress, 4 pre spikes queued
 ``nc_post_ready``   core reset, clear, BIST, a post-trace load in progress,
-                    80 post spikes queued
+                    104 post spikes queued
 ``nc_rwd_ready``    core reset, clear
 ``nc_epoch_ready``  core reset, clear, sweep pending or running, scrub, BIST
 ``ld_req_ready``    core reset, clear, BIST, sweep pending or running, scrub,
@@ -141,7 +141,8 @@ A trace load is in progress from the edge at which it is accepted until it
 has written or read its trace word. ``nc_rwd_ready`` stays 1 during BIST.
 With post spikes at the rated rate of one every four cycles, the post queue
 never fills, because the sweep yields issue cycles to the post unit from 76
-queued spikes on (design specification, section 7.1).
+queued spikes on and the scrub alternates with the queued spikes (design
+specification, section 7.1).
 
 3.2 Reset and clear
 -------------------
@@ -217,7 +218,8 @@ while post spikes accepted up to the handshake are still being written.
 After ``nc_sweep_busy`` falls, the trace units scrub one quarter of the trace
 words (design specification, section 6.4), and STATUS[1] is 1.
 ``nc_epoch_ready``, ``nc_pre_ready`` and ``ld_req_ready`` return, and
-deferred register writes execute, when it ends.
+deferred register writes execute, when it ends. Its length, with and
+without post spikes, is bounded in the design specification, section 6.4.
 
 
 5 Load port

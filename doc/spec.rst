@@ -506,8 +506,17 @@ stamps are left untouched.
 
 Every quarter comes round once in four epochs. A trace that reaches age 12 is
 therefore zeroed by age 15 at the latest, its stored age never wraps past 15,
-and every read is exact against the lazy rule. The scrub takes about 130
-cycles, set by the 64 reads and 64 writes of the pre-trace macro.
+and every read is exact against the lazy rule.
+
+The scrub ends when both units have finished. Without post spikes it takes
+136 cycles from the fall of ``nc_sweep_busy`` to the rise of
+``nc_epoch_ready``, set by the 64 reads and 64 writes of the pre-trace
+macro, while the post unit's 32 operations two cycles apart take about 70.
+With post spikes at the rated rate the post unit's scrub operations
+alternate with spike updates and start at most six cycles apart (section
+7.1), so its part takes at most 32 x 6 + 16 = 208 cycles, where 16 covers
+a spike already waiting at the start and the pipeline at the end. The
+scrub therefore lasts at most 208 cycles with the rated post stream.
 
 6.5 Post-reset clear
 --------------------
@@ -529,7 +538,7 @@ not ready during it are given in the interface specification, section 3.2.
 --------------
 
 The rated post-spike rate is one spike every four cycles, sustained during a
-sweep without stalling the port. A post spike costs one read and one write of
+sweep and its scrub without stalling the port. A post spike costs one read and one write of
 a 256-bit word, and each may take any free cycle of its bank. A
 pending-write entry forwards the new word to any later read of the same
 word, so overlapping updates never lose a spike.
@@ -546,21 +555,42 @@ that bank. A full table has 2,048 words in at most
 * ``m = 293`` does not fit, because 293 + 8 x 219 = 2,045.
 
 The 292 one-word rows keep the bank busy for 292 consecutive cycles, during
-which 292 / 4 = 73 spikes arrive and none can be served. The queue therefore
-needs 73 entries, and it has 80, a margin of seven. The eight-word rows of
+which 292 / 4 = 73 spikes arrive and none can be served. The sweep alone
+therefore needs 73 entries. The eight-word rows of
 the same table use the bank in at most three cycles of eight, leaving five free
 cycles for 2.5 spike updates while two spikes arrive, so the queue drains.
 The second worst table, 512 four-word rows at base ``8r + 3`` with every spike
 to a neuron ``32j + 16``, keeps one bank exactly fully busy. Its queue stays
 bounded but depends on forwarding between overlapping updates.
 
+When 76 spikes are queued, the sequencer yields issue cycles to the post
+unit. The yield flag is registered, so a sweep leaves at most 77 spikes
+queued.
+
+The scrub that follows the sweep takes 32 operations of the post unit, and
+its head register takes a scrub operation and a queued spike in turn
+(section 7.3). An operation starts at least two cycles after the one before
+it, and four cycles after the one before it on the same word, so that it
+sees that update. No two scrub operations are on the same word, so the
+spike between them can share the word of at most one of them, and
+successive scrub operations start at most six cycles apart. While spikes
+wait, each of the 31 gaps between scrub operations serves one spike and
+admits at most 1.5, so the queue grows by at most 31 x 0.5 = 15.5 spikes
+in the gaps and by at most four more at the start and end of the scrub.
+The queue therefore needs 77 + 20 = 97 entries, and it has 104, a margin of
+seven. ``nc_post_ready`` falls only at 104 and stays high at the rated rate
+in every case.
+
+After the scrub the spikes have every operation of the unit, and spikes on
+different words are applied one every two cycles, so the queue drains at
+one spike every four cycles. Spikes on one word are applied one every four
+cycles (section 7.2), so a backlog of them stays until the stream moves to
+other words.
+
 Each entry holds only the 11-bit neuron number. A queued spike is never more
 than one epoch old, because a sweep does not end while a spike of the epoch
 before is pending. A count of the spikes of the previous epoch, kept at the
 read end of the queue, therefore gives each spike its acceptance epoch.
-When 76 spikes are queued, the sequencer yields issue cycles to the post
-unit, so ``nc_post_ready`` would fall only at 80 and stays high at the rated
-rate in every case.
 
 Each trace unit has three pending-write entries. An entry is taken when an
 update reads its word and freed at the write-back, and a later update of the
@@ -588,9 +618,13 @@ that update.
 7.3 Order of trace-unit work
 ----------------------------
 
-Each trace unit serves the scrub first, then a trace load, then its spikes.
-A spike accepted at the same edge as a trace load is applied before the
-load.
+During the scrub the post unit takes a scrub operation and a queued spike
+in turn, starting with the scrub, and takes the next scrub operation at
+once when no spike is queued. The pre unit has no spikes to apply then,
+because pre spikes are held off during sweeps and scrubs. A trace load is
+applied once its unit has no spike queued, so spikes accepted before the
+load or at the same edge are applied first. Loads are not accepted during
+a scrub.
 
 7.4 Sweep start and cycle budget
 --------------------------------
@@ -625,24 +659,41 @@ The budget holds for every full table stored back to back in axon order
 (``first[r+1] = first[r] + length[r]``), including tables with runs of empty
 rows at the start, middle or end. The sequencer must search the mask and
 prefetch row entries ahead of issue so that a run of empty rows costs no
-issue cycle. The budget assumes that the handshake finds the post queue
-holding only the spikes of the rated stream, at most two. A handshake that
-arrives while the queue still drains the backlog of a worst-case sweep adds
-the drain time to the count.
+issue cycle. A table of ``n`` words stored back to back, without post
+spikes, takes at most ``n + 32`` cycles, by the same budget with ``n``
+issue cycles in place of 2,048. The row queue holds 16 rows, and a fetch
+is made while the queue and the three fetches in flight, at two rows each,
+fill at most 14 of them. Three fetches therefore stay in flight while up
+to eight rows wait, so a table whose row-table words each yield one
+one-word row still issues one word per cycle. The budget assumes that the
+handshake finds the post queue holding only the spikes of the rated
+stream, at most two. A handshake that arrives while the queue still
+drains the backlog of a worst-case sweep adds the drain time to the
+count.
 
 The figures measured by the testbench on the RTL are below. Every one is
-within the limit of 2,080 cycles.
+within its limit, 2,080 cycles for a full table and ``n + 32`` for a table
+of ``n`` words.
 
-=================================================  ========  ================
-Table                                              Test      ``sweep_cycles``
-=================================================  ========  ================
-full table back to back, rated post spikes         workload  2,065
-256 empty rows leading, trailing, in the middle    hazards   2,065, 2,072,
-                                                             2,076
-one-word rows in bank 0, four-word rows at         queue     2,072
-base ``8r + 3`` (section 7.1)
-empty table, mask all zero                         bist      4
-=================================================  ========  ================
+=================================================  ============  ================
+Table                                              Test          ``sweep_cycles``
+=================================================  ============  ================
+full table back to back, rated post spikes         workload      2,065
+256 empty rows leading, trailing, in the middle    hazards       2,076, 2,076,
+                                                                 2,076
+292 one-word rows in bank 0 (section 7.1)          queue         2,069
+512 four-word rows at base ``8r + 3``              queue         2,072
+one-word rows last in bank 0, rated post spikes    scrub_stream  2,066 to 2,068
+one-word rows beside one, two and three empty      sparse        2,068, 2,068,
+rows                                                             2,068
+256 one-word rows on even rows (``n`` = 256)       sparse        276
+200 one-word rows, reads held at the handshake     held_reads    217
+empty table, mask all zero                         bist          3
+=================================================  ============  ================
+
+The scrub after these sweeps takes 136 cycles without post spikes and 136
+to 138 cycles with the rated stream (scrub_stream), within the 208 cycles
+of section 6.4.
 
 7.5 Hazard rules
 ----------------
