@@ -356,7 +356,8 @@ Reset           Rule
                 bit (allow 256 to 304), and every core port stays not ready until
                 it ends. The load requester must share this reset.
 ``mesh_rst_n``  Low for at least three ``mesh_clk`` cycles with the clock running.
-                Both link outputs are 0 during the reset and for two cycles after.
+                Both link outputs are 0 from the first edge after the reset bit
+                rises until two cycles after it falls.
 ``reg_rst_n``   Low for at least three ``reg_clk`` cycles with the clock running.
                 ``reg_clk`` must stay much slower than ``core_clk``, so that three
                 register cycles last well over the two core cycles of the request
@@ -522,9 +523,10 @@ each, no logic but the reset gate).
 5.2 Reset
 ---------
 
-A ``mesh_rst_n`` pulse clears both stages of both pipelines to zero, so
-``mesh_e_out`` and ``mesh_w_out`` carry all-zero words during the reset
-and for two more cycles. A word sampled at the first edge after the
+A ``mesh_rst_n`` pulse clears both stages of both pipelines to zero. The
+reset bit rises on the third or fourth ``mesh_clk`` edge after the pin
+falls, and ``mesh_e_out`` and ``mesh_w_out`` carry all-zero words from
+the first edge after it rises until two cycles after it falls. A word sampled at the first edge after the
 reset ends appears two edges later, as in normal operation. The mesh
 reset touches nothing else, and the core and register domains run on
 through it.
