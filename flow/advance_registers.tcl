@@ -26,7 +26,11 @@
 # Hold repair follows in the stage, so paths the register launches get
 # their hold back there.
 
-set ::advance_launch  20.0
+# Only registers whose launched paths fail are advanced. In run 037 the
+# step's one move at a launch slack of +18.3 ps (u_mbist/bist_run) came
+# with core_clk's port registers going from +56.3 to +81.9 ps off the
+# mean on the incremental route that took the new buffer in.
+set ::advance_launch  0.0
 set ::advance_capture 150.0
 set ::advance_reach   60
 set ::advance_limit   8
