@@ -42,6 +42,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 034    run 033 routed, clock leaves   sign-off (5)      +5.25        0           +1.46      0         0      10,502
 035    frozen RTL, clean checkout     sign-off (6)      +5.25        0           +1.46      0         0      10,502
 036    frozen RTL, release 37fea4e    sign-off (7)      +5.25        0           +1.46      0         0      10,502
+037    port mends, clean checkout     global route (8)  -48.1        -0.14       +9.5       0         none   10,818
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -67,3 +68,7 @@ On the same database, ``signoff run --release`` ended in SIGNOFF PASS
 
 (7) Release 1.0: SIGNOFF PASS with --release from a clean checkout of
 the release commit, every recorded figure equal to run 035's.
+
+(8) Stopped in detailed routing: the register advance of the
+global-route stage left core_clk's port registers +86.1 ps off the
+mean (``037_port_mends_register_advance.rst``).
