@@ -449,3 +449,70 @@ closes it.
        tell the two apart.
      - mutants check on the RTL (29 of 30, 17 of 20)
      - open
+
+
+5 Port findings
+===============
+
+Release 1.0 broke four rules of its own interface and design
+specifications at the ports, each seen in simulation of its RTL. A fifth
+finding came from the derivation of the mended post queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 25 26 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A load read held behind two open reads hangs the sweep and the
+       memory test when the host takes responses only outside sweeps.
+     - high
+     - Reads are counted from acceptance, and no request is accepted
+       while two reads are open.
+     - held_reads (after load), with the handshake and with a BIST
+       start
+     - closed
+   * - P2
+     - At the rated post-spike rate the post queue fills during the
+       scrub after a worst-case sweep.
+     - high
+     - The scrub and the queued spikes take turns, and the queue holds
+       104 spikes (design specification, section 7.1).
+     - scrub_stream (after queue), three streams over two epochs; the
+       full-queue part of queue
+     - closed
+   * - P3
+     - One-word rows beside empty rows lose about one issue cycle in
+       five, so such a full table exceeds 2,080 cycles.
+     - medium
+     - A row queue of 16 with the fetch bound at 14.
+     - sparse (after hazards), against 2,080 and ``n + 32``
+     - closed
+   * - P4
+     - A BIST start closes the ports one edge after the CONTROL write
+       executes.
+     - medium
+     - The registered start joins ``bist_active``.
+     - bist_start (after reset_reg), 17 offsets around a handshake,
+       deferred by a sweep and by a test
+     - closed
+   * - P5
+     - Spikes on one post word are applied one every four cycles, as
+       fast as the rated stream brings them, so a backlog of them does
+       not drain while the stream stays on that word. A sweep that finds
+       76 or more queued yields for as long as that lasts.
+     - low
+     - None in the design. Such a backlog builds only behind a spike
+       whose bank read a worst-case sweep holds off, with the stream
+       moved onto one word.
+     - no test; a simulation probe outside the testbench, with the
+       stream moved onto one word at the one-word stretch, left 75
+       spikes queued and the next sweep at 2,360 cycles, the drain of
+       the closing epoch's spikes included
+     - open
+
