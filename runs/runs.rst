@@ -43,6 +43,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 035    frozen RTL, clean checkout     sign-off (6)      +5.25        0           +1.46      0         0      10,502
 036    frozen RTL, release 37fea4e    sign-off (7)      +5.25        0           +1.46      0         0      10,502
 037    port mends, clean checkout     global route (8)  -48.1        -0.14       +9.5       0         none   10,818
+038    run 037 tree, no advance       sign-off (9)      +5.16        0           -0.89      0         1      10,817
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -72,3 +73,7 @@ the release commit, every recorded figure equal to run 035's.
 (8) Stopped in detailed routing: the register advance of the
 global-route stage left core_clk's port registers +86.1 ps off the
 mean (``037_port_mends_register_advance.rst``).
+
+(9) SIGNOFF FAIL: one router marker, a mesh link hold miss at FF, port
+registers and one clock pin slew over their bounds, views and record of
+release 1.0 (``038_port_mends_no_advance.rst``).

@@ -27,7 +27,22 @@ ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
-This is **release 1.0**, commit 37fea4e (`doc/release.rst`). Run 036,
+The main branch carries four port mends made after release 1.0 (commits
+74a924d and 6661183, tests 9178a6c and 533e817, design review findings
+P1 to P4): load reads counted from their acceptance, post spikes taking
+turns with the scrub in a queue of 104, a row queue of 16, and the BIST
+start closing the ports at once. Their layout is **not signed off**.
+Run 038 (`runs/038_port_mends_no_advance.rst`) misses on one router
+marker at a synapse bank pin, on hold at FF by 0.9 ps on one mesh link
+scan hop, and on core_clk's port registers, +61.5 ps off the mean
+against sign-off's 45.45 ps (`u_mbist/busy` and the load port's
+response registers), and on one clock pin's slew at TT (70.57 ps against
+60 ps). Its sign-off ended in SIGNOFF FAIL with 25 groups passing, the
+bench, gate-level simulation, equivalence, LVS and DRC among them. These misses
+stand in `signoff/pending`. The figures and views below are release
+1.0's and hold for commit 37fea4e, not for the RTL of the main branch.
+
+Release 1.0 is commit 37fea4e (`doc/release.rst`). Run 036,
 `make signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release` from a clean
 checkout of that commit (`runs/036_release_clean_checkout.rst`), ended in
 `SIGNOFF PASS` under the release bars: 30 groups passing in both modes
@@ -40,13 +55,14 @@ check-mesh-link) all pass. Every figure below is run 036's unless its
 row names another run. Runs 034 and 035 (`make signoff` from a clean
 checkout of 283f65f, which wrote `runs/signoff.csv`) gave the same
 figures, and `signoff run --release` on run 035's database passed too
-(`runs/035_release_bars.rst`). Commits after 37fea4e change only
-documents and run records.
+(`runs/035_release_bars.rst`).
 
-The RTL is frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
+The RTL was frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
 the outline: die 283.824 x 177.390 um (50,347.5 um2), core 280.368 x
-175.230 um, 52.0% utilization at floorplan. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+175.230 um, 52.0% utilization at floorplan. It has changed since only
+for the port mends above, each with a test that fails without it. A
+later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 Run 036 rebuilt the views committed under `handoff/` byte for byte from
 committed files, in 4 h 29 min on 12 threads (detailed routing 1 h 31
