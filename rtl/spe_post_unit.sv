@@ -362,11 +362,24 @@ module spe_post_unit
   assign s0_read     = s0_valid && !s0_hit;
   assign s0_advance  = s0_valid && (s0_hit || !sweep_use[s0_bank]);
 
-  // A hit must trail an operation on the same entry by four cycles, so that
-  // its trace select runs after the earlier update has landed. A load read
-  // waits until no entry holds its word, so that it can read the bank.
-  assign head_busy  = (s0_valid && (s0_entry == head_hit_entry)) || (s1_valid && (s1_entry == head_hit_entry))
-                      || (s2_valid && (s2_entry == head_hit_entry));
+  // A hit trails an operation on the same entry by four cycles, so that its
+  // trace select runs after the earlier update has landed. A spike trails a
+  // spike on another slot of the word by nothing and one on its own slot by
+  // two cycles, taking the new trace forwarded from s4. A load read waits
+  // until no entry holds its word, so that it can read the bank.
+  logic [2:0] stage_conflict;
+  logic       head_spike;
+
+  assign head_spike = (head_type == OP_SPIKE);
+
+  always_comb begin
+    stage_conflict[0] = s0_valid && (s0_entry == head_hit_entry)
+                        && !(head_spike && (s0_type == OP_SPIKE) && (s0_slot != head_slot));
+    stage_conflict[1] = s1_valid && (s1_entry == head_hit_entry) && !(head_spike && (s1_type == OP_SPIKE));
+    stage_conflict[2] = s2_valid && (s2_entry == head_hit_entry) && !(head_spike && (s2_type == OP_SPIKE));
+  end
+
+  assign head_busy  = |stage_conflict;
   assign s0_blocked = s0_valid && !s0_advance;
   assign s0_load    = head_valid && !s0_blocked
                       && ((head_type == OP_READ) ? !head_hit : (head_hit ? !head_busy : free_found));
@@ -515,8 +528,38 @@ module spe_post_unit
     end
   end
 
+  // Trace forwarding
+  //   A spike whose slot is landing from s4 takes the new trace, which the
+  //   entry holds only from the next edge. In s1 it is registered with the
+  //   select, in s2 it goes straight to the decay stage.
+  logic        s1_forward;
+  logic        s2_forward;
+  logic        s2_late_forward;
+  logic [15:0] s2_selected;
+  logic [15:0] s2_forwarded;
+
+  assign s1_forward = s1_valid && (s1_type == OP_SPIKE) && !s1_miss && s4_valid && (s4_type == OP_SPIKE)
+                      && (s4_entry == s1_entry) && (s4_slot == s1_slot);
+
+  assign s2_late_forward = s2_valid && (s2_type == OP_SPIKE) && s4_valid && (s4_type == OP_SPIKE)
+                           && (s4_entry == s2_entry) && (s4_slot == s2_slot);
+
   always_ff @(posedge gclk) begin
-    s2_trace <= s1_word[16*s1_slot +: 16];
+    s2_selected <= s1_word[16*s1_slot +: 16];
+    s2_forward  <= s1_forward;
+    if (s1_forward) begin
+      s2_forwarded <= spiked_trace;
+    end
+  end
+
+  always_comb begin
+    if (s2_late_forward) begin
+      s2_trace = spiked_trace;
+    end else if (s2_forward) begin
+      s2_trace = s2_forwarded;
+    end else begin
+      s2_trace = s2_selected;
+    end
   end
 
   spe_decay u_decay (
@@ -855,6 +898,15 @@ module spe_post_unit
       // The held word equals the bank word whenever both are seen together
       if (s1_valid && s1_miss && hold_valid[s1_bank] && (hold_row[s1_bank] == s1_row)) begin
         assert (bank_rdata[s1_bank] == hold_data[s1_bank]);
+      end
+      // A hit reads no slot that an earlier update has not yet landed
+      if (s1_valid && !s1_miss && (s1_type == OP_SPIKE)) begin
+        assert (!(s2_valid && (s2_entry == s1_entry) && ((s2_type != OP_SPIKE) || (s2_slot == s1_slot))));
+        assert (!(s3_valid && (s3_entry == s1_entry) && (s3_type != OP_SPIKE)));
+        assert (!(s4_valid && (s4_entry == s1_entry) && (s4_type != OP_SPIKE)));
+      end
+      if (s2_valid && (s2_type == OP_SPIKE)) begin
+        assert (!(s3_valid && (s3_type == OP_SPIKE) && (s3_entry == s2_entry) && (s3_slot == s2_slot)));
       end
       // A bank read is only made for a word with no pending write
       if (s0_read && !sweep_use[s0_bank]) begin
