@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=idle +then=partial",
       "+test=reset_core",
-      "+test=reset_mesh",
+      "+test=reset_mesh +then=backlog",
       "+test=reset_reg +then=bist_start",
       "+test=bist +sram_stuck=g_bank[1].u_post_bank:200:0,u_row_table:37:1",
       "+test=bist_alias +sram_alias=u_pre_trace:5:read,g_bank[6].u_syn_bank:2:write",
