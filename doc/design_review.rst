@@ -502,17 +502,16 @@ finding came from the derivation of the mended post queue.
        deferred by a sweep and by a test
      - closed
    * - P5
-     - Spikes on one post word are applied one every four cycles, as
-       fast as the rated stream brings them, so a backlog of them does
-       not drain while the stream stays on that word. A sweep that finds
-       76 or more queued yields for as long as that lasts.
-     - low
-     - None in the design. Such a backlog builds only behind a spike
-       whose bank read a worst-case sweep holds off, with the stream
-       moved onto one word.
-     - no test; a simulation probe outside the testbench, with the
-       stream moved onto one word at the one-word stretch, left 75
-       spikes queued and the next sweep at 2,360 cycles, the drain of
-       the closing epoch's spikes included
-     - open
+     - Spikes on one post word were applied one every four cycles, as
+       fast as the rated stream brings them, so the backlog that a
+       worst-case sweep leaves did not drain while the stream stayed on
+       that word, and every later sweep took about 2,350 cycles.
+     - medium
+     - A spike on another neuron of the word starts with no spacing, and
+       one on the same neuron two cycles after it, with the trace
+       forwarded from the last stage. Any backlog drains by one spike
+       every four cycles (design specification, sections 7.1 and 7.4).
+     - backlog (after reset_mesh): the later sweeps against 2,080 cycles
+       and the post port ready throughout
+     - closed
 

@@ -570,8 +570,9 @@ queued.
 The scrub that follows the sweep takes 32 operations of the post unit, and
 its head register takes a scrub operation and a queued spike in turn
 (section 7.3). An operation starts at least two cycles after the one before
-it, and four cycles after the one before it on the same word, so that it
-sees that update. No two scrub operations are on the same word, so the
+it. A scrub operation, a load and any operation after one of them start
+four cycles after the one before them on the same word, so that they see
+that update. No two scrub operations are on the same word, so the
 spike between them can share the word of at most one of them, and
 successive scrub operations start at most six cycles apart. While spikes
 wait, each of the 31 gaps between scrub operations serves one spike and
@@ -581,11 +582,13 @@ The queue therefore needs 77 + 20 = 97 entries, and it has 104, a margin of
 seven. ``nc_post_ready`` falls only at 104 and stays high at the rated rate
 in every case.
 
-After the scrub the spikes have every operation of the unit, and spikes on
-different words are applied one every two cycles, so the queue drains at
-one spike every four cycles. Spikes on one word are applied one every four
-cycles (section 7.2), so a backlog of them stays until the stream moves to
-other words.
+After the scrub the spikes have every operation of the unit, and they are
+applied one every two cycles whatever their neurons, so any backlog drains
+by one spike every four cycles under the rated stream. A spike on another
+neuron of the word that an earlier spike is updating starts with no
+spacing, and a spike on the same neuron two cycles after it. Its trace
+select then runs before the earlier update has landed, so it takes the new
+trace forwarded from the last stage of the pipeline.
 
 Each entry holds only the 11-bit neuron number. A queued spike is never more
 than one epoch old, because a sweep does not end while a spike of the epoch
@@ -610,10 +613,10 @@ uses the same pending-write forwarding as the post unit. One epoch flag
 covers all its pending operations, which holds because pre spikes and loads
 are held off from the epoch handshake until the scrub ends.
 
-Outside sweeps and scrubs each trace unit applies at least one queued spike
-every four cycles. The slowest case is a run of spikes on one word, because
-each of them trails the update before it by four cycles so that it sees
-that update.
+Outside sweeps and scrubs the post unit applies one queued spike every two
+cycles (section 7.1) and the pre unit at least one every four. The pre
+unit's slowest case is a run of spikes on one word, because each of them
+trails the update before it by four cycles so that it sees that update.
 
 7.3 Order of trace-unit work
 ----------------------------
@@ -667,9 +670,13 @@ fill at most 14 of them. Three fetches therefore stay in flight while up
 to eight rows wait, so a table whose row-table words each yield one
 one-word row still issues one word per cycle. The budget assumes that the
 handshake finds the post queue holding only the spikes of the rated
-stream, at most two. A handshake that arrives while the queue still
-drains the backlog of a worst-case sweep adds the drain time to the
-count.
+stream, at most two. The spikes of the closing epoch are applied one every
+two cycles before the first issue, so a handshake that finds ``B`` spikes
+queued adds at most ``2(B - 2)`` cycles to the count. A backlog is left
+only by a worst-case sweep (section 7.1), and with at most 97 spikes queued
+when its scrub ends, the sweep that follows takes at most
+2,080 + 2 x 95 = 2,270 cycles. Once a sweep of another table has let the
+backlog drain, the budget of 2,080 cycles holds again.
 
 The figures measured by the testbench on the RTL are below. Every one is
 within its limit, 2,080 cycles for a full table and ``n + 32`` for a table
@@ -681,19 +688,26 @@ Table                                              Test          ``sweep_cycles`
 full table back to back, rated post spikes         workload      2,065
 256 empty rows leading, trailing, in the middle    hazards       2,076, 2,076,
                                                                  2,076
-292 one-word rows in bank 0 (section 7.1)          queue         2,069
+292 one-word rows in bank 0 (section 7.1)          queue         2,065
 512 four-word rows at base ``8r + 3``              queue         2,072
 one-word rows last in bank 0, rated post spikes    scrub_stream  2,066 to 2,068
 one-word rows beside one, two and three empty      sparse        2,068, 2,068,
 rows                                                             2,068
 256 one-word rows on even rows (``n`` = 256)       sparse        276
 200 one-word rows, reads held at the handshake     held_reads    217
+worst table, then the stream on one neuron and a   backlog       2,066, 2,068,
+table without one-word runs                                      2,065, 2,065,
+                                                                 2,065
 empty table, mask all zero                         bist          3
 =================================================  ============  ================
 
 The scrub after these sweeps takes 136 cycles without post spikes and 136
-to 138 cycles with the rated stream (scrub_stream), within the 208 cycles
-of section 6.4.
+to 138 cycles with the rated stream (scrub_stream and backlog), within the
+208 cycles of section 6.4. With the worst table kept for every epoch, so
+that each sweep leaves a backlog, a simulation probe outside the testbench
+(the backlog case with one spike in 50 on another word of bank 0) found 45
+to 67 spikes queued at the later handshakes and sweeps of 2,152 to 2,198
+cycles, within the bound above.
 
 7.5 Hazard rules
 ----------------
