@@ -104,6 +104,11 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 source flow/hold_leftovers.tcl
 
+# Hold margin on the mesh link's scan hops (scan_hop_hold.tcl)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+source flow/scan_hop_hold.tcl
+
 # Slew and capacitance once more: setup repair removes buffers without
 # regard to the slew it leaves. In run 022 it removed place10960 from a
 # 208 um net along the mesh link's row, and its BUFx3 then drove the
