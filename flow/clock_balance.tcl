@@ -779,18 +779,10 @@ proc gather_stragglers {reach tag} {
 }
 
 # The balance on global-route estimates, with the block routed globally:
-# pins stepped up past buffers that only delay late port registers, then leaf buffers
-# moved or delayed until their port registers lie within 20
+# leaf buffers moved or delayed until their port registers lie within 20
 # ps of the mean at both corners, in up to eight rounds, each rerouting
-# the nets it changed, then single registers moved to nearer leaves and
-# registers far from their leaf's buffer to another leaf
+# the nets it changed, then single registers moved to nearer leaves
 proc balance_rounds {tag} {
-  foreach kind {gates leaves} {
-    global_route -start_incremental
-    bypass_buffers $kind 20.0 ${tag}_bypass
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
   for {set round 0} {$round < 8} {incr round} {
     global_route -start_incremental
     set moved [balance_leaves 20.0 ${tag}_leaves]
@@ -809,7 +801,6 @@ proc balance_rounds {tag} {
   }
   global_route -start_incremental
   balance_registers ${tag}_registers
-  gather_stragglers 25.0 ${tag}_stragglers
   global_route -end_incremental
   estimate_parasitics -global_routing
 }

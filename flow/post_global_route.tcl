@@ -33,7 +33,20 @@ if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
     split_round 200
   }
   set ::port_registers [port_registers]
+  # Inputs stepped up past buffers that only delay late port registers,
+  # clock gates first (bypass_buffers)
+  foreach kind {gates leaves} {
+    global_route -start_incremental
+    bypass_buffers $kind 20.0 grt_bypass
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
   balance_rounds grt
+  # Registers far from their leaf's buffer (gather_stragglers)
+  global_route -start_incremental
+  gather_stragglers 25.0 grt_stragglers
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   stage_report grt_balanced
