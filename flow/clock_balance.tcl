@@ -686,7 +686,9 @@ proc split_pin_name {pin_name} {
 # net, which can stand far off: in run 038 u_post_unit/load_done went to
 # leaf 25 of post_clk, 29 um from its buffer, and its clock pin's slew was
 # 70.6 ps at TT at sign-off against the limit of 60, the only clock pin
-# over it. Port registers are left to balance_registers. A leaf takes at
+# over it. Port registers are left to balance_registers, and clock gates
+# stay where they are: a gate on a leaf of its own, as bypass_buffers
+# leaves it, would otherwise get a buffer in front. A leaf takes at
 # most two registers, and a register with no leaf 10 um nearer gets a
 # clock buffer of its own. Returns the number of registers moved.
 proc gather_stragglers {reach tag} {
@@ -719,7 +721,8 @@ proc gather_stragglers {reach tag} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
           continue
         }
         set cell [get_cells -quiet [$inst getName]]
