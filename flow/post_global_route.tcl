@@ -27,6 +27,7 @@ estimate_parasitics -global_routing
 source flow/stage_report.tcl
 if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   source flow/clock_balance.tcl
+  source flow/clock_steps.tcl
   # Long clock nets with a slow far end (balance_grt.tcl)
   if {![info exists ::env(CLOCK_SPLIT)] || $::env(CLOCK_SPLIT) ne "0"} {
     source flow/clock_split.tcl
