@@ -226,9 +226,12 @@ open. The open items below are the project's own findings and limits
   this commit's bench (1 of 30 and 3 of 20). The fifth survivor of run 027,
   the post bank collar's fail flag held at 0, is caught by the `bist` run,
   whose stuck-at fault in `g_bank[1].u_post_bank` that flag must report.
-  Three of the four are equivalent, and the fourth changes only the sweep's
-  length. The counts below come from a monitor bound into the RTL in a
-  separate simulation of the twelve runs, which is not part of the bench.
+  Two of the four are equivalent. The other two move the end of a scrub or
+  the first issue of a sweep by one to three cycles and leave the traces and
+  synapses within what the specification allows. The counts below come from
+  a monitor bound into the RTL in a separate simulation of the twelve runs,
+  which is not part of the bench, and from the twelve runs repeated with
+  each mutant written into the RTL.
   * Mutant 25 counts a load write instead of a load read in stage s3 of the
     pre unit's pending flag. The flag leaves the unit only through the
     sweep start, which also waits for the load port's busy signal, and a
@@ -237,28 +240,53 @@ open. The open items below are the project's own findings and limits
     mutant changes the flag. Step 5 of the `epoch` run accepts a pre-trace
     load write or read and starts an epoch handshake 0 to 7 cycles later.
     The flag differed in 12 cycles of that step and in one of `hazards`
-    step 5, each time with busy at 1, and every run passes with the
-    mutant.
-  * Mutants 91 and 106 drop one stage (s2 in the post unit, s0 in the pre
-    unit) from the flag that keeps a scrub running while its operations are
-    in flight. The flag counts only after the scrub's last operation has
-    issued. Nothing else enters a trace unit during its scrub, because pre
-    spikes and loads are held off and post spikes wait behind the scrub.
-    From the ninth operation on, each scrub operation therefore issues
-    exactly two cycles after the one before, at the edge at which the entry
-    of the operation three before it is written back, so the last one
-    trails the one before it by two stages. That covers the dropped stage.
-    Over the 239 scrubs of the twelve runs the gap was always two cycles,
-    and the dropped term never decided the flag.
+    step 5, each time with busy at 1, and every run passes with the mutant.
+  * Mutant 106 drops stage s0 from the flag that keeps the pre unit's scrub
+    running while its operations are in flight. The flag counts only after
+    the scrub's last operation has issued. Pre spikes and loads are held off
+    during the scrub, so nothing else enters the pre unit, and each of its
+    64 operations issues two cycles after the one before. The last one is
+    therefore in s0 while the one before it is in s2, which covers the
+    dropped stage. In the 313 scrubs of the twelve runs all 19,719 gaps were
+    two cycles, and the dropped term never decided the flag.
+  * Mutant 91 drops stage s2 from the same flag in the post unit, and it is
+    not equivalent. The post unit takes a scrub operation and a queued spike
+    in turn, so while spikes wait its scrub operations start four or six
+    cycles apart. When a spike issues between the last two, the last scrub
+    operation is the only one in the pipeline while it is in s2, and the
+    mutant clears the flag three cycles early. This happened in 129 of the
+    313 post scrubs. In 65 of them (63 in `queue` and `scrub_stream`, two in
+    `backlog`) the post unit finished after the pre unit, so STATUS[1] fell
+    and `nc_epoch_ready`, `nc_pre_ready` and `ld_req_ready` rose one to
+    three cycles early. The bench bounds the scrub only from above, and it
+    measured 136 cycles instead of 137 or 138 in three scrubs. No result
+    changes, because a load or spike on the last scrubbed word still waits
+    for the scrub operation through the hit rules, and a handshake taken
+    before its write-back leaves an entry stamped with the closing epoch,
+    which holds the sweep's first issue through `old_in_entries`. No bench
+    run offers the handshake that early. A random simulation that offers it
+    in every cycle took 74 of 900 handshakes before that write-back with the
+    mutant, with no assertion failure and no sweep read of a word whose
+    update of the closing epoch was still in an entry.
   * Mutant 93 leaves the entries out of the post unit's flag for updates of
-    the closing epoch. The first synapse issue then comes a cycle or two
-    earlier, in the cycle in which the last such entry is written back, and
-    the first post read still finds it in the bank. Sweeps end a cycle
-    sooner, for example in the `rule` and `hazards` runs (253 against 254
-    cycles in the first sweep of `rule`). The specification bounds the
-    sweep's length and lets its first read wait only for the closing
-    epoch's writes, which both meet, so no test written from it can tell
-    them apart. It remains a survivor.
+    the closing epoch, and it is not equivalent either. Before the first
+    post read of a sweep no sweep read or held word stops a write-back, and
+    the head register starts an operation at most every second cycle, so
+    such an entry is held back only by an s0 read of its bank. The entries
+    decided the flag alone in 196 cycles of eight runs, each a cycle in
+    which the entry was written back. The mutant's first issue then comes a
+    cycle earlier, and its first post read a cycle after that, so the read
+    still finds the update in the bank. The first change in each of six runs
+    is a sweep that ends one cycle sooner (253 against 254 cycles in the
+    first sweep of `rule`). Later sweeps of `queue` and `scrub_stream` then
+    move by up to five cycles, and in the `backlog` and `scrub_stream` runs
+    one load response fewer matched an alternative outcome of a post spike
+    during a sweep. The specification bounds the sweep's length and lets its
+    first read wait only for the closing epoch's writes, which both meet, so
+    no test written from it can tell them apart. A random simulation of
+    40,000 handshakes with the mutant found no sweep read of a word whose
+    update of the closing epoch was still in an entry. It remains a
+    survivor.
 * An access abandoned by a register-clock reset relies on the reset
   lasting more than two core cycles. The `reset_reg` run holds the reset
   for exactly three register-clock cycles over a read and a write in
