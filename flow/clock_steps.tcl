@@ -16,7 +16,14 @@
 # behind delay buffers of the tree builder, held u_mbist/busy at +56 ps.
 # The pin steps up one buffer at a time while the worst offset below it
 # improves by 2 ps or more, with the new wire estimated as in
-# balance_leaves. Clock gates go first, in a call of their own, so that
+# balance_leaves, and only past buffers that are there for their delay
+# (clkbuf_delay_* of delay_leaves, delaybuf_* of the tree builder). Past
+# the split buffers of clock_split.tcl and the tree's own, the leaves hang
+# on the far end of a long net whose delay the stage's later reroutes
+# move: in run 039's first global-route stage, core_clk's port registers
+# stood at +30.5 ps after the balance and +66.0 ps at the stage's end,
+# led by the load port's leaves 13 and 14 of core_clk_regs, stepped past
+# clkbuf_split_215076 and clkbuf_split_315077. Clock gates go first, in a call of their own, so that
 # the leaves are judged on the gates' new arrivals. A step moves its
 # clock's mean by its share of the registers, which the estimate counts
 # from step to step, and a gate with more than 15% of them is left alone:
@@ -110,7 +117,8 @@ proc bypass_buffers {kind threshold tag} {
       }
       set buffer [$driver getInst]
       set buffer_name [$buffer getName]
-      if {![string match BUF* [[$buffer getMaster] getName]]} {
+      if {![string match BUF* [[$buffer getMaster] getName]]
+          || !([string match clkbuf_delay_* $buffer_name] || [string match *delaybuf_* $buffer_name])} {
         break
       }
       set above [tree_pin_arrival "$buffer_name/A"]
