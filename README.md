@@ -27,20 +27,23 @@ ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
-The main branch carries four port mends made after release 1.0 (commits
-74a924d and 6661183, tests 9178a6c and 533e817, design review findings
-P1 to P4): load reads counted from their acceptance, post spikes taking
-turns with the scrub in a queue of 104, a row queue of 16, and the BIST
-start closing the ports at once. Their layout is **not signed off**.
-Run 038 (`runs/038_port_mends_no_advance.rst`) misses on one router
-marker at a synapse bank pin, on hold at FF by 0.9 ps on one mesh link
-scan hop, and on core_clk's port registers, +61.5 ps off the mean
-against sign-off's 45.45 ps (`u_mbist/busy` and the load port's
-response registers), and on one clock pin's slew at TT (70.57 ps against
-60 ps). Its sign-off ended in SIGNOFF FAIL with 25 groups passing, the
-bench, gate-level simulation, equivalence, LVS and DRC among them. These misses
-stand in `signoff/pending`. The figures and views below are release
-1.0's and hold for commit 37fea4e, not for the RTL of the main branch.
+The main branch carries five mends made after release 1.0, each with a
+test that fails without it (design review findings P1 to P5): load reads
+counted from their acceptance, post spikes taking turns with the scrub in
+a queue of 104, a row queue of 16, the BIST start closing the ports at
+once, and post spikes on one word applied one every two cycles, so that
+the backlog of a worst-case sweep drains under the rated stream. Their
+layout is **not signed off**. Run 038 (`runs/038_port_mends_no_advance.rst`,
+before the last mend) ended in SIGNOFF FAIL on one router marker, hold
+at FF on a mesh link scan hop, core_clk's port registers and one clock
+pin's slew. The global-route stage now steps clock inputs past delay
+buffers, gathers registers far from their leaf and adds hold margin on
+the mesh link's scan hops (`flow/clock_steps.tcl`,
+`flow/scan_hop_hold.tcl`). Run 039 (`runs/039_one_word_drain.rst`) lays
+out the RTL of the main branch with them and has not reached sign-off.
+The misses stand in `signoff/pending`. The figures and views below are
+release 1.0's and hold for commit 37fea4e, not for the RTL of the main
+branch.
 
 Release 1.0 is commit 37fea4e (`doc/release.rst`). Run 036,
 `make signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release` from a clean
@@ -60,7 +63,7 @@ figures, and `signoff run --release` on run 035's database passed too
 The RTL was frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
 the outline: die 283.824 x 177.390 um (50,347.5 um2), core 280.368 x
 175.230 um, 52.0% utilization at floorplan. It has changed since only
-for the port mends above, each with a test that fails without it. A
+for the five mends above, each with a test that fails without it. A
 later RTL change needs a reason from a report, a review finding or a
 failing test.
 
@@ -169,9 +172,10 @@ from synthesis.
 
 ## Open items
 
-Nothing stands in `signoff/pending`, and the release bars held nothing
-open. The open items below are the project's own findings and limits
-(the design review's closure findings C1, C3 and C8 among them).
+The layout of the main branch's RTL is not signed off, and its misses
+stand in `signoff/pending` (Status, above). The open items below are the
+project's own findings and limits (the design review's closure findings
+C1, C3 and C8 among them).
 
 * Sign-off's DRC runs on a sample of 105 of the die's 522 windows.
   Three more draws of 105 (`--only drc --seed 1` to `3`) on run 035's
