@@ -38,7 +38,9 @@ Try      Steps                                   Outcome
                                                  and 14 of core_clk_regs stepped past split
                                                  buffers onto the far end of a long net);
                                                  detailed routing stopped
-3        steps past delay buffers only           see below
+3        steps past delay buffers only           port registers +35.4 ps after the balance,
+                                                 +56.4 ps at the end of the stage; setup
+                                                 +0.1 ps at SS; detailed routing started
 =======  ======================================  ==========================================
 
 The second try's stage report, at SS unless named::
@@ -50,6 +52,28 @@ The second try's stage report, at SS unless named::
   grt: setup slow core_clk      -15.7 ps
   grt: hold  fast core_clk        6.8 ps
   grt: arrival core_clk slow  8560 registers, mean  467.2, min  429.6, max  555.9, port registers at most  +66.0 ps off the mean
+
+The third try's stage report, at the end of the stage::
+
+  grt_bypass: u_load_clock_gate/u_icg/CLK from 49.6 to 26.8 ps off, up past u_load_clock_gate/delaybuf_2_core_clk, taken out
+  grt_bypass: u_bist_clock_gate/u_icg/CLK from 57.8 to 10.5 ps off, up past u_bist_clock_gate/delaybuf_8_core_clk
+  grt_balanced: arrival core_clk slow  8560 registers, mean  467.7, min  429.9, max  560.7, port registers at most  +35.4 ps off the mean
+  grt: setup slow core_clk        0.1 ps
+  grt: hold  fast core_clk       -1.5 ps
+  grt: hold  fast mesh_clk       10.4 ps
+  grt: arrival core_clk slow  8560 registers, mean  467.4, min  429.9, max  578.8, port registers at most  +56.4 ps off the mean
+  grt: arrival core_clk fast  8560 registers, mean  268.3, min  241.9, max  351.5, port registers at most  +50.3 ps off the mean
+  grt: 79325 cells, 10865.9 um2, SLVT 24.8%, 7 hold buffers, 857 clock buffers
+
+Against run 038's global-route stage (setup -29.9 ps, port registers
++56.3 ps after the balance and +60.4 ps at the end), setup is 30 ps
+better and the balance 21 ps, but 21 ps of the balance is lost between
+the balance and the end of the stage, where run 038 lost 4 ps. Which
+steps move the port registers there (the register advance moved none;
+repair, the 273 scan hop cells and the reroutes follow) was not found
+before this record was written. The Vt step's clock leaf swaps gained
+about 10 ps in run 036, so this database is unlikely to meet the 45.45 ps
+bound at sign-off.
 
 Each try of the tree stage before the global-route stage ran for its
 key alone: the procedures of the clock steps were first kept in

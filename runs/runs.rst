@@ -44,6 +44,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 036    frozen RTL, release 37fea4e    sign-off (7)      +5.25        0           +1.46      0         0      10,502
 037    port mends, clean checkout     global route (8)  -48.1        -0.14       +9.5       0         none   10,818
 038    run 037 tree, no advance       sign-off (9)      +5.16        0           -0.89      0         1      10,817
+039    one-word drain, clock steps    GRT (10)          +0.1         not read    -1.5       0         none   10,866
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -77,3 +78,7 @@ mean (``037_port_mends_register_advance.rst``).
 (9) SIGNOFF FAIL: one router marker, a mesh link hold miss at FF, port
 registers and one clock pin slew over their bounds, views and record of
 release 1.0 (``038_port_mends_no_advance.rst``).
+
+(10) The third try of the global-route stage, with detailed routing
+started; core_clk's port registers +56.4 ps off the mean at the end of
+the stage (``039_one_word_drain.rst``).

@@ -40,7 +40,10 @@ pin's slew. The global-route stage now steps clock inputs past delay
 buffers, gathers registers far from their leaf and adds hold margin on
 the mesh link's scan hops (`flow/clock_steps.tcl`,
 `flow/scan_hop_hold.tcl`). Run 039 (`runs/039_one_word_drain.rst`) lays
-out the RTL of the main branch with them and has not reached sign-off.
+out the RTL of the main branch with them. Its global-route stage ends
+with setup at +0.1 ps at SS (run 038: -29.9 ps) but core_clk's port
+registers still +56.4 ps off the mean, against sign-off's 45.45 ps, and
+the run has not reached sign-off.
 The misses stand in `signoff/pending`. The figures and views below are
 release 1.0's and hold for commit 37fea4e, not for the RTL of the main
 branch.
