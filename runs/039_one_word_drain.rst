@@ -71,7 +71,10 @@ better and the balance 21 ps, but 21 ps of the balance is lost between
 the balance and the end of the stage, where run 038 lost 4 ps. Which
 steps move the port registers there (the register advance moved none;
 repair, the 273 scan hop cells and the reroutes follow) was not found
-before this record was written. The Vt step's clock leaf swaps gained
+before this record was written. On placement estimates of the stage's
+database the latest port registers are the load port's
+``request_wdata`` registers on leaves 10 and 13 of core_clk_regs, below
+``clkbuf_3_6_0_core_clk_regs`` (+50.3 ps). The Vt step's clock leaf swaps gained
 about 10 ps in run 036, so this database is unlikely to meet the 45.45 ps
 bound at sign-off.
 
