@@ -283,3 +283,81 @@ proc gather_stragglers {reach tag} {
   puts "$tag: $moved registers moved"
   return $moved
 }
+
+# Worst port register off its clock's mean at the slow corner, with its
+# leaf net, for each clock: a probe between the stage's steps
+proc arrival_probe {tag} {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sum 0.0
+    dict for {pin corners} $pins {
+      set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set mean [expr {$sum / [dict size $pins]}]
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin corners} $pins {
+      if {[dict exists $::port_registers [sta::get_full_name [$pin instance]]]} {
+        set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_pin $pin
+        }
+      }
+    }
+    if {$worst_pin eq ""} {
+      puts [format "%s: %-8s slow mean %6.1f ps, no port register" $tag $clock [expr {$mean * 1e12}]]
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [$worst_pin instance]] findITerm CLK]
+    set leaf [expr {$clock_pin eq "NULL" ? "-" : [[$clock_pin getNet] getName]}]
+    puts [format "%s: %-8s slow mean %6.1f ps, port registers at most %+6.1f ps off, %s on %s" \
+      $tag $clock [expr {$mean * 1e12}] $worst [sta::get_full_name [$worst_pin instance]] $leaf]
+  }
+}
+
+# The tree's buffers and clock gates held in place, or set free again.
+# After the balance, the stage's legalizations moved them aside for new
+# repair and delay cells, and each incremental route then routed the nets
+# they touch afresh: in run 039's third global-route stage core_clk's port
+# registers went from +35.4 ps after the balance to +56.4 ps at the end
+# of the stage, and its latest register from 560.7 to 578.8 ps, with the
+# mean unchanged; in run 037 one clock buffer hung on an upper net of the
+# tree moved the port registers from +56.3 to +81.9 ps. A driver of a
+# clock net that is not a macro and is PLACED becomes FIRM (FIRM cells
+# stay where they are in detailed_placement); hold_clock_cells PLACED
+# sets those back. Returns the number of cells.
+proc hold_clock_cells {status} {
+  set block [ord::get_db_block]
+  if {$status eq "FIRM"} {
+    set ::held_clock_cells {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        $inst setPlacementStatus FIRM
+        lappend ::held_clock_cells [$inst getName]
+      }
+    }
+    puts "hold_clock_cells: [llength $::held_clock_cells] clock cells held in place"
+    return [llength $::held_clock_cells]
+  }
+  set count 0
+  foreach name $::held_clock_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  set ::held_clock_cells {}
+  puts "hold_clock_cells: $count clock cells set free"
+  return $count
+}

@@ -51,6 +51,16 @@ if {![info exists ::env(GRT_BALANCE)] || $::env(GRT_BALANCE) ne "0"} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   stage_report grt_balanced
+  # The tree's buffers and clock gates stay in place until the final
+  # balance (hold_clock_cells in clock_steps.tcl)
+  hold_clock_cells FIRM
+}
+
+# Port registers off the mean between the later steps (arrival_probe)
+proc grt_probe {tag} {
+  if {[info commands arrival_probe] ne "" && [info exists ::port_registers]} {
+    arrival_probe $tag
+  }
 }
 
 # Port budgets count from the register nearest its clock's mean arrival,
@@ -85,6 +95,7 @@ if {![info exists ::env(ADVANCE)] || $::env(ADVANCE) ne "0"} {
     stage_report grt_advanced
   }
 }
+grt_probe grt_probe_advance
 
 # Slew and capacitance with margin: run 020 had 70 pins over the 320 ps
 # slew limit at SS after extraction, most of them by 5 to 15%, and one
@@ -99,6 +110,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+grt_probe grt_probe_repair_design
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 set ::leftover_parasitics -global_routing
@@ -122,6 +134,7 @@ source flow/hold_leftovers.tcl
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 source flow/scan_hop_hold.tcl
+grt_probe grt_probe_hold
 
 # Slew and capacitance once more: setup repair removes buffers without
 # regard to the slew it leaves. In run 022 it removed place10960 from a
@@ -137,6 +150,27 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# The balance once more, on the route that detailed routing follows, and
+# hold repair for the registers whose clock it moved; then the tree's
+# cells are set free for the later stages
+if {[info exists ::held_clock_cells]} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  grt_probe grt_probe_repaired
+  balance_rounds grt_final
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set ::leftover_parasitics -global_routing
+  source flow/hold_leftovers.tcl
+  global_route -start_incremental
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final_balance.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  hold_clock_cells PLACED
+}
 
 source flow/port_net_names.tcl
 rename_port_nets
