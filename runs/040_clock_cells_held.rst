@@ -1,0 +1,65 @@
+===============================================================
+Run 040: the tree's cells held in place after the balance
+===============================================================
+
+Run 040 lays out the main branch's RTL (commit e661afa) with the flow of
+commit d62540b, by ``make layout NUM_CORES=12`` followed by ``make
+handoff NUM_CORES=12`` in a fresh clone on an empty build folder. Every
+stage ran from the start.
+
+Global-route stage
+==================
+
+In run 039 core_clk's port registers stood +35.4 ps off the mean after
+the stage's balance and +56.4 ps at its end, while the mean stayed put
+and the latest register of the clock moved from 560.7 to 578.8 ps. The
+stage legalizes three times after the balance (at the register advance
+and after each of the two slew repairs, the second of which also places
+the hold cells), and each legalization could move the tree's buffers
+aside, after which the incremental route routes their
+nets afresh. In run 037 a single buffer hung on an upper net of the tree
+had moved the port registers by 25.6 ps in the same way.
+
+The stage now sets every driver of a clock net FIRM after the balance,
+so that detailed placement leaves it where it is, reports the worst port
+register after each later step, and runs the balance and a hold pass
+once more before it sets the cells free (``hold_clock_cells``,
+``arrival_probe`` in ``flow/clock_steps.tcl``). The stage's report, at
+SS unless named::
+
+  grt_balanced: arrival core_clk slow  8560 registers, mean  467.7, min  429.9, max  560.7, port registers at most  +35.4 ps off the mean
+  hold_clock_cells: 866 clock cells held in place
+  grt_probe_advance: core_clk slow mean  467.7 ps, port registers at most  +35.4 ps off, u_load_port/request_wdata[0]$_DFFE_PP_ on clknet_leaf_8_core_clk_regs
+  grt_probe_repair_design: core_clk slow mean  467.7 ps, port registers at most  +35.4 ps off, ...
+  grt_probe_hold: core_clk slow mean  467.7 ps, port registers at most  +35.4 ps off, ...
+  grt_probe_repaired: core_clk slow mean  467.7 ps, port registers at most  +35.4 ps off, ...
+  grt_probe_repaired: mesh_clk slow mean  434.9 ps, port registers at most  -29.8 ps off, u_mesh_link/w_out[120]$_SDFF_PP0_ on clknet_leaf_15_mesh_clk
+  hold_leftovers: 24 delay cells
+  grt: arrival core_clk slow  8560 registers, mean  468.0, min  429.9, max  560.7, port registers at most  +35.1 ps off the mean
+  grt: arrival core_clk fast  8560 registers, mean  268.5, min  241.9, max  343.8, port registers at most  +36.9 ps off the mean
+  grt: arrival mesh_clk slow   579 registers, mean  448.3, min  435.7, max  458.4, port registers at most  -12.6 ps off the mean
+  grt: arrival mesh_clk fast   579 registers, mean  270.3, min  251.3, max  291.6, port registers at most  +21.4 ps off the mean
+
+With the cells held, no later step moved the port registers. The final
+balance moved 19 leaf buffers and put in 9 delay buffers, mostly on the
+mesh clock, and brought its port registers from -29.8 to -12.6 ps. The
+table below sets the end of the stage against run 039's third try,
+which ran the same synthesis, placement and tree.
+
+==============================================  ==============  ==============
+Figure, end of the global-route stage           Run 039         Run 040
+==============================================  ==============  ==============
+core_clk port registers off the mean, SS        +56.4 ps        +35.1 ps
+core_clk port registers off the mean, FF        +50.3 ps        +36.9 ps
+mesh_clk port registers off the mean, SS        not recorded    -12.6 ps
+Setup at SS, core_clk                           +0.1 ps         +0.2 ps
+Hold at FF, core_clk                            -1.5 ps         +8.6 ps
+Hold at FF, mesh_clk                            +10.4 ps        +0.8 ps
+Cells, standard-cell area                       79,325,         79,421,
+                                                10,865.9 um2    10,877.2 um2
+==============================================  ==============  ==============
+
+The worst hold path at FF on mesh_clk after the stage runs from the port
+``mesh_w_in[106]`` to ``u_mesh_link/w2e_first[106]`` (+0.8 ps), whose
+clock arrives 55 ps after the input's reference. The stage took 34 min
+33 s on 12 threads, with no global-route overflow.

@@ -39,10 +39,14 @@ at FF on a mesh link scan hop, core_clk's port registers and one clock
 pin's slew. The global-route stage now steps clock inputs past delay
 buffers, gathers registers far from their leaf and adds hold margin on
 the mesh link's scan hops (`flow/clock_steps.tcl`,
-`flow/scan_hop_hold.tcl`). Run 039 (`runs/039_one_word_drain.rst`) lays
-out the RTL of the main branch with them. Its global-route stage ends
-with setup at +0.1 ps at SS (run 038: -29.9 ps) but core_clk's port
-registers still +56.4 ps off the mean, against sign-off's 45.45 ps, and
+`flow/scan_hop_hold.tcl`). Run 039 (`runs/039_one_word_drain.rst`)
+lost 21 ps of the port-register balance after it, as the stage's later
+legalizations moved the tree's buffers. The stage now holds them in
+place and balances once more at its end. Run 040
+(`runs/040_clock_cells_held.rst`, the RTL and flow of the main branch
+from an empty build folder) ends that stage with core_clk's port
+registers +35.1 ps off the mean at SS (run 039: +56.4 ps) and setup at
++0.2 ps. Its detailed routing was running when this was written, and
 the run has not reached sign-off.
 The misses stand in `signoff/pending`. The figures and views below are
 release 1.0's and hold for commit 37fea4e, not for the RTL of the main
