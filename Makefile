@@ -94,20 +94,20 @@ route: grt
 	  $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(KEY) record route; }
 
-# Timing repair on the routed database (flow/eco_route.tcl) with ECO=1.
-# Its netlist edits (flow/eco_hold_cells.tcl) also run at the tree and
-# global-route stages; its detailed routing works on the whole block and
-# takes about as long as routing from scratch, and it has not yet run to
-# its end, so it is left out unless asked for. Without it the routed
-# database passes on unchanged. The repair reads and writes 5_route.odb,
+# Repair on the routed database (flow/eco_repair.tcl): ports with no
+# buffer and slew over the limit on extracted parasitics get new cells,
+# which alone are placed and routed. With nothing to mend it writes the
+# routed database back unchanged. ECO=0 on make's command line passes the
+# routed database on as it is. The repair reads and writes 5_route.odb,
 # so it starts from a fresh copy of the routed database and its result
-# is kept as 5_4_eco.odb.
-ECO ?= 0
+# is kept as 5_4_eco.odb. The broader repair of flow/eco_route.tcl (hold
+# and setup cells) has not run to its end and is not called.
+ECO ?= 1
 
 ifeq ($(ECO),1)
 ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
   cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
-  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco && \
   cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && \
   cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 else

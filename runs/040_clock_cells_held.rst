@@ -63,3 +63,26 @@ The worst hold path at FF on mesh_clk after the stage runs from the port
 ``mesh_w_in[106]`` to ``u_mesh_link/w2e_first[106]`` (+0.8 ps), whose
 clock arrives 55 ps after the input's reference. The stage took 34 min
 33 s on 12 threads, with no global-route overflow.
+
+Routing and the Vt step
+=======================
+
+Detailed routing ended with no violation after the fourth optimization
+iteration, in 1 h 1 min on 12 threads (peak 36.5 GB), with 852,338 um of
+wire and 1,006,736 vias. The routed and extracted database before the
+Vt step, and after it, read as follows in the flow's reports::
+
+  eco_vt_before: setup slow core_clk      -56.3 ps
+  eco_vt_before: hold  fast core_clk       -5.6 ps
+  eco_vt_before: arrival core_clk slow  8560 registers, mean  428.0, min  394.2, max  524.2, port registers at most  +43.1 ps off the mean
+  eco_vt_clock: 9 buffers swapped, 0 leaves over 35.0 ps left
+  eco_vt: 81 cells to SLVT, 15 to RVT, 7 to a faster flavour for slew, SLVT share 25.0%
+  eco_vt: setup slow core_clk        5.0 ps
+  eco_vt: hold  fast core_clk        0.3 ps
+  eco_vt: hold  fast mesh_clk        3.3 ps
+  eco_vt: arrival core_clk slow  8560 registers, mean  427.8, min  394.2, max  524.2, port registers at most  +31.7 ps off the mean
+  eco_vt: arrival mesh_clk fast   579 registers, mean  245.8, min  219.6, max  274.0, port registers at most  +28.2 ps off the mean
+
+Setup at SS went from +0.2 ps on the global-route estimates to -56.3 ps
+on extraction, and the Vt step brought it to +5.0 ps. The whole layout and hand-off took
+2 h 21 min, from 22:47 to 01:08 UTC.

@@ -60,7 +60,7 @@ STAGES = {
     ),
     "eco": (
         ["grt", "route"],
-        ["flow/eco_route.tcl"],
+        ["flow/eco_repair.tcl"],
         ["5_3_fillcell.odb", "5_1_grt.sdc"],
         ["5_4_eco.odb", "5_4_eco.sdc"],
     ),
@@ -302,7 +302,7 @@ def ingredients(stage, command, results, eco):
     lines = set()
     inputs = STAGES[stage][2]
 
-    # Without ECO=1 the repair stage only copies the routed database
+    # With ECO=0 the repair stage only copies the routed database
     if stage == "eco" and not eco:
         lines.add("setting ECO 0")
     else:
