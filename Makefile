@@ -96,8 +96,10 @@ route: grt
 
 # Repair on the routed database (flow/eco_repair.tcl): ports with no
 # buffer and slew over the limit on extracted parasitics get new cells,
-# which alone are placed and routed. With nothing to mend it writes the
-# routed database back unchanged. ECO=0 on make's command line passes the
+# which alone are placed. Every signal net is then routed again from the
+# guides in a session of its own (flow/eco_detail_route.tcl), about as
+# long as the route stage. With nothing to mend it writes the routed
+# database back unchanged. ECO=0 on make's command line passes the
 # routed database on as it is. The repair reads and writes 5_route.odb,
 # so it starts from a fresh copy of the routed database and its result
 # is kept as 5_4_eco.odb. The broader repair of flow/eco_route.tcl (hold
@@ -108,6 +110,7 @@ ifeq ($(ECO),1)
 ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
   cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
   $(ORFS_LATE) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
   cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && \
   cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 else

@@ -7,7 +7,7 @@
 # on extraction against the 320 ps limit; and setup repair at that stage
 # took out the input buffer of scan_in[15], which then drove a scan flop
 # directly. Both are mended here on extracted parasitics. Only new and
-# resized cells move, and only their nets are routed again.
+# resized cells move; detailed routing follows in eco_detail_route.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -17,6 +17,7 @@ read_extraction 5_4_eco_before
 stage_report eco_before
 
 # Cells before the repair
+file delete -force $::env(RESULTS_DIR)/5_4_eco_grt.odb
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
@@ -82,40 +83,30 @@ if {[dict size $touched] > 0} {
   }
   global_connect
 
-  # Wires of the nets on touched cells
-  set nets {}
-  dict for {name _} $touched {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
+  # Every signal wire goes, and the guides of the incremental route stay:
+  # a detailed route over the old wires re-assigned tracks to every net
+  # and stood at 1.4 million violations halfway through its first
+  # iteration (run 040's first try of this stage). It runs in a session
+  # of its own (eco_detail_route.tcl), as the route stage does.
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-  }
-  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  puts "eco_repair: [dict size $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  if {![design_is_routed]} {
-    error "eco_repair: design has unrouted nets"
-  }
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  source flow/port_net_names.tcl
-  rename_port_nets
-} else {
-  global_route -end_incremental
+  puts "eco_repair: wires of $destroyed nets taken out for detailed routing"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+  exit
 }
 
+global_route -end_incremental
 read_extraction 5_4_eco_after
 stage_report eco
 

@@ -86,3 +86,34 @@ Vt step, and after it, read as follows in the flow's reports::
 Setup at SS went from +0.2 ps on the global-route estimates to -56.3 ps
 on extraction, and the Vt step brought it to +5.0 ps. The whole layout and hand-off took
 2 h 21 min, from 22:47 to 01:08 UTC.
+
+First sign-off
+==============
+
+``signoff run signoff/quendar_spe.toml -j 12 --record`` on the final
+database, with the hand-off's new Liberty views in ``handoff/`` (the LEF
+came out equal to release 1.0's), took 16 min and ended in SIGNOFF FAIL
+on one group. Timing, clocks, routing, DRC, LVS, grid, drop, power,
+gate-level simulation, equivalence, mutants and coverage passed, with
+setup +5.01 ps at SS, hold +0.49 ps and the port registers within their
+bounds. Electrical failed on two counts::
+
+  slew/func/FF: 43 pins over; worst u_post_unit/_16042_/B 0.3346 ns (at most 0.32), u_post_unit/_16062_/B 0.3345 ns (at most 0.32)
+  slew/func/TT: 3 pins over; worst u_post_unit/_16042_/B 0.3208 ns (at most 0.32), ...
+  port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[15]
+
+The slew misses are the far loads of one net, ``u_post_unit/net10041``:
+a BUFx10 at (141, 57) drives the B inputs of 50 NAND2 gates spread to
+(106, 47), 51.8 to 77.9 fF in all. The global-route stage's slew repair
+did not see them on its estimates, and the Vt step's own report listed
+them at 313 to 335 ps but could only change flavours. ``scan_in[15]``
+has driven the first flop of chain 15 directly since placement. The
+other scan inputs pick up a hold or repair buffer in the later stages,
+and run 036 passed this check; which buffer chain 15 had there was not
+looked up.
+
+Both are mended by the routed-database repair stage, now on by default
+(``flow/eco_repair.tcl``): on extracted parasitics it gives a bare port
+a BUFx2 beside its pin and runs ``repair_design`` with a slew margin of
+5%, then places only the new and resized cells and routes only their
+nets again.

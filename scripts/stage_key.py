@@ -60,7 +60,7 @@ STAGES = {
     ),
     "eco": (
         ["grt", "route"],
-        ["flow/eco_repair.tcl"],
+        ["flow/eco_repair.tcl", "flow/eco_detail_route.tcl"],
         ["5_3_fillcell.odb", "5_1_grt.sdc"],
         ["5_4_eco.odb", "5_4_eco.sdc"],
     ),
