@@ -54,6 +54,48 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
+# Far loads over the slew limit get a buffer of their own at their
+# centre. repair_design judges new wiring on placement estimates, which
+# keep net10041 of run 040 inside the limit, so it leaves that net alone.
+source flow/eco_hold_cells.tcl
+set split_slew 288.0
+set split_nets {}
+foreach name [eco_slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    dict set split_nets [get_full_name $net] $net
+  }
+}
+set split 0
+dict for {net_name net} $split_nets {
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $split_slew} {
+      lappend loads $pin
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$x / [llength $loads] / $dbu}]
+  set y [expr {$y / [llength $loads] / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_slew_buffer_$split -net_name eco_slew_net_$split
+  puts [format "eco_repair: %s, %d loads over %.0f ps, eco_slew_buffer_%d at (%.1f, %.1f)" \
+    $net_name [llength $loads] $split_slew $split $x $y]
+  incr split
+}
+
 # Slew on the extraction
 repair_design -slew_margin 5 -verbose
 

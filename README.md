@@ -133,7 +133,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
-| `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS; with `ECO=1` also the timing repair by new cells on the routed database (`flow/eco_route.tcl`), whose detailed routing has not yet run to its end |
+| `make layout` | route, fill, the repair of bare ports and slew on the routed database (`flow/eco_repair.tcl`, left out with `ECO=0`), threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS |
 | `make signoff` | `make layout`, `make handoff`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make rc-compare` | global-route estimates against extraction, net by net and per layer, on a routed variant (run 030) |
 | `make check-mesh-link` | two flops per bit on each mesh link direction, the reset gate the only logic between them (`LINK_DB`) |
@@ -223,9 +223,12 @@ C1, C3 and C8 among them).
   the stage's repair left setup at -24.1 ps: the `u_regs` registers are
   port registers, which the step leaves alone, and `select_bank_s1`'s
   tree net two levels up lies out of its 60 um reach.
-* The routed-database repair by new cells (`flow/eco_route.tcl`, `make
-  layout ECO=1`) has not run to its end; runs 034 to 036 left it nothing
-  to do (no endpoint short of setup or hold at sign-off).
+* The broader routed-database repair by hold and setup cells
+  (`flow/eco_route.tcl`) has not run to its end and no make target calls
+  it. Up to commit 7bf116f it ran with `make layout ECO=1`; runs 034 to
+  036 left it nothing to do. The repair stage that `make layout` runs now
+  (`flow/eco_repair.tcl`) mends only bare ports and slew, and routes every
+  signal net again when it changes anything.
 * Hold at FF has 1.46 ps of margin (`g_lane[3].u_lane/operand_b_s2[0][8]`
   to `u_syn_array/bank_wdata_q[40]/SI`, a scan hop), and setup at SS
   5.25 ps (`u_sweep_seq/select_bank_s1` into a post bank); see
