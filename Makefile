@@ -95,8 +95,8 @@ route: grt
 	  $(KEY) record route; }
 
 # Repair on the routed database (flow/eco_repair.tcl): ports with no
-# buffer and slew over the limit on extracted parasitics get new cells,
-# which alone are placed. Every signal net is then routed again from the
+# buffer and far loads over the slew limit on extracted parasitics get
+# new cells, which alone are placed. Every signal net is then routed again from the
 # guides in a session of its own (flow/eco_detail_route.tcl), about as
 # long as the route stage. With nothing to mend it writes the routed
 # database back unchanged. ECO=0 on make's command line passes the

@@ -55,8 +55,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Far loads over the slew limit get a buffer of their own at their
-# centre. repair_design judges new wiring on placement estimates, which
-# keep net10041 of run 040 inside the limit, so it leaves that net alone.
+# centre, which repair_design, judging new wiring on placement estimates,
+# does not do for net10041 of run 040.
 source flow/eco_hold_cells.tcl
 set split_slew 288.0
 set split_nets {}
@@ -96,8 +96,10 @@ dict for {net_name net} $split_nets {
   incr split
 }
 
-# Slew on the extraction
-repair_design -slew_margin 5 -verbose
+# No repair_design here: on run 040's extraction it put wire16178 on a
+# mesh link net and resized u_syn_array/_2486_, both judged on placement
+# estimates, and after routing they read 712 and 372 ps of slew and
+# mesh_clk setup -170.7 ps.
 
 # Cells put in or resized
 set touched {}
