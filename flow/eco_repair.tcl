@@ -4,10 +4,10 @@
 # Run 040's routed database broke two electrical rules that the estimates
 # of the global-route stage did not show: a BUFx10 in the post unit drives
 # 50 NAND2 inputs over 45 um, and its far loads read 313 to 335 ps of slew
-# on extraction against the 320 ps limit; and setup repair at that stage
-# took out the input buffer of scan_in[15], which then drove a scan flop
-# directly. Both are mended here on extracted parasitics. Only new and
-# resized cells move; detailed routing follows in eco_detail_route.tcl.
+# on extraction against the 320 ps limit; and scan_in[15] drove the
+# first flop of its chain with no buffer from placement on. Both are
+# mended here on extracted parasitics. Only new cells move; detailed
+# routing follows in eco_detail_route.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
