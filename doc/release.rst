@@ -43,36 +43,59 @@ Tools                       OpenROAD 26Q2 and ORFS in ``/opt/orfs/flow``, the in
 =========
 
 The targets of the specification are set against run 036's figures
-below (sign-off's report unless named). Each equals run 035's.
+below (sign-off's report unless the row names a make target). Each
+equals run 035's. This table is the project's one statement of the
+figures that release 1.0 signed off.
 
-==========================================  ==========================  ===============================  ======
-Target                                      Limit                       Run 036                          State
-==========================================  ==========================  ===============================  ======
-Setup at SS, 5% OCV, 3% uncertainty         no violation                +5.25 ps (SS, estimate),         met
-                                                                        +154.3 ps (TT), +224.9 ps (FF)
-Hold at SS, TT and FF, 8 ps uncertainty     no violation                +14.8 ps (SS), +11.6 ps (TT),    met
-                                                                        +1.46 ps (FF, between flops),
-                                                                        both modes; estimate at FF on
-                                                                        paths at the macros
-Port registers near the mean arrival        5% of the period            36.1 ps (core_clk, SS)           met
-Clock pin slew at TT                        60 ps                       48.0 ps                          met
-Slew and capacitance                        Liberty and SDC limits      no pin over a limit              met
-Sweep of a full table, rated post spikes    at most 2,080 cycles        2,065 cycles                     met
-Testbench on both netlists                  every run                   24 of 24                         met
-Equivalence, final netlist                  proved                      proved                           met
-SLVT share of cells                         at most 32%                 25.5%                            met
-Utilization and aspect ratio                52%, 1.6:1                  52.0% at floorplan, 1.600:1      met
-Routing                                     M1 to M7, no violation      0 violations                     met
-DRC and LVS                                 no class beyond a stock     pass, DRC on 105 of the die's    met
-                                            block's                     522 windows
-Grid layers                                 M8 and M9, signals on M1    M8 and M9 straps, via stacks to  met
-                                            to M7                       the macro rails
-Static IR drop at 1.25 times full load      at most 3% per rail         VDD 1.78%, VSS 1.62% (stated     met
-                                                                        SRAM figures); sign-off's
-                                                                        scaled: 1.53%, 1.81%
-Idle and partial-load power                 at most 15% and 35%         11.4% and 20.8%                  met
-Scan                                        16 chains, full scan        16 chains, 8,645 flops flushed   met
-==========================================  ==========================  ===============================  ======
+========================================  ========================  ==================================================  =====
+Target                                    Limit                     Run 036                                             State
+========================================  ========================  ==================================================  =====
+Setup at SS, 5% OCV, 3% uncertainty       no violation              +5.25 ps at SS (estimate, path ends at wd_in[141]   met
+                                                                    of post bank 1), +154.3 ps at TT, +224.9 ps at FF;
+                                                                    +714.6 ps at SS in shift
+Hold at SS, TT and FF, 8 ps uncertainty   no violation              +14.8 ps (SS), +11.6 ps (TT), +1.46 ps (FF,         met
+                                                                    between two flops), both modes; estimate at FF on
+                                                                    paths at the macros
+Port registers near the mean arrival      5% of the period (45.45   36.1 ps (core_clk, SS); the flow reads -21.0 ps on  met
+                                          ps core, 50 ps mesh)      mesh_clk
+Clock pin slew at TT                      60 ps                     48.0 ps                                             met
+Slew and capacitance                      Liberty and SDC limits    no pin over a limit at any corner in either mode;   met
+                                                                    worst 302.3 ps against 320 and 22.94 fF against
+                                                                    23.04, both at FF
+Sweep of a full table, rated post spikes  at most 2,080 cycles      2,065 cycles (bench_sweep_cycles)                   met
+Testbench on both netlists                every run                 24 of 24 (12 runs on the synthesized and on the     met
+                                                                    final netlist), BIST and the two BIST fault runs
+                                                                    included
+Equivalence, final netlist                proved                    proved against synthesis and RTL (scan_en = 0)      met
+Synthesized cells                         about 50,000 (sign-off    73,538 by sign-off's count, 67,854 with buffers     met
+                                          limit 150,000)            and ties aside; 76,548 placed
+SLVT share of cells                       at most 32%               25.5% (the Vt step's count)                         met
+Utilization and aspect ratio              52%, 1.6:1                52.0% at floorplan, 53.3% final; die 283.824 x      met
+                                                                    177.390 um (1.600:1); every pin on its edge (make
+                                                                    check-final)
+Routing                                   M1 to M7, no violation    0 violations, 838,387 um of wire, 976,161 vias;     met
+                                                                    routing 6 of 6 and LVS 7 of 7 checks
+DRC                                       no class beyond a stock   0 violations of 258 rules on 105 of the die's 522   met
+                                          block's                   windows; 69,438 markers in 20 rules that stock
+                                                                    blocks break too
+Grid layers                               M8 and M9, signals on M1  M8 and M9 straps, via stacks to the macro rails,    met
+                                          to M7                     M5 to M7 pads only at the stacks; grid 7 of 7
+Static IR drop                            at most 3% per rail at    sign-off's workload at the bump points: VSS 10.1    met
+                                          1.25 times full load      mV (1.45%), VDD 8.58 mV (1.23%); 1.25 times full
+                                                                    load with the stated SRAM figures: VDD 1.78%, VSS
+                                                                    1.62% (make ir-loads); sign-off's scaled: 1.53%,
+                                                                    1.81%
+Idle and partial-load power               at most 15% and 35%       11.4% and 20.8% (standard cells 4.35, 7.93 and      met
+                                                                    38.07 mW, make power-loads)
+Total power at full load                  estimate                  82.1 mW with the stated SRAM figures (44 mW);       noted
+                                                                    sign-off reads 110.0 mW with each macro's Liberty
+                                                                    power (macros 75.7 mW)
+Scan                                      16 chains, full scan      8,645 scan flops in 16 chains, all flushed on the   met
+                                                                    final netlist in 1,294 cycles (make scan-shift)
+Mutants                                   26 of 30, 14 of 20        29 of 30 and 17 of 20                               met
+Coverage                                  90% of lines and          100% of lines and of branches, nothing excluded     met
+                                          branches
+========================================  ========================  ==================================================  =====
 
 The power, drop and scan figures are those of ``make signoff``'s own
 scripts on the same database (``make -k signoff-scripts``).

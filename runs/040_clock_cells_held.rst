@@ -117,3 +117,55 @@ Both are mended by the routed-database repair stage, now on by default
 a BUFx2 beside its pin and runs ``repair_design`` with a slew margin of
 5%, then places only the new and resized cells and routes only their
 nets again.
+
+The repair stage ran three times:
+
+=======  =============================================  ==========================================
+Try      Steps                                          Outcome
+=======  =============================================  ==========================================
+1        port buffer and ``repair_design`` on the       stopped: a detailed route over the old
+         extraction, only the new cells' nets rerouted  wires re-assigned tracks to every net, 1.4
+                                                        million violations halfway through its
+                                                        first iteration, 41 GB
+2        port buffer, a buffer for the far loads of     routed clean in 56 min, but setup before
+         three nets, ``repair_design``; every signal    the Vt step -84.6 ps (core_clk) and
+         net routed again from the guides               -170.7 ps (mesh_clk) at SS, -12.8 ps
+                                                        (core_clk) after it, and 712 ps of slew
+                                                        on a mesh link flop's D pin
+3        port buffer and far-load buffers only          running when this record was written
+=======  =============================================  ==========================================
+
+The second try's report after routing::
+
+  eco_repair: scan_in[15] meets logic, eco_port_buffer_0 put in
+  eco_repair: net2825, 1 loads over 288 ps, eco_slew_buffer_0 at (74.1, 86.4)
+  eco_repair: u_post_unit/net10041, 28 loads over 288 ps, eco_slew_buffer_1 at (111.1, 51.3)
+  eco_repair: u_post_unit/net10407, 46 loads over 288 ps, eco_slew_buffer_2 at (173.9, 39.6)
+  eco: setup slow mesh_clk     -170.7 ps
+  u_mesh_link/w_out[88]$_SDFF_PP0_/D    320.00  711.94 -391.94 (VIOLATED)
+  wire16178/Y                           320.00  705.31 -385.31 (VIOLATED)
+  u_syn_array/_2490_/A                  320.00  377.98  -57.98 (VIOLATED)
+  eco_vt: setup slow core_clk      -12.8 ps
+
+``repair_design`` had put ``wire16178`` on a mesh link net and resized
+``u_syn_array/_2486_``, both on placement estimates of the new wiring,
+so the third try leaves it out. Its core_clk setup of -84.6 ps before
+the Vt step against -56.3 ps on the first routing shows that routing
+again moves setup by tens of ps as well, which the third try will show
+apart from ``repair_design``. The chain that runs the third try goes on
+to ``make handoff``, a ``--record`` sign-off and a ``--release``
+sign-off in the clone.
+
+Not done
+========
+
+No sign-off of the repaired database was reached when this record was
+written. On the first final database, before the repair stage existed,
+``make handoff-ports``, ``check-final``, ``check-floorplan``,
+``scan-shift``, ``reset-xcheck``, ``vt-share``, ``check-mesh-link``,
+``power-loads`` and ``ir-loads`` ran and exited 0. ``ir-margin`` could
+not run, since it reads a whole sign-off run in ``build/signoff/full``,
+and the bad-input cases were stopped. The repair replaces that database,
+so none of these results is used. The README, the
+release notes and the integration notes still carry release 1.0's
+figures.

@@ -45,7 +45,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 037    port mends, clean checkout     global route (8)  -48.1        -0.14       +9.5       0         none   10,818
 038    run 037 tree, no advance       sign-off (9)      +5.16        0           -0.89      0         1      10,817
 039    one-word drain, clock steps    GRT (10)          +0.1         not read    -1.5       0         none   10,866
-040    clock cells held, clean clone  GRT (11)          +0.2         0           +0.8       0         none   10,877
+040    clock cells held, clean clone  sign-off (11)     +5.01        0           +0.49      0         0      10,877
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -84,6 +84,8 @@ release 1.0 (``038_port_mends_no_advance.rst``).
 started; core_clk's port registers +56.4 ps off the mean at the end of
 the stage (``039_one_word_drain.rst``).
 
-(11) The global-route stage with the tree's cells held in place after
-the balance; core_clk's port registers +35.1 ps off the mean at its end,
-detailed routing running (``040_clock_cells_held.rst``).
+(11) The tree's cells held in place after the global-route stage's
+balance (port registers +35.1 ps off the mean at its end). SIGNOFF FAIL
+on the first final database on electrical alone, 43 pins over the slew
+limit at FF and one port with no buffer; the routed-database
+repair that mends them was still running (``040_clock_cells_held.rst``).

@@ -44,13 +44,21 @@ lost 21 ps of the port-register balance after it, as the stage's later
 legalizations moved the tree's buffers. The stage now holds them in
 place and balances once more at its end. Run 040
 (`runs/040_clock_cells_held.rst`, the RTL and flow of the main branch
-from an empty build folder) ends that stage with core_clk's port
-registers +35.1 ps off the mean at SS (run 039: +56.4 ps) and setup at
-+0.2 ps. Its detailed routing was running when this was written, and
-the run has not reached sign-off.
-The misses stand in `signoff/pending`. The figures and views below are
-release 1.0's and hold for commit 37fea4e, not for the RTL of the main
-branch.
+from an empty build folder) ended that stage with core_clk's port
+registers +35.1 ps off the mean at SS (run 039: +56.4 ps). Its first
+final database failed sign-off on one group alone, electrical: 43 pins
+over the 320 ps slew limit at FF on the far loads of post-unit nets, and
+`scan_in[15]` driving a scan flop with no buffer. Timing, clocks, DRC,
+LVS, drop, power, gate-level simulation, equivalence, mutants and
+coverage passed there, with setup +5.01 ps at SS, hold +0.49 ps at FF
+and the port registers 31.7 ps off the mean. The layout stages now end
+with a repair on the routed database (`flow/eco_repair.tcl`), which
+buffers bare ports and far loads over the limit and routes every signal
+net again. Its second try left setup at -12.8 ps at SS after the Vt
+step, and its third try was running when this was written. The misses
+stand in `signoff/pending`. The views under `handoff/` and the figures
+of the release notes are release 1.0's and hold for commit 37fea4e, not
+for the RTL of the main branch.
 
 Release 1.0 is commit 37fea4e (`doc/release.rst`). Run 036,
 `make signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release` from a clean
@@ -61,8 +69,7 @@ electrical, power, drop, goals, the rebuilt views, the lock and the
 record, whose 17 figures equal `runs/signoff.csv`), nothing held open.
 The project's scripts in the same run (`make -k signoff-scripts`:
 reset-xcheck, check-final, scan-shift, power-loads, ir-margin, vt-share,
-check-mesh-link) all pass. Every figure below is run 036's unless its
-row names another run. Runs 034 and 035 (`make signoff` from a clean
+check-mesh-link) all pass. Runs 034 and 035 (`make signoff` from a clean
 checkout of 283f65f, which wrote `runs/signoff.csv`) gave the same
 figures, and `signoff run --release` on run 035's database passed too
 (`runs/035_release_bars.rst`).
@@ -84,36 +91,11 @@ registers take a faster flavour, with no wire changed, for 36.1 ps.
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
 
-The table below sets each target of the specification against its measured
-figure. The signed-off figures of the release are those of the Quendar-SPE
-release notes, section 2. The fakeram macros are timed at every corner with
-their only Liberty view, the typical one (0.70 V, 25 C), under a 10% derate
-on their cell delays, so their setup and hold times at SS and FF are the
-typical ones and every figure of a path that ends or starts at a macro is an
-estimate.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 3% uncertainty | no violation | +5.25 ps at SS, an estimate, since the path ends at `wd_in[141]` of post bank 1 (`u_post_unit/g_bank[1].u_post_bank/u_macro`); +154.3 ps at TT, +224.9 ps at FF in the functional mode; +714.6 ps at SS in shift (passes; run 027: +5.4 ps) | 036 |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +14.8 ps at SS, +11.6 ps at TT, +1.46 ps at FF between two flops, in both modes; hold at FF on the paths from the macros' `rd_out` and on the BIST broadcasts into the macros is an estimate (passes; run 027: -7.65 ps at FF) | 036 |
-| Port registers near their clock's mean arrival | sign-off's ASAP7 bound, 5% of the period (45.45 ps core, 50 ps mesh) | 36.1 ps worst (core_clk at SS); the flow reads -21.0 ps on mesh_clk (passes; run 033: 48.5 ps) | 036 |
-| Clock pin slew | 60 ps at TT | 48.0 ps (passes) | 036 |
-| Slew and capacitance | Liberty and SDC limits | no pin over a limit at any corner in either mode; worst slew 302.3 ps against 320 at FF, worst capacitance 22.94 fF against 23.04 at FF (passes) | 036 |
-| Sweep of a full table with rated post spikes | at most 2,080 cycles | 2,065 cycles (`bench_sweep_cycles`) | 036 (bench) |
-| Testbench on the synthesized and final netlists | all 12 runs, 4 starts each | 24 of 24, BIST of all twelve macros and the two BIST fault runs included | 036 (gatesim) |
-| Equivalence, final netlist to synthesis and to RTL | proved | proved (scan_en = 0) | 036 |
-| Synthesized cells | about 50,000 (sign-off limit 150,000) | 73,538 by sign-off's count, 67,854 with buffers and ties aside; 76,548 placed | 036 |
-| SLVT share of cells | at most 32% | 25.5% (the Vt step's count) | 036 |
-| Utilization, aspect ratio, pin sides | 52% at floorplan, 1.6:1, pins by interface | 52.0% at floorplan, 53.3% final; die 283.824 x 177.390 um (1.600:1); every pin on its edge (`make check-final`, 0 failures) | 036 |
-| Routing | M1 to M7, no violation | zero router violations, 838,387 um of wire, 976,161 vias; routing (6 of 6) and LVS (7 of 7) checks pass | 036 |
-| DRC | no class beyond a stock block's | 0 violations of 258 rules on 105 of the die's 522 windows (sign-off's sample); 69,438 markers in 20 rules that stock blocks break too | 036 |
-| Grid | M8 and M9, signals on M1 to M7 | M8 and M9 straps; macro rails joined by via stacks, M5 to M7 pads only at the stacks; grid check 7 of 7 | 036 |
-| Static IR drop | at most 3% per rail at 1.25 times full load (2.4% at full load) | at sign-off's workload, fed at the bump points: VSS 10.1 mV (1.45%), VDD 8.58 mV (1.23%); at 1.25 times full load with the stated SRAM figures VDD 1.78%, VSS 1.62% (`make ir-loads`) | 036 |
-| Idle and partial-load power | at most 15% and 35% of full load | 11.4% and 20.8% (standard cells 4.35, 7.93 and 38.07 mW, extracted parasitics) | 036 (`make power-loads`) |
-| Total power at full load | estimate | 82.1 mW with the stated SRAM figures (44 mW); sign-off reads 110.0 mW, adding each macro's Liberty power to them (macros 75.7 mW) | 036 |
-| Scan | 16 chains, full scan | 8,645 scan flops in 16 chains; all 16 flushed on the final netlist in 1,294 cycles (`make scan-shift`) | 036 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 | 036 |
-| Coverage | 90% of lines and branches | 100% of lines and of branches, nothing excluded | 036 |
+The targets of the specification, each with its limit and the figure
+that release 1.0 signed off, are set out in the Quendar-SPE release
+notes, section 2 (`doc/release.rst`). The fakeram macros are timed at
+every corner with their only Liberty view, the typical one, so every
+figure of a path that ends or starts at a macro is an estimate.
 
 ## Use
 
