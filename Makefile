@@ -94,17 +94,18 @@ route: grt
 	  $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(KEY) record route; }
 
-# Repair on the routed database (flow/eco_repair.tcl): ports with no
-# buffer and far loads over the slew limit on extracted parasitics get
-# new cells, which alone are placed. Every signal net is then routed again from the
-# guides in a session of its own (flow/eco_detail_route.tcl), about as
-# long as the route stage. With nothing to mend it writes the routed
-# database back unchanged. ECO=0 on make's command line passes the
-# routed database on as it is. The repair reads and writes 5_route.odb,
+# Repair on the routed database (flow/eco_repair.tcl) with ECO=1: ports
+# with no buffer and far loads over the slew limit on extracted
+# parasitics get new cells, which alone are placed. Every signal net is
+# then routed again from the guides in a session of its own
+# (flow/eco_detail_route.tcl), about as long as the route stage. In run
+# 040 that reroute cost 28 to 38 ps of setup at SS, more than the Vt step
+# recovers, so the repair is left out unless asked for and the routed
+# database passes on unchanged. The repair reads and writes 5_route.odb,
 # so it starts from a fresh copy of the routed database and its result
 # is kept as 5_4_eco.odb. The broader repair of flow/eco_route.tcl (hold
 # and setup cells) has not run to its end and is not called.
-ECO ?= 1
+ECO ?= 0
 
 ifeq ($(ECO),1)
 ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \

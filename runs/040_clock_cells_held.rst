@@ -132,7 +132,10 @@ Try      Steps                                          Outcome
          net routed again from the guides               -170.7 ps (mesh_clk) at SS, -12.8 ps
                                                         (core_clk) after it, and 712 ps of slew
                                                         on a mesh link flop's D pin
-3        port buffer and far-load buffers only          running when this record was written
+3        port buffer and far-load buffers only          routed clean, but setup before the Vt
+                                                        step -94.5 ps at SS (core_clk), -21.5 ps
+                                                        after it, and 43 pins of a post bank's
+                                                        net over the slew limit on extraction
 =======  =============================================  ==========================================
 
 The second try's report after routing::
@@ -149,12 +152,29 @@ The second try's report after routing::
 
 ``repair_design`` had put ``wire16178`` on a mesh link net and resized
 ``u_syn_array/_2486_``, both on placement estimates of the new wiring,
-so the third try leaves it out. Its core_clk setup of -84.6 ps before
-the Vt step against -56.3 ps on the first routing shows that routing
-again moves setup by tens of ps as well, which the third try will show
-apart from ``repair_design``. The chain that runs the third try goes on
-to ``make handoff``, a ``--record`` sign-off and a ``--release``
-sign-off in the clone.
+so the third try leaves it out. The third try's report after routing
+and after the Vt step::
+
+  eco: setup slow core_clk      -94.5 ps
+  eco: hold  fast core_clk       -5.9 ps
+  eco: arrival core_clk slow  8560 registers, mean  428.7, min  393.2, max  525.8, port registers at most  +43.6 ps off the mean
+  u_post_unit/g_bank[1].u_post_bank/_426_/A1  320.00  332.21  -12.21 (VIOLATED)
+  eco_vt: 134 cells to SLVT, 19 to RVT, 5 to a faster flavour for slew, SLVT share 25.1%
+  eco_vt: setup slow core_clk      -21.5 ps
+  eco_vt: hold  fast core_clk        0.4 ps
+  eco_vt: arrival core_clk slow  8560 registers, mean  428.4, min  393.2, max  525.8, port registers at most  +38.5 ps off the mean
+
+Routing every net again from the guides cost 28 to 38 ps of setup before
+the Vt step against the first routing (-56.3 ps), more than the Vt step
+can recover, and put other far loads over the slew limit. A repair of a
+few cells must keep the first routing's wires, or the misses must be
+mended before detailed routing: the global-route stage's slew repair
+with more margin on long nets of high fanout, and a buffer on every
+scan input at placement. Either changes a stage that the whole layout
+follows. The repair is therefore off by default again (``make layout
+ECO=1`` runs it), and ``make layout`` gives the first final database. The third try's chain (final stage, ``make handoff``, then
+``signoff run --release`` and ``--record`` in the clone) was left
+running.
 
 Not done
 ========

@@ -51,11 +51,12 @@ over the 320 ps slew limit at FF on the far loads of post-unit nets, and
 `scan_in[15]` driving a scan flop with no buffer. Timing, clocks, DRC,
 LVS, drop, power, gate-level simulation, equivalence, mutants and
 coverage passed there, with setup +5.01 ps at SS, hold +0.49 ps at FF
-and the port registers 31.7 ps off the mean. The layout stages now end
-with a repair on the routed database (`flow/eco_repair.tcl`), which
-buffers bare ports and far loads over the limit and routes every signal
-net again. Its second try left setup at -12.8 ps at SS after the Vt
-step, and its third try was running when this was written. The misses
+and the port registers 31.7 ps off the mean. A repair on the routed database
+(`flow/eco_repair.tcl`, `make layout ECO=1`) buffers bare ports and far
+loads over the limit, but routes every signal net again, and that cost
+28 to 38 ps of setup: its last try ended at -21.5 ps at SS after the Vt
+step, with other far loads over the slew limit. It is therefore off by
+default, and the misses are to be mended before detailed routing. The misses
 stand in `signoff/pending`. The views under `handoff/` and the figures
 of the release notes are release 1.0's and hold for commit 37fea4e, not
 for the RTL of the main branch.
@@ -115,7 +116,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
-| `make layout` | route, fill, the repair of bare ports and slew on the routed database (`flow/eco_repair.tcl`, left out with `ECO=0`), threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS |
+| `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS; with `ECO=1` also the repair of bare ports and far-load slew on the routed database (`flow/eco_repair.tcl`), which routes every signal net again and cost run 040 28 to 38 ps of setup |
 | `make signoff` | `make layout`, `make handoff`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make rc-compare` | global-route estimates against extraction, net by net and per layer, on a routed variant (run 030) |
 | `make check-mesh-link` | two flops per bit on each mesh link direction, the reset gate the only logic between them (`LINK_DB`) |
@@ -208,9 +209,9 @@ C1, C3 and C8 among them).
 * The broader routed-database repair by hold and setup cells
   (`flow/eco_route.tcl`) has not run to its end and no make target calls
   it. Up to commit 7bf116f it ran with `make layout ECO=1`; runs 034 to
-  036 left it nothing to do. The repair stage that `make layout` runs now
-  (`flow/eco_repair.tcl`) mends only bare ports and slew, and routes every
-  signal net again when it changes anything.
+  036 left it nothing to do. `make layout ECO=1` now runs
+  `flow/eco_repair.tcl`, which mends only bare ports and far-load slew
+  and routes every signal net again when it changes anything.
 * Hold at FF has 1.46 ps of margin (`g_lane[3].u_lane/operand_b_s2[0][8]`
   to `u_syn_array/bank_wdata_q[40]/SI`, a scan hop), and setup at SS
   5.25 ps (`u_sweep_seq/select_bank_s1` into a post bank); see
