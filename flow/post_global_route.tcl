@@ -151,6 +151,22 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 
+# Far loads of long nets of high fanout (far_loads.tcl), and a buffer for
+# any port still bare (port_buffers.tcl)
+source flow/far_loads.tcl
+source flow/port_buffers.tcl
+estimate_parasitics -placement
+set far_worst [far_load_collect]
+global_route -start_incremental
+far_load_split grt_far_buffer $far_worst
+port_buffers grt_port_buffer
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_far_loads.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+far_load_report grt_far_loads 12
+
 # The balance once more, on the route that detailed routing follows, and
 # hold repair for the registers whose clock it moved; then the tree's
 # cells are set free for the later stages
