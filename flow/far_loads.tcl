@@ -16,6 +16,7 @@
 set ::far_split_fanout 16
 set ::far_split_slew   224.0
 set ::far_split_far    200.0
+set ::far_split_buffer BUFx4_ASAP7_75t_L
 
 # Worst slew (ps) of each input pin of the nets of high fanout, as the
 # current estimates give it; merged into the dict `worst`
@@ -101,7 +102,7 @@ proc far_load_split {tag worst} {
     }
     set x [expr {double($x) / [llength $pins] / $dbu}]
     set y [expr {double($y) / [llength $pins] / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $::far_split_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name ${tag}_$count -net_name ${tag}_net_$count
     puts [format "far_loads: %s, worst %.1f ps, %d loads over %.0f ps, %s_%d at (%.1f, %.1f)" \
       $net_name [dict get $peak $net_name] [llength $pins] $::far_split_far $tag $count $x $y]

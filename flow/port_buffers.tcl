@@ -15,13 +15,15 @@
 # databases again.
 # Returns the number of buffers.
 
+set ::port_buffer_cell BUFx2_ASAP7_75t_L
+
 proc port_buffers {tag} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
   if {$master eq "NULL"} {
-    error "port_buffers: no BUFx2_ASAP7_75t_L in the libraries"
+    error "port_buffers: no $::port_buffer_cell in the libraries"
   }
   set clock_ports {}
   foreach clock [all_clocks] {
