@@ -110,6 +110,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
+
+# Far loads of long nets of high fanout (far_loads.tcl), ahead of setup
+# repair so that it works on the split nets
+source flow/far_loads.tcl
+far_load_round grt_far
 grt_probe grt_probe_repair_design
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
@@ -151,15 +156,19 @@ global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 
-# Far loads of long nets of high fanout (far_loads.tcl), and a buffer for
-# any port still bare (port_buffers.tcl)
-source flow/far_loads.tcl
+# Far loads once more, after setup repair, with a slew repair for the
+# new nets, and a buffer for any port still bare (port_buffers.tcl)
 source flow/port_buffers.tcl
-estimate_parasitics -placement
-set far_worst [far_load_collect]
+far_load_round grt_far_late
 global_route -start_incremental
-far_load_split grt_far_buffer $far_worst
 port_buffers grt_port_buffer
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_buffers.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin $::grt_cap_margin -verbose
+global_route -start_incremental
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_far_loads.rpt
