@@ -31,7 +31,12 @@
 
 source flow/clock_balance.tcl
 set ::port_registers [port_registers]
-set ::eco_vt_port_target 35.0
+# Input budgets count from the mean, so a late port register also loses
+# hold on its input paths: in run 041 nc_pre_axon[3] missed hold at FF by
+# 1.3 ps into u_pre_unit/staging_axon[3], +34.5 ps off the mean on the
+# unswapped clknet_leaf_3_core_clk_regs, with both cells of the path
+# already RVT. The target was 35 ps up to that run.
+set ::eco_vt_port_target 30.0
 
 # Worst offset (ps, by magnitude, with its sign) of a leaf's port
 # registers over both corners, from {corner {min max}}
