@@ -390,9 +390,12 @@ sta::find_timing -full_update
 stage_report eco_vt
 
 # The last stage that writes the routed database: a port's name left on an
-# internal net by an earlier stage is taken off here too
+# internal net by an earlier stage is taken off here too, and put on the
+# port's own net
 source flow/port_net_names.tcl
 rename_port_nets
+source flow/port_net_owners.tcl
+name_port_nets
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
