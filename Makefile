@@ -94,33 +94,19 @@ route: grt
 	  $(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(KEY) record route; }
 
-# Repair on the routed database (flow/eco_repair.tcl) with ECO=1: ports
-# with no buffer and far loads over the slew limit on extracted
-# parasitics get new cells, which alone are placed. Every signal net is
-# then routed again from the guides in a session of its own
-# (flow/eco_detail_route.tcl), about as long as the route stage. In run
-# 040 that reroute cost 28 to 38 ps of setup at SS, more than the Vt step
-# recovers, so the repair is left out unless asked for and the routed
-# database passes on unchanged. The repair reads and writes 5_route.odb,
-# so it starts from a fresh copy of the routed database and its result
-# is kept as 5_4_eco.odb. The broader repair of flow/eco_route.tcl (hold
-# and setup cells) has not run to its end and is not called.
-ECO ?= 0
-
-ifeq ($(ECO),1)
-ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
-  cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
-  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-  $(ORFS_LATE) run RUN_SCRIPT=flow/eco_detail_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
-  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb && \
-  cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
-else
+# The routed database passes on to the Vt step unchanged. The key and
+# the copy stay as a stage of their own, so that the keys of the later
+# stages are those of the builds before. Two repairs of the routed
+# database stay in the tree and no target calls them: flow/eco_repair.tcl
+# with flow/eco_detail_route.tcl (bare ports and far-load slew; it routes
+# every signal net again, which cost run 040 28 to 38 ps of setup), which
+# ran as `make layout ECO=1` at commit 94f657b, and flow/eco_route.tcl
+# (hold and setup cells), which ran so up to commit 7bf116f.
 ECO_STEPS = cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb && \
   cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_4_eco.sdc
-endif
 
 eco: route
-	@$(KEY) check eco --eco $(ECO) -- $(ORFS_LATE) || { test $$? = 3 && \
+	@$(KEY) check eco --eco 0 -- $(ORFS_LATE) || { test $$? = 3 && \
 	  $(ECO_STEPS) && \
 	  $(KEY) record eco; }
 
@@ -151,7 +137,7 @@ gds: final
 # stage with a file missing, so it is run only on a folder known to match.
 stage-keys:
 	$(KEY) adopt synth floorplan place cts -- $(ORFS)
-	$(KEY) adopt grt route eco vt final gds --eco $(ECO) -- $(ORFS_LATE)
+	$(KEY) adopt grt route eco vt final gds --eco 0 -- $(ORFS_LATE)
 
 # Bad inputs: a database changed under its old date, an unreadable key
 STAGE_KEY_CASES ?= build/stage_key_cases
