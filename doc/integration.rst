@@ -11,15 +11,12 @@ time, power and test the block. What the block does at its ports is
 specified in the Quendar-SPE interface specification, and its design in
 the Quendar-SPE design specification.
 
-The figures come from the final database of run 034 (run 033's routed
-database, ``make signoff`` from a clean checkout, carried through the Vt
-step of commit 1b579af). Run 035, a whole run from a clean checkout,
-gave the same figures, rebuilt the same views byte for byte and was
-signed off (section 8), and so did run 036, the whole run from a clean
-checkout of release commit 37fea4e that signed off release 1.0. The database carries
-the mesh link flops in columns beside their edges (section 5) and the
-grid over the macros by via stacks (section 6). Its views are the ones
-committed under ``handoff/``.
+The figures come from the final database of run 041, which lays out the
+main branch's RTL (commit e661afa), with the five port mends that
+release 1.0 lacks, by the flow of commit e69fb02 from an empty build
+folder, and which release 1.1 signed off. The database carries the mesh link flops in columns beside their
+edges (section 5) and the grid over the macros by via stacks (section 6).
+The views committed under ``handoff/`` are run 041's.
 
 
 1 Hand-off views
@@ -55,7 +52,7 @@ views are written from (``quendar_spe_views.sdc``, section 1.3) and the
 views before their header is added. The kit ships no layout for the
 fakeram macros, so the GDS holds each as
 an empty cell that the top level must fill with its own macro layout. The
-netlist without physical cells equals the flow's ``6_final.v`` (run 034:
+netlist without physical cells equals the flow's ``6_final.v`` (run 041:
 identical files, and the SPEF equals ``6_final.spef``). The checksums of a release are listed in the release
 notes.
 
@@ -93,14 +90,15 @@ Inside the block the derate reaches the macros' clock-to-output delays but
 not their setup and hold times, which are constraints, so sign-off takes
 those at their typical values at SS and FF. The figures of paths that end
 or start at a macro are therefore estimates. Of the worst paths of each
-clock, mode, corner and check, only the worst setup path of the functional
-mode at SS ends at a macro, at pin ``wd_in[141]`` of post bank 1
-(``u_post_unit/g_bank[1].u_post_bank/u_macro``) against the 50 ps setup
-time of the typical view, so its +5.25 ps (run 036) is an estimate. The
-worst hold path at FF (+1.46 ps, run 036) runs between two flops and rests
-on no macro view. Hold at FF on the paths from the macros' ``rd_out`` and
-on the BIST broadcasts into the macros rests on the typical view and is an
-estimate.
+clock, mode, corner and check in run 041, two touch a macro. The worst
+setup path of the functional mode at SS ends at pin ``wd_in[212]`` of
+post bank 0 (``u_post_unit/g_bank[0].u_post_bank/u_macro``) against the
+50 ps setup time of the typical view, so its +2.30 ps is an estimate. The
+worst setup path at FF starts at ``rd_out[106]`` of synapse bank 0 and
+keeps +201.9 ps. The worst hold path at FF (+0.94 ps) runs from the input
+``nc_pre_axon[3]`` to its first flop and rests on no macro view. Hold at
+FF on the paths from the macros' ``rd_out`` and on the BIST broadcasts
+into the macros rests on the typical view and is an estimate.
 
 1.3 How the timing views are written
 ------------------------------------
@@ -135,12 +133,12 @@ capacitance on the pin, without its resistance.
 1.4 Views against the block
 ---------------------------
 
-``make handoff-ports``, run after ``make handoff`` (about 12 minutes a
+``make handoff-ports``, run after ``make handoff`` (about 4 minutes a
 corner on two threads), times every port of the block from the same
 database, libraries and SPEF, once as signed off (derates and clock
 uncertainty included) and once with nominal delays and no clock
 uncertainty, and sets both against the arcs of the views. Outputs are
-read at 4 fF plus the view's own pin capacitance. The figures of run 034
+read at 4 fF plus the view's own pin capacitance. The figures of run 041
 for one input and one output of each clock are below, in ps: setup and
 hold against the clock pin, and the latest and earliest delay from it.
 The inputs end at ``u_load_port/request_wdata[5]``,
@@ -148,25 +146,25 @@ The inputs end at ``u_load_port/request_wdata[5]``,
 outputs start at the ``nc_sweep_busy`` flop, ``u_mesh_link/e_out[5]`` and
 ``u_reg_port/reg_rdata[5]``, and ``ld_rsp_data[7]`` at
 ``u_load_port/response_read_ptr`` (latest) and
-``u_load_port/response_data[0][7]`` (earliest at SS; ``[1][7]`` at FF).
+``u_load_port/response_data[0][7]`` (earliest) at both corners.
 
 ==================  ========  =========  ==========  =======  =========  ==========  =======
 Port                Figure    SS signed  SS nominal  SS view  FF signed  FF nominal  FF view
 ==================  ========  =========  ==========  =======  =========  ==========  =======
-``ld_req_data[5]``  setup     -113.1     -169.6      -169.6   -108.0     -152.6      -152.6
-``ld_req_data[5]``  hold      271.8      236.3       236.3    205.3      180.5       180.5
-``nc_sweep_busy``   latest    692.7      659.7       658.8    405.2      385.9       385.2
-``nc_sweep_busy``   earliest  603.4      635.2       657.9    354.8      373.4       384.3
-``ld_rsp_data[7]``  latest    825.3      786.0       783.5    507.9      483.7       480.1
-``ld_rsp_data[7]``  earliest  522.4      549.9       764.2    318.8      335.6       467.8
-``mesh_w_in[143]``  setup     38.3       -19.2       -19.2    -45.5      -92.2       -92.2
-``mesh_w_in[143]``  hold      136.2      103.3       103.3    149.5      125.4       125.4
-``mesh_e_out[5]``   latest    404.0      384.8       384.5    266.2      253.6       253.4
-``mesh_e_out[5]``   earliest  349.4      367.8       382.9    231.2      243.3       252.8
-``reg_wdata[3]``    setup     303.0      -4.8        -4.8     295.4      -9.6        -9.6
-``reg_wdata[3]``    hold      61.7       46.1        46.1     49.1       36.3        36.3
-``reg_rdata[5]``    latest    245.4      233.7       232.7    140.0      133.4       132.5
-``reg_rdata[5]``    earliest  209.0      220.0       229.8    121.5      127.8       132.4
+``ld_req_data[5]``  setup     10.4       -50.9       -50.9    -57.9      -104.7      -104.7
+``ld_req_data[5]``  hold      186.1      147.3       147.3    169.7      143.0       143.0
+``nc_sweep_busy``   latest    791.8      754.1       752.4    503.2      479.2       476.9
+``nc_sweep_busy``   earliest  676.9      712.5       738.5    433.1      455.9       472.4
+``ld_rsp_data[7]``  latest    840.0      800.0       799.8    511.8      487.5       487.2
+``ld_rsp_data[7]``  earliest  497.2      523.4       777.4    294.2      309.6       478.9
+``mesh_w_in[143]``  setup     -23.2      -80.6       -80.6    -78.8      -126.1      -126.1
+``mesh_w_in[143]``  hold      192.6      159.1       159.1    183.8      158.7       158.7
+``mesh_e_out[5]``   latest    445.3      424.1       423.9    278.3      265.0       264.8
+``mesh_e_out[5]``   earliest  390.3      410.9       423.3    244.2      257.0       263.6
+``reg_wdata[3]``    setup     409.6      95.7        95.7     338.6      31.0        31.0
+``reg_wdata[3]``    hold      -33.4      -54.1       -54.1    7.0        -8.5        -8.5
+``reg_rdata[5]``    latest    278.7      265.4       265.2    155.3      147.9       147.7
+``reg_rdata[5]``    earliest  239.3      251.9       261.3    135.3      142.4       147.7
 ==================  ========  =========  ==========  =======  =========  ==========  =======
 
 The largest differences over all 2,002 port checks of each corner are below,
@@ -178,34 +176,35 @@ and the derates alone on the outputs.
 ========  ========  =======  =========  =======  =========
 Figure    Clock     SS view  SS signed  FF view  FF signed
 ========  ========  =======  =========  =======  =========
-setup     core_clk  -0.0     +68.2      -0.0     +51.6
-setup     mesh_clk  -0.0     +57.6      +0.0     +46.7
-setup     reg_clk   +0.0     +317.3     -0.0     +310.4
-hold      core_clk  -0.0     +43.3      +0.0     +28.9
-hold      mesh_clk  +0.0     +32.9      -0.0     +24.5
-hold      reg_clk   +0.0     +20.3      -0.0     +15.3
-latest    core_clk  -19.4    +43.1      -19.9    +26.6
-latest    mesh_clk  -8.0     +37.1      -8.6     +25.4
-latest    reg_clk   -5.7     +16.5      -6.2     +9.7
-earliest  core_clk  +228.5   -36.8      +142.6   -24.4
-earliest  mesh_clk  +18.8    -36.1      +11.5    -24.2
-earliest  reg_clk   +48.3    -14.3      +37.3    -8.1
+setup     core_clk  +0.0     +65.0      -0.0     +50.4
+setup     mesh_clk  +0.0     +59.3      -0.0     +48.0
+setup     reg_clk   -0.0     +318.2     -0.0     +310.9
+hold      core_clk  +0.0     +40.3      -0.0     +27.8
+hold      mesh_clk  +0.0     +34.9      +0.0     +26.2
+hold      reg_clk   +0.0     +20.7      +0.0     +15.5
+latest    core_clk  -18.6    +41.4      -19.1    +25.9
+latest    mesh_clk  -9.6     +38.4      -10.1    +26.9
+latest    reg_clk   -5.6     +16.0      -6.1     +8.8
+earliest  core_clk  +275.1   -37.6      +179.7   -24.8
+earliest  mesh_clk  +22.5    -37.1      +14.4    -25.6
+earliest  reg_clk   +27.0    -14.1      +7.9     -8.4
 ========  ========  =======  =========  =======  =========
 
 The setup and hold times of the views equal the nominal timing of the
-block to 0.005 ps on every input at both corners. The latest output
-delays of the views lie below it by up to 19.9 ps, on the scan outputs,
+block to 0.002 ps on every input at both corners. The latest output
+delays of the views lie below it by up to 19.1 ps, on the scan outputs,
 whose pin wires are long, because the view leaves out the resistance of
 that wire. The earliest output delays of the views are those of the
-slowest path, up to 228.5 ps late on ``ld_rsp_data`` and up to 18.8 ps
-(SS) and 11.5 ps (FF) late on the mesh link.
+slowest path, up to 275.1 ps late on ``ld_rsp_data``, up to 22.5 ps (SS)
+and 14.4 ps (FF) late on the mesh link and up to 27.0 ps (SS) late on
+``reg_ack``.
 
 To time a boundary path as the block was signed off, the top level sets
 the block's clock uncertainty on its clocks and adds the derate part of
 the inputs' setup and hold times (the signed-off less the nominal
 figure above, less the clock uncertainty of section 4.1), which in run
-034 is at most 40.9 and 35.3 ps on ``core_clk``, 27.6 and 24.9 ps on
-``mesh_clk`` and 17.3 and 12.3 ps on ``reg_clk`` at SS. The earliest change of an
+041 is at most 37.7 and 32.3 ps on ``core_clk``, 29.3 and 26.9 ps on
+``mesh_clk`` and 18.2 and 12.7 ps on ``reg_clk`` at SS. The earliest change of an
 output is taken from section 4.3, not from the view. A flat timing run
 from the netlist and the SPEF needs neither correction.
 
@@ -308,11 +307,12 @@ From x     To x       Pins, west to east
 =========  =========  ==============================================================
 
 The order is set by ``flow/floorplan.tcl`` and the positions above were
-read from the abstract of run 027, which run 034's equals. The
-capacitance of each input pin is given in the views. In the SS view of
-run 034 it lies between 0.6 and 18.5 fF, and is above 10 fF on some
-bits of ``reg_addr`` and ``scan_in`` and on ``reg_req`` and
-``nc_epoch_valid``.
+read from the abstract of run 027, which run 041's equals byte for byte.
+The capacitance of each input pin is given in the views. In the SS view
+of run 041 it lies between 0.6 and 19.2 fF. It is above 10 fF on seven
+of the eight bits of ``nc_rwd_value``, on ``nc_rwd_valid``, ``reg_req``
+and ``scan_in[0]``, and on three bits of ``mesh_e_in`` and two of
+``ld_req_data``.
 
 
 3 Clocks and resets
@@ -324,16 +324,16 @@ bits of ``reg_addr`` and ``scan_in`` and on ``reg_req`` and
 The three clocks are mutually asynchronous, and each enters on its own
 pin. Their periods and the insertion delays from the pin to the registers
 are below, in ps for the insertion delays, which are those of the views
-of run 034: the earliest and the latest rising arrival at the block's
+of run 041: the earliest and the latest rising arrival at the block's
 registers, with nominal delays and no driver on the pin.
 
 ============  ====  =====  =========  ============  ============  ============  ============
 Clock         Edge  Pin    Period     Shift period  SS insertion  TT insertion  FF insertion
                     (fF)
 ============  ====  =====  =========  ============  ============  ============  ============
-``core_clk``  N     18.7   909 ps     10 ns         324 to 475    244 to 373    199 to 314
-``mesh_clk``  W     25.7   1.0 ns     10 ns         256 to 305    211 to 255    185 to 226
-``reg_clk``   S     9.4    10 ns      10 ns         92 to 104     72 to 82      61 to 69
+``core_clk``  N     16.1   909 ps     10 ns         320 to 462    243 to 364    197 to 307
+``mesh_clk``  W     24.7   1.0 ns     10 ns         287 to 339    227 to 284    190 to 253
+``reg_clk``   S     8.0    10 ns      10 ns         95 to 104     74 to 81      62 to 67
 ============  ====  =====  =========  ============  ============  ============  ============
 
 The core tree carries the clock pins of all twelve macros and the five
@@ -400,22 +400,22 @@ every port in ``shift``                    all three  10 ns   4.0 ns      300 ps
 
 Every budget counts from the mean arrival of its clock at the block's
 registers (``at_mean_arrival`` in the common SDC), not from the edge at
-the clock pin. The means of run 034 at sign-off, with a
+the clock pin. The means of run 041 at sign-off, with a
 ``BUFx2_ASAP7_75t_R`` on each clock pin, are below.
 
 ============  =========  =========  =========
 Clock         SS         TT         FF
 ============  =========  =========  =========
-``core_clk``  465.0 ps   341.5 ps   273.4 ps
-``mesh_clk``  369.4 ps   280.5 ps   232.9 ps
-``reg_clk``   141.9 ps   101.1 ps   79.2 ps
+``core_clk``  427.0 ps   312.1 ps   248.9 ps
+``mesh_clk``  396.2 ps   298.7 ps   246.3 ps
+``reg_clk``   137.5 ps   98.9 ps    77.5 ps
 ============  =========  =========  =========
 
 Sign-off times every port register against a budget counted from the
 mean, and requires each port register's clock to arrive within 5% of the
-period of the mean (run 034: at most 36.1 ps off, on ``core_clk`` at
-SS; the flow reads 21.0 ps on ``mesh_clk``). A neighbour that meets the budgets against the
-mean arrival therefore meets them at every register. The views of
+period of the mean (run 041: at most 32.3 ps off on ``core_clk`` and
+28.7 ps on ``mesh_clk``, both at FF). A neighbour that meets the budgets
+against the mean arrival therefore meets them at every register. The views of
 section 1 count from the clock pin instead.
 
 4.2 Setup and hold at the inputs
@@ -423,37 +423,37 @@ section 1 count from the clock pin instead.
 
 The worst setup and hold times of each group of inputs against its clock
 pin, as signed off (derates and clock uncertainty included), are below in
-ps for run 034 (``make handoff-ports``, signed-off column, worst of each
+ps for run 041 (``make handoff-ports``, signed-off column, worst of each
 group). A negative setup time allows the data after the edge at the
 pin.
 
 ======================  ========  ========  ========  =======  =======
 Inputs                  Clock     Setup SS  Setup FF  Hold SS  Hold FF
 ======================  ========  ========  ========  =======  =======
-``core_rst_n``          core_clk  -173.6    -126.3    298.3    213.5
-``ld_req_addr``         core_clk  90.0      -10.4     289.1    220.6
-``ld_req_data``         core_clk  20.5      -55.5     296.8    217.0
-``ld_req_valid``        core_clk  100.1     44.5      282.8    209.3
-``ld_req_write``        core_clk  -103.7    -95.8     246.5    192.2
-``ld_rsp_ready``        core_clk  -13.9     -31.3     256.2    181.8
-``nc_epoch_valid``      core_clk  23.6      26.1      279.9    208.6
-``nc_post_neuron``      core_clk  -45.5     -74.2     237.8    182.9
-``nc_post_valid``       core_clk  31.4      -26.1     300.9    214.2
-``nc_pre_axon``         core_clk  -55.3     -67.6     242.8    186.7
-``nc_pre_valid``        core_clk  103.4     41.3      205.6    132.1
-``nc_rwd_valid``        core_clk  -26.2     -37.9     254.3    186.1
-``nc_rwd_value``        core_clk  -41.4     -58.9     266.4    203.1
-``scan_in[0..12]``      core_clk  -56.0     -52.5     333.4    215.8
-``mesh_e_in``           mesh_clk  9.4       -39.0     206.3    171.1
-``mesh_rst_n``          mesh_clk  10.9      -47.1     145.4    143.7
-``mesh_w_in``           mesh_clk  40.8      -35.0     244.6    190.5
-``scan_in[13..14]``     mesh_clk  25.4      -35.7     188.2    143.9
-``reg_addr``            reg_clk   377.4     344.0     46.7     40.0
-``reg_req``             reg_clk   503.8     411.4     31.7     32.3
-``reg_rst_n``           reg_clk   328.7     296.2     33.7     40.2
-``reg_wdata``           reg_clk   410.3     337.3     70.3     55.5
-``reg_we``              reg_clk   336.9     311.1     39.5     37.4
-``scan_in[15]``         reg_clk   304.2     305.4     50.5     36.3
+``core_rst_n``          core_clk  -37.5     -55.8     201.3    150.8
+``ld_req_addr``         core_clk  101.8     17.1      242.2    182.2
+``ld_req_data``         core_clk  23.5      -49.4     333.6    214.2
+``ld_req_valid``        core_clk  101.2     65.7      241.5    191.8
+``ld_req_write``        core_clk  88.3      -10.2     162.4    160.8
+``ld_rsp_ready``        core_clk  -43.9     -56.8     273.4    201.2
+``nc_epoch_valid``      core_clk  -5.3      -0.8      282.8    194.5
+``nc_post_neuron``      core_clk  -28.0     -68.1     246.0    174.6
+``nc_post_valid``       core_clk  53.2      -11.7     281.5    201.5
+``nc_pre_axon``         core_clk  -73.8     -71.8     295.7    209.5
+``nc_pre_valid``        core_clk  90.1      10.5      250.3    185.4
+``nc_rwd_valid``        core_clk  -4.8      -16.9     319.4    202.3
+``nc_rwd_value``        core_clk  21.3      -22.4     325.9    210.6
+``scan_in[0..12]``      core_clk  -32.3     -36.2     294.2    188.8
+``mesh_e_in``           mesh_clk  -8.0      -35.6     287.6    198.6
+``mesh_rst_n``          mesh_clk  -19.1     -69.2     180.5    170.9
+``mesh_w_in``           mesh_clk  30.3      -52.7     230.0    205.1
+``scan_in[13..14]``     mesh_clk  -14.1     -45.9     208.4    159.0
+``reg_addr``            reg_clk   366.1     334.1     58.9     43.8
+``reg_req``             reg_clk   515.0     416.5     40.4     37.3
+``reg_rst_n``           reg_clk   337.8     303.0     26.0     34.5
+``reg_wdata``           reg_clk   409.6     338.7     70.3     54.2
+``reg_we``              reg_clk   333.5     311.6     42.7     37.2
+``scan_in[15]``         reg_clk   330.2     314.8     36.1     27.4
 ======================  ========  ========  ========  =======  =======
 
 4.3 Delays to the outputs
@@ -461,27 +461,27 @@ Inputs                  Clock     Setup SS  Setup FF  Hold SS  Hold FF
 
 The earliest and latest delay from the clock pin to each group of outputs
 at 4 fF, as signed off (derated, without uncertainty), are below in ps for
-run 034 (``make handoff-ports``). The earliest figures are the ones to use for hold at the
-receiving side.
+run 041 (``make handoff-ports``). The earliest figures are the ones to use
+for hold at the receiving side.
 
 ======================  ========  ===========  =========  ===========  =========
 Outputs                 Clock     SS earliest  SS latest  FF earliest  FF latest
 ======================  ========  ===========  =========  ===========  =========
-``ld_req_ready``        core_clk  655.9        904.4      371.7        558.9
-``ld_rsp_data``         core_clk  510.7        879.4      310.0        520.7
-``ld_rsp_valid``        core_clk  610.1        854.8      356.2        516.3
-``nc_epoch_ready``      core_clk  601.7        829.9      375.7        524.9
-``nc_post_ready``       core_clk  537.5        838.4      336.3        518.2
-``nc_pre_ready``        core_clk  596.2        902.8      362.5        555.4
-``nc_rwd_ready``        core_clk  625.0        778.6      379.0        496.8
-``nc_sweep_busy``       core_clk  603.4        692.7      354.8        405.2
-``scan_out[0..12]``     core_clk  536.2        802.9      341.0        532.3
-``mesh_e_out``          mesh_clk  344.1        498.9      228.3        309.9
-``mesh_w_out``          mesh_clk  382.4        585.1      251.6        353.4
-``scan_out[13..14]``    mesh_clk  383.8        778.4      256.0        534.2
-``reg_ack``             reg_clk   266.1        345.7      146.8        202.9
-``reg_rdata``           reg_clk   200.5        326.7      117.0        176.5
-``scan_out[15]``        reg_clk   243.4        282.2      152.1        173.8
+``ld_req_ready``        core_clk  561.0        859.6      344.3        528.4
+``ld_rsp_data``         core_clk  465.0        869.3      276.1        525.7
+``ld_rsp_valid``        core_clk  583.2        868.6      351.2        536.1
+``nc_epoch_ready``      core_clk  567.8        794.6      349.0        500.1
+``nc_post_ready``       core_clk  504.7        850.2      311.5        533.6
+``nc_pre_ready``        core_clk  540.7        835.5      334.4        520.2
+``nc_rwd_ready``        core_clk  570.3        719.4      354.7        468.3
+``nc_sweep_busy``       core_clk  676.9        791.8      433.1        503.2
+``scan_out[0..12]``     core_clk  492.4        818.0      295.8        543.9
+``mesh_e_out``          mesh_clk  372.1        537.3      229.4        319.1
+``mesh_w_out``          mesh_clk  402.8        589.6      273.5        384.6
+``scan_out[13..14]``    mesh_clk  407.9        806.3      264.1        565.8
+``reg_ack``             reg_clk   266.8        335.9      151.4        184.1
+``reg_rdata``           reg_clk   197.3        319.1      113.7        169.1
+``scan_out[15]``        reg_clk   259.2        299.4      159.3        182.6
 ======================  ========  ===========  =========  ===========  =========
 
 
@@ -516,9 +516,9 @@ The flow places each direction's first flops in a column beside its
 input edge and its second flops in a column beside its output edge
 (``flow/mesh_columns.tcl``, held within 5.4 um of the edge by the
 floorplan check), so only the middle stage crosses the die, on M6 over
-the synapse banks. Run 034's database carries them (``make
-check-mesh-link`` passes on its final database: 288 bits, two flops
-each, no logic but the reset gate).
+the synapse banks. Run 041's database carries them. ``make
+check-mesh-link`` passes on its final database, with 288 bits of two
+flops each and no logic but the reset gate.
 
 5.2 Reset
 ---------
@@ -539,7 +539,7 @@ each bit within 500 ps after the mean arrival of ``mesh_clk`` at this
 block's registers and hold it until that mean arrival, and it captures
 ``mesh_w_out`` or ``mesh_e_out`` with the other 500 ps of the period.
 Between two copies side by side the link is timed by the figures of
-section 4, which the table below combines for run 034, in ps against each
+section 4, which the table below combines for run 041, in ps against each
 copy's ``mesh_clk`` pin and as signed off, worst over the 144 bits of
 each side. The setup margin is the 1,000 ps period less the sender's
 latest output and the receiver's setup time, and the hold margin is the
@@ -550,16 +550,16 @@ pins.
 ============  ======  =============  ======  ============  ===============  ======  ===========
 Direction     Corner  Latest output  Setup   Setup margin  Earliest output  Hold    Hold margin
 ============  ======  =============  ======  ============  ===============  ======  ===========
-west to east  SS      498.9          40.8    460.3         344.1            244.6   99.5
-west to east  FF      309.9          -35.0   725.1         228.3            190.5   37.8
-east to west  SS      585.1          9.4     405.5         382.4            206.3   176.1
-east to west  FF      353.4          -39.0   685.6         251.6            171.1   80.5
+west to east  SS      537.3          30.3    432.4         372.1            230.0   142.1
+west to east  FF      319.1          -52.7   733.6         229.4            205.1   24.3
+east to west  SS      589.6          -8.0    418.4         402.8            287.6   115.1
+east to west  FF      384.6          -35.6   651.0         273.5            198.6   74.9
 ============  ======  =============  ======  ============  ===============  ======  ===========
 
-Hold on the link inputs is met in run 034 against the 0 ps minimum
-budget from the mean arrival (worst ``mesh_w_in[55]``, +5.3 ps at FF),
+Hold on the link inputs is met in run 041 against the 0 ps minimum
+budget from the mean arrival (worst ``mesh_w_in[103]``, +3.2 ps at FF),
 and another copy as the neighbour, whose outputs change no earlier than
-228.3 ps after its clock pin at FF, leaves the margins above.
+229.4 ps after its clock pin at FF, leaves the margins above.
 
 
 6 Power
@@ -583,7 +583,7 @@ under it, 544 points for VDD and 405 for VSS
 ----------
 
 The grid is built by ``flow/pdn.tcl`` and ``flow/pdn_macro_stacks.tcl``.
-Its layers are below, with the M9 straps as the abstract of run 034
+Its layers are below, with the M9 straps as the abstract of run 041
 gives them.
 
 ======  ==========  ==================================================================
@@ -629,18 +629,18 @@ points, in percent of 0.70 V. The figures are below.
 Load     Standard  SRAM,     Total,    VDD drop     VSS drop     Run
          cells     stated    estimate
 =======  ========  ========  ========  ===========  ===========  ===========
-Full     38.07 mW  44.0 mW   82.1 mW   1.43%        1.30%        034
-                                       (9.98 mV)    (9.08 mV)
-Partial  7.93 mW   7.0 mW    14.9 mW   1.01%        1.15%        034
-Idle     4.35 mW   1.2 mW    5.6 mW    1.01%        1.15%        034
+Full     39.02 mW  44.0 mW   83.0 mW   1.59%        1.62%        041
+                                       (11.12 mV)   (11.32 mV)
+Partial  8.08 mW   7.0 mW    15.1 mW   0.73%        1.11%        041
+Idle     4.10 mW   1.2 mW    5.3 mW    0.73%        1.11%        041
 =======  ========  ========  ========  ===========  ===========  ===========
 
 The drop is that of ``make ir-loads`` with the stated SRAM figures
 (the Quendar-SPE power and drop notes, section 6); at 1.25 times full
-load it is 1.78% on VDD and 1.62% on VSS. Sign-off, which draws 110.0 mW
+load it is 1.98% on VDD and 2.02% on VSS. Sign-off, which draws 110.7 mW
 at the typical corner because it adds each macro's Liberty power to its
-stated figure, reads 1.23% and 1.45%, and scaled to 1.25 times 1.53%
-and 1.81% (``make ir-margin``), against the specification's limit of 3%
+stated figure, reads 1.24% and 1.59%, and scaled to 1.25 times 1.55%
+and 1.99% (``make ir-margin``), against the specification's limit of 3%
 per rail. The whole of that limit is spent inside the block, between the
 bump pads and the cell rails, so the drop of the chip's bumps and package
 comes on top of it.
@@ -655,27 +655,27 @@ comes on top of it.
 The block has full scan in 16 chains, with ``scan_in[k]`` and
 ``scan_out[k]`` as the ends of chain ``k``, all on the south edge. No
 chain crosses a clock domain, and the synchronizer and reset-synchronizer
-flops are left off the chains. The chains of run 034's database are
-below, as ``make scan-shift`` flushed them (16 chains, 8,645 flops, 1,294
+flops are left off the chains. The chains of run 041's database are
+below, as ``make scan-shift`` flushed them (16 chains, 9,210 flops, 1,382
 cycles). A chain marked inverted delivers the complement of the bits shifted
 into it.
 
 =======  ==========  ======  ========
 Chain    Clock       Length  Output
 =======  ==========  ======  ========
-0        core_clk    614     true
-1        core_clk    615     inverted
-2        core_clk    614     true
-3        core_clk    615     inverted
-4        core_clk    615     inverted
-5        core_clk    614     true
-6        core_clk    615     inverted
-7        core_clk    614     true
-8        core_clk    615     inverted
-9        core_clk    615     inverted
-10       core_clk    614     true
-11       core_clk    615     inverted
-12       core_clk    615     inverted
+0        core_clk    658     true
+1        core_clk    658     true
+2        core_clk    658     true
+3        core_clk    658     true
+4        core_clk    658     true
+5        core_clk    658     true
+6        core_clk    658     true
+7        core_clk    658     true
+8        core_clk    658     true
+9        core_clk    658     true
+10       core_clk    658     true
+11       core_clk    658     true
+12       core_clk    659     inverted
 13       mesh_clk    288     true
 14       mesh_clk    288     true
 15       reg_clk     79      inverted
@@ -731,23 +731,25 @@ must reload the row table, synapses and traces before the next epoch.
 The spike, epoch and load ports are not ready while the test runs, and
 each register access takes a few ``reg_clk`` cycles for the crossing.
 The testbench runs the test on all twelve macros on the final netlist of
-run 034 (gatesim, 24 of 24 passing).
+run 041 (gatesim, 24 of 24 passing).
 
 
 8 Open items
 ============
 
-Release 1.0 is signed off: run 036, ``make signoff`` from a clean
-checkout of release commit 37fea4e, ended in ``SIGNOFF PASS`` under the
-release bars (``signoff run --release``), as did run 035's database
-before it. ``signoff/pending`` is empty. Three points remain for the top level:
+Release 1.1 is signed off: ``signoff run --release`` on run 041's final
+database, with the views committed under ``handoff/``, ended in
+``SIGNOFF PASS`` under the release bars, and ``signoff/pending`` is
+empty. Three points remain for the top level:
 
-* Hold inside the block is met by 1.46 ps at FF in sign-off's own
-  analysis, on top of the specification's 8 ps of hold uncertainty.
-  A flat run at the top level that extracts the block again, or in
-  which coupling to the top's wires over the block differs, can read
-  hold inside the block a few ps apart from that, and the block keeps
-  no further margin for it.
+* Hold is met by 0.94 ps at FF in sign-off's own analysis, on the input
+  ``nc_pre_axon[3]`` against its 0 ps minimum budget from the mean
+  arrival, and by 2.9 ps between two flops inside the block (``epoch[1]``
+  into the scan input of ``u_mbist/bist_addr[4]``), on top of the
+  specification's 8 ps of hold uncertainty. A flat run at the top level
+  that extracts the block again, or in which coupling to the top's wires
+  over the block differs, can read hold inside the block a few ps apart
+  from that, and the block keeps no further margin for it.
 * The earliest output delays of the views are those of each output's
   slowest path (section 1.4). Hold at a receiver is taken from section
   4.3 or from a flat run.

@@ -46,6 +46,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 038    run 037 tree, no advance       sign-off (9)      +5.16        0           -0.89      0         1      10,817
 039    one-word drain, clock steps    GRT (10)          +0.1         not read    -1.5       0         none   10,866
 040    clock cells held, clean clone  sign-off (11)     +5.01        0           +0.49      0         0      10,877
+041    port buffers, far-load split   sign-off (12)     +2.30        0           +0.94      0         0      10,898
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -89,3 +90,8 @@ balance (port registers +35.1 ps off the mean at its end). SIGNOFF FAIL
 on the first final database on electrical alone, 43 pins over the slew
 limit at FF and one port with no buffer; the routed-database
 repair that mends them was still running (``040_clock_cells_held.rst``).
+
+(12) Port buffers and far-load splits at global route, and port nets
+named after their ports at the Vt step. SIGNOFF PASS with --record
+(runs/signoff.csv) and SIGNOFF PASS with --release: release 1.1
+(``041_port_buffers_far_loads.rst``).

@@ -12,8 +12,8 @@ clock.
 
 ![Routed block, cells coloured by unit](doc/images/quendar_spe_final.png)
 
-The picture shows the final database of run 035 (equal to release run
-036's but for record order), cells coloured by unit:
+The picture shows the final database of run 041, cells coloured by
+unit:
 lanes green, post-trace unit red, pre-trace unit orange, sequencer purple,
 synapse array blue, load port teal, mesh link yellow, registers brown,
 macros dark grey. The eight synapse banks form the row under the north
@@ -27,53 +27,42 @@ ImageMagick's `convert -resize 800x500`.
 
 ## Status
 
-The main branch carries five mends made after release 1.0, each with a
-test that fails without it (design review findings P1 to P5): load reads
-counted from their acceptance, post spikes taking turns with the scrub in
-a queue of 104, a row queue of 16, the BIST start closing the ports at
-once, and post spikes on one word applied one every two cycles, so that
-the backlog of a worst-case sweep drains under the rated stream. Their
-layout is **not signed off**. Run 038 (`runs/038_port_mends_no_advance.rst`,
-before the last mend) ended in SIGNOFF FAIL on one router marker, hold
-at FF on a mesh link scan hop, core_clk's port registers and one clock
-pin's slew. The global-route stage now steps clock inputs past delay
-buffers, gathers registers far from their leaf and adds hold margin on
-the mesh link's scan hops (`flow/clock_steps.tcl`,
-`flow/scan_hop_hold.tcl`). Run 039 (`runs/039_one_word_drain.rst`)
-lost 21 ps of the port-register balance after it, as the stage's later
-legalizations moved the tree's buffers. The stage now holds them in
-place and balances once more at its end. Run 040
-(`runs/040_clock_cells_held.rst`, the RTL and flow of the main branch
-from an empty build folder) ended that stage with core_clk's port
-registers +35.1 ps off the mean at SS (run 039: +56.4 ps). Its first
-final database failed sign-off on one group alone, electrical: 43 pins
-over the 320 ps slew limit at FF on the far loads of post-unit nets, and
-`scan_in[15]` driving a scan flop with no buffer. Timing, clocks, DRC,
-LVS, drop, power, gate-level simulation, equivalence, mutants and
-coverage passed there, with setup +5.01 ps at SS, hold +0.49 ps at FF
-and the port registers 31.7 ps off the mean. A repair on the routed database
-(`flow/eco_repair.tcl`, `make layout ECO=1`) buffers bare ports and far
-loads over the limit, but routes every signal net again, and that cost
-28 to 38 ps of setup: its last try ended at -21.5 ps at SS after the Vt
-step, with other far loads over the slew limit. It is therefore off by
-default, and the misses are to be mended before detailed routing. The misses
-stand in `signoff/pending`. The views under `handoff/` and the figures
-of the release notes are release 1.0's and hold for commit 37fea4e, not
-for the RTL of the main branch.
+Release 1.1 is commit 2d27f9e (`doc/release.rst`). Its layout is run 041
+(`runs/041_port_buffers_far_loads.rst`), made by `make layout
+NUM_CORES=12` and `make handoff NUM_CORES=12` in one clone on an empty
+build folder, with every stage current under commit e69fb02 and under
+the release commit. On that database `signoff run --record` wrote
+`runs/signoff.csv` and ended in `SIGNOFF PASS`, and `signoff run
+--release` with the views of the release commit ended in `SIGNOFF PASS`
+under the release bars, with 30 groups passing in both modes at every
+corner, frozen, antenna, levels and faults not applicable, nothing held
+open, and the record's 17 figures equal to `runs/signoff.csv`. The project's scripts on the same
+database (`make -k signoff-scripts`: reset-xcheck, check-final,
+scan-shift, power-loads, ir-margin, vt-share, check-mesh-link) all
+pass. `signoff/pending` is empty. Figures in this README, the release
+notes, the integration notes and the power notes are run 041's unless
+another run is named.
 
-Release 1.0 is commit 37fea4e (`doc/release.rst`). Run 036,
-`make signoff NUM_CORES=12 SIGNOFF_RUN_ARGS=--release` from a clean
-checkout of that commit (`runs/036_release_clean_checkout.rst`), ended in
-`SIGNOFF PASS` under the release bars: 30 groups passing in both modes
-at every corner (function, logic, layout, DRC, LVS, timing, clocks,
-electrical, power, drop, goals, the rebuilt views, the lock and the
-record, whose 17 figures equal `runs/signoff.csv`), nothing held open.
-The project's scripts in the same run (`make -k signoff-scripts`:
-reset-xcheck, check-final, scan-shift, power-loads, ir-margin, vt-share,
-check-mesh-link) all pass. Runs 034 and 035 (`make signoff` from a clean
-checkout of 283f65f, which wrote `runs/signoff.csv`) gave the same
-figures, and `signoff run --release` on run 035's database passed too
-(`runs/035_release_bars.rst`).
+The RTL carries five mends made after release 1.0, each with a test that
+fails without it (design review findings P1 to P5): load reads counted
+from their acceptance, post spikes taking turns with the scrub in a queue
+of 104, a row queue of 16, the BIST start closing the ports at once, and
+post spikes on one word applied one every two cycles, so that the
+backlog of a worst-case sweep drains under the rated stream. Release 1.0
+(commit 37fea4e, run 036) carries all five defects, and release 1.1
+replaces it.
+
+Run 040's layout of the same RTL failed sign-off on a bare scan input and
+on far loads over the slew limit. The global-route stage now mends both
+before detailed routing. Every data port still joined to logic at its end
+gets a buffer by its pin (`flow/port_buffers.tcl`), and nets of 16 loads
+or more are held to 224 ps of slew on the worse of the placement and
+global-route estimates, their far loads split off in groups with buffers
+of their own (`flow/far_loads.tcl`, 106 buffers in run 041). The worst
+slew at sign-off is 298.8 ps against 320 ps. The Vt step swaps the leaf
+buffers of port registers from 30 ps off the mean, and names each port's
+net after its port before the netlist is written
+(`flow/port_net_owners.tcl`).
 
 The RTL was frozen at commit 3d1c1ae, whose netlist of 73,693 cells set
 the outline: die 283.824 x 177.390 um (50,347.5 um2), core 280.368 x
@@ -82,18 +71,11 @@ for the five mends above, each with a test that fails without it. A
 later RTL change needs a reason from a report, a review finding or a
 failing test.
 
-Run 036 rebuilt the views committed under `handoff/` byte for byte from
-committed files, in 4 h 29 min on 12 threads (detailed routing 1 h 31
-min, 35.6 GB). What made the difference over run 033 (48.5 ps against
-sign-off's 45.45 ps on core_clk's port registers) is the Vt step's clock
-leaf swaps (`flow/eco_vt_clock.tcl`): eleven leaf buffers of late port
-registers take a faster flavour, with no wire changed, for 36.1 ps.
-
 The stages are keyed on the content of their inputs, so that `make`
 redoes exactly the stages whose inputs changed.
 
 The targets of the specification, each with its limit and the figure
-that release 1.0 signed off, are set out in the Quendar-SPE release
+that release 1.1 signed off, are set out in the Quendar-SPE release
 notes, section 2 (`doc/release.rst`). The fakeram macros are timed at
 every corner with their only Liberty view, the typical one, so every
 figure of a path that ends or starts at a macro is an estimate.
@@ -116,7 +98,7 @@ the slang front end, OpenROAD, Verilator and Icarus Verilog.
 | `make picture` | the layout picture of the placed database |
 | `make reset-xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make vt-share` | the Vt mix of a database (`VT_DB`) against the 32% SLVT limit |
-| `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS; with `ECO=1` also the repair of bare ports and far-load slew on the routed database (`flow/eco_repair.tcl`), which routes every signal net again and cost run 040 28 to 38 ps of setup |
+| `make layout` | route, fill, threshold-voltage swaps on the routed database (`flow/eco_vt.tcl`), final report and GDS |
 | `make signoff` | `make layout`, `make handoff`, the whole `signoff run` into `build/signoff/full`, and the project's scripts on the final database |
 | `make rc-compare` | global-route estimates against extraction, net by net and per layer, on a routed variant (run 030) |
 | `make check-mesh-link` | two flops per bit on each mesh link direction, the reset gate the only logic between them (`LINK_DB`) |
@@ -162,28 +144,26 @@ from synthesis.
 
 ## Open items
 
-The layout of the main branch's RTL is not signed off, and its misses
-stand in `signoff/pending` (Status, above). The open items below are the
+Nothing stands in `signoff/pending`. The open items below are the
 project's own findings and limits (the design review's closure findings
 C1, C3 and C8 among them).
 
-* Sign-off's DRC runs on a sample of 105 of the die's 522 windows.
-  Three more draws of 105 (`--only drc --seed 1` to `3`) on run 035's
-  GDS, equal to run 036's but for timestamps, found 0 violations; their
-  union with the sample was not counted.
-* Setup is met only after the Vt swaps on the routed database: -34.6 ps
-  at SS before them in run 033, +5.25 ps after (92 cells to SLVT, 5 to
-  RVT; SLVT share 25.5%). The global-route stage ends at -24.1 ps.
+* Sign-off's DRC runs on a sample of 105 of the die's 522 windows, and
+  only that sample ran on run 041's GDS. Three more draws of 105
+  (`--only drc --seed 1` to `3`) on run 035's GDS (release 1.0) found 0
+  violations; their union with the sample was not counted.
+* Setup is met only after the Vt swaps on the routed database: in run
+  041 the flow's own extraction read -61.4 ps at SS before them and
+  +2.3 ps after (52 cells to SLVT, 19 to RVT; SLVT share 24.9%), and
+  sign-off +2.30 ps. The global-route stage ends at +0.2 ps on its
+  estimates.
 * core_clk's port registers are held within sign-off's 45.45 ps by the
-  Vt step's clock leaf swaps (`flow/eco_vt_clock.tcl`; runs 034 and 035:
-  48.5 to 36.1 ps), 9.4 ps inside the bound. Leaves 28 and 29 of `core_clk_regs` stay at +35.1 and
-  +36.1 ps: their buffers are SLVT, and so is the repair buffer above
-  them (`wire13815`, BUFx16f), which drives a 166 um net along the north
-  banks. The tree and global-route stages' leaf balance moved further
-  leaves onto that net in run 033; a rule that charges each new load's
-  delay to the leaves already on a net was tried on run 033's tree
-  database at the global-route stage and left the worst at +56.2 ps
-  against +55.4 ps, and is not in the flow.
+  Vt step's clock leaf swaps (`flow/eco_vt_clock.tcl`), which take every
+  leaf and parent buffer they can to a faster flavour while port
+  registers stand over 30 ps off the mean. In run 041 they swapped 11
+  buffers and left four leaves of `core_clk_regs` and `load_clk` at
+  +30.3 to +32.3 ps with no faster flavour; sign-off reads 32.3 ps at FF,
+  13.2 ps inside the bound.
 * The global-route estimates do not yet serve clock and signal nets at
   once: the platform's layer values put the clock arrivals 44 to 60 ps
   late (run 033), and values fitted to the clock nets put them within
@@ -194,8 +174,9 @@ C1, C3 and C8 among them).
   509.4 and 429.3 with the platform's values and 465.2 and 369.4 from its
   own extraction, but read setup 31.5 ps better than extraction (the
   platform's values: 10.5 ps); the flow does not use it yet.
-* Detailed routing took 1 h 31 min on 12 threads in run 036 (35.6 GB;
-  1 h 49 min in run 035); a whole run takes about 4 h 30 min.
+* Detailed routing took 56 min on 12 threads in run 041 (36.2 GB), and
+  the global-route stage 42 min. Run 040 went from an empty build folder
+  to GDS and views in 2 h 21 min on 12 threads.
 * Run 027's worst setup paths before the Vt swaps mostly start at one
   flop, `u_sweep_seq/post_read_valid`, clocked 83 ps after the post
   banks it writes (`runs/027_setup_classes.rst`). Since run 033 the
@@ -206,17 +187,19 @@ C1, C3 and C8 among them).
   the stage's repair left setup at -24.1 ps: the `u_regs` registers are
   port registers, which the step leaves alone, and `select_bank_s1`'s
   tree net two levels up lies out of its 60 um reach.
-* The broader routed-database repair by hold and setup cells
-  (`flow/eco_route.tcl`) has not run to its end and no make target calls
-  it. Up to commit 7bf116f it ran with `make layout ECO=1`; runs 034 to
-  036 left it nothing to do. `make layout ECO=1` now runs
-  `flow/eco_repair.tcl`, which mends only bare ports and far-load slew
-  and routes every signal net again when it changes anything.
-* Hold at FF has 1.46 ps of margin (`g_lane[3].u_lane/operand_b_s2[0][8]`
-  to `u_syn_array/bank_wdata_q[40]/SI`, a scan hop), and setup at SS
-  5.25 ps (`u_sweep_seq/select_bank_s1` into a post bank); see
-  `runs/035_worst_paths.rst`.
-* The block is 73,693 cells against a planned 50,000. The remaining
+* Two repairs of the routed database stay in the tree, and no make
+  target calls them. `flow/eco_repair.tcl` with
+  `flow/eco_detail_route.tcl` buffers bare ports and far loads over the
+  slew limit and routes every signal net again, which cost run 040 28 to
+  38 ps of setup; it runs as `make layout ECO=1` at commit 94f657b.
+  `flow/eco_route.tcl` puts in hold and setup cells and has not run to
+  its end; it runs as `make layout ECO=1` at commit 7bf116f.
+* Hold at FF has 0.94 ps of margin in run 041 (`nc_pre_axon[3]` to
+  `u_pre_unit/staging_axon[3]`, through an RVT input buffer and an RVT
+  AO21, so the Vt step has no slower flavour for it), and setup at SS
+  2.30 ps (`clear_index[7]` into `wd_in[212]` of post bank 0).
+* The block is 76,706 cells by sign-off's count against a planned 50,000
+  (the frozen RTL: 73,693). The remaining
   difference lies in the per-term arithmetic of the eight lanes and in the
   enable flops of the post-trace unit (run 001, run 003).
 * Four mutants survive the two draws of the mutants check on the RTL with
@@ -287,7 +270,7 @@ C1, C3 and C8 among them).
 * An access abandoned by a register-clock reset relies on the reset
   lasting more than two core cycles. The `reset_reg` run holds the reset
   for exactly three register-clock cycles over a read and a write in
-  flight; it passes on both netlists of run 034 (gatesim).
+  flight; it passes on both netlists of run 041 (gatesim).
 * The scan shift simulation runs without cell delays and adds 100 ps from
   clock to output on the scan flops, so it proves the chains' connection,
   not their timing. The power script's activity also comes from runs
