@@ -10,15 +10,13 @@ are counted at the figures that the design specification states for the
 drop analysis (its section 10). Every figure that contains them is an
 estimate and is marked so.
 
-All figures in this document come from the final database of run 034
-(run 033's routed database, a whole ``make signoff`` from a clean
-checkout, carried through the Vt step of commit 1b579af), with the
-flow's own extraction of that database, made by ``make signoff``'s own
-scripts in that run. Run 035, the whole run from a clean checkout of
-commit 283f65f that passed sign-off, rebuilt the same netlist and views,
-and its scripts gave every figure of sections 2, 3, 4 and 6 unchanged.
-So did run 036, the whole run from a clean checkout of release commit
-37fea4e that signed off release 1.0.
+Unless another run is named, the figures in this document come from the
+final database of run 041, which lays out the main branch's RTL (commit
+e661afa) from an empty build folder, and from the flow's own extraction
+of that database. They were made by ``make -k signoff-scripts`` on that
+database. The figures
+of sign-off itself in sections 5 and 6 come from the sign-off run of
+the same database.
 
 
 1 Loads
@@ -44,18 +42,20 @@ idle     ``+test=idle``      2,848.0 to 6,488.0      4,000 quiet core cycles, ev
 
 The netlist is written from the database, and each Vt flavour is
 simulated with the model of its RVT cell in Verilator, without delays.
-The times taken on run 034's database, with three threads on a shared
-machine, are given below.
+The times taken on run 041's database, with three threads, are given
+below. The build, the bench runs and the power step shared the machine
+with a sign-off run of the same database, which had ended when the drop
+analysis began.
 
 =====================================  =============================================
 Step                                   Time
 =====================================  =============================================
-Verilator build of bench and netlist   14 min 45 s
-full load, whole run and dump          9 s, 11 s
-partial load, whole run and dump       1 s, 4 s
-idle load, whole run and dump          0 s, 3 s
-power of the three loads (OpenROAD)    5 min 11 s
-drop analysis, eight grid solutions    9 min 45 s
+Verilator build of bench and netlist   7 min 50 s
+full load, whole run and dump          3 s, 4 s
+partial load, whole run and dump       0 s, 2 s
+idle load, whole run and dump          1 s, 2 s
+power of the three loads (OpenROAD)    1 min 44 s
+drop analysis, eight grid solutions    5 min 40 s
 =====================================  =============================================
 
 The build is skipped when the bench is newer than the netlist, the
@@ -86,9 +86,9 @@ below in mW.
 =======  ==========  =========  ======  ======  ========  =========  =======
 Load     Clock tree  Registers  Logic   Total   Internal  Switching  Leakage
 =======  ==========  =========  ======  ======  ========  =========  =======
-full     10.266      14.145     13.657  38.068  23.038    14.749     0.280
-partial  3.663       3.714      0.557   7.934   5.680     1.917      0.337
-idle     2.240       1.800      0.311   4.350   2.971     1.036      0.343
+full     10.561      14.940     13.520  39.020  23.817    14.914     0.289
+partial  3.568       3.938      0.572   8.077   5.852     1.879      0.346
+idle     1.984       1.802      0.317   4.103   2.836     0.916      0.351
 =======  ==========  =========  ======  ======  ========  =========  =======
 
 2.2 Units
@@ -98,7 +98,7 @@ Each unit is a top-level instance of the netlist, whose cells keep its
 name. The clock tree's buffers and the buffers added by the flow's
 repair steps are named at the top level, so the clock tree is not split
 by unit and the top level holds it. The power of each unit is given
-below in mW. The eight lanes are summed in one row (1.18 to 1.26 mW each
+below in mW. The eight lanes are summed in one row (1.17 to 1.26 mW each
 at full load), the five clock gate instances in another, and the
 reset synchronizers with ``u_mbist`` in the last.
 
@@ -106,22 +106,22 @@ reset synchronizers with ``u_mbist`` in the last.
 Unit                   Clock tree  Registers  Logic   Full    Partial  Idle
                        (full)      (full)     (full)  total   total    total
 =====================  ==========  =========  ======  ======  =======  =====
-top level              10.219      0.174      3.080   13.473  3.818    2.374
-``g_lane[0..7]``       0.000       5.584      4.087   9.671   0.158    0.148
-``u_post_unit``        0.000       3.513      1.427   4.940   2.238    0.115
-``u_syn_array``        0.000       0.833      3.290   4.123   0.032    0.032
-``u_mesh_link``        0.000       1.438      1.357   2.795   0.746    0.746
-``u_sweep_seq``        0.000       1.353      0.259   1.612   0.023    0.023
-``u_pre_unit``         0.000       0.440      0.043   0.483   0.042    0.042
-``u_regs``             0.000       0.460      0.016   0.477   0.469    0.469
-``u_load_port``        0.000       0.215      0.093   0.307   0.227    0.221
+top level              10.470      0.174      3.245   13.889  3.672    2.075
+``g_lane[0..7]``       0.000       5.586      4.134   9.720   0.157    0.145
+``u_post_unit``        0.000       3.903      1.516   5.419   2.485    0.127
+``u_syn_array``        0.000       0.840      3.205   4.045   0.034    0.034
+``u_mesh_link``        0.000       1.465      0.973   2.438   0.745    0.745
+``u_sweep_seq``        0.000       1.723      0.299   2.021   0.021    0.021
+``u_pre_unit``         0.000       0.440      0.043   0.483   0.041    0.041
+``u_regs``             0.000       0.460      0.012   0.472   0.467    0.467
+``u_load_port``        0.000       0.215      0.088   0.302   0.229    0.222
 ``u_reg_port``         0.000       0.126      0.004   0.130   0.130    0.130
-clock gates            0.046       0.000      0.000   0.046   0.042    0.040
+clock gates            0.091       0.000      0.000   0.091   0.087    0.085
 other                  0.000       0.008      0.001   0.009   0.009    0.009
 =====================  ==========  =========  ======  ======  =======  =====
 
-At partial load the clock tree (3.62 mW at the top level) and the
-post-trace unit (2.24 mW) draw most of the power. At idle the clock tree,
+At partial load the clock tree (3.48 mW at the top level) and the
+post-trace unit (2.49 mW) draw most of the power. At idle the clock tree,
 the mesh link's flops, which are not gated, and the register file do.
 
 
@@ -165,9 +165,9 @@ and the two ratios are given below.
 Load     Standard cells      Ratio to full  Limit  SRAM (mW,      Total (mW,
          (mW)                load                  estimate)      estimate)
 =======  ==================  =============  =====  =============  ==============
-full     38.07               100%           \-     44.0           82.1
-partial  7.93                20.8%          35%    7.0            14.9
-idle     4.35                11.4%          15%    1.2            5.6
+full     39.02               100%           \-     44.0           83.0
+partial  8.08                20.7%          35%    7.0            15.1
+idle     4.10                10.5%          15%    1.2            5.3
 =======  ==================  =============  =====  =============  ==============
 
 Both ratios are within their limits. Full load draws the most of the
@@ -178,23 +178,23 @@ other load draws as much.
 5 Sign-off's power figure
 =========================
 
-The power check of the sign-off command reads 110.0 mW for run 034, where
-this document gives 82.1 mW at full load. The two figures differ in
+The power check of the sign-off command reads 110.7 mW for run 041, where
+this document gives 83.0 mW at full load. The two figures differ in
 three ways, shown below.
 
 =====================  ===============================  ===============================
 Item                   This document (full load)        Sign-off
 =====================  ===============================  ===============================
 window                 one sweep, 1,879 ns              the whole workload run,
-                                                        52,637 ns, with table loads,
+                                                        53,567 ns, with table loads,
                                                         a clear and sixteen sweeps
 parasitics             the flow's SPEF of the final     sign-off's own extraction
                        database
-standard cells         38.07 mW                         34.32 mW
-macros                 44.0 mW, the stated figures      75.71 mW, each macro's Liberty
-                                                        power (31.71 mW) added to the
+standard cells         39.02 mW                         34.93 mW
+macros                 44.0 mW, the stated figures      75.77 mW, each macro's Liberty
+                                                        power (31.77 mW) added to the
                                                         stated figures
-total                  82.1 mW                          110.0 mW
+total                  83.0 mW                          110.7 mW
 =====================  ===============================  ===============================
 
 Over the full-load window the macros' Liberty power reads 37.10 mW
@@ -202,9 +202,10 @@ Over the full-load window the macros' Liberty power reads 37.10 mW
 out here, because the specification's rule gives the macros' power and
 the fakeram views are abstracts. The ratios of section 4 use the
 standard cells alone. The totals and the drop analysis below use the
-stated SRAM figures. Sign-off's figure is used by its own power and drop
-checks, and by ``make ir-margin``, which scales sign-off's drop results
-to 1.25 times, so that figure is the more pessimistic one.
+stated SRAM figures. Sign-off's figure, the higher of the two, is used
+by its own power and drop checks and by ``make ir-margin``, which scales
+sign-off's drop results to 1.25 times. The higher power does not give
+the higher drop on every rail (section 6).
 
 
 6 Static IR drop
@@ -227,31 +228,35 @@ below.
 Load                 Power (mW,   VDD               VSS               Limit
                      estimate)
 ===================  ===========  ================  ================  =====
-full                 82.07        9.98 mV (1.43%)   9.08 mV (1.30%)   2.4%
-partial              14.93        7.05 mV (1.01%)   8.02 mV (1.15%)   \-
-idle                 5.55         7.04 mV (1.01%)   8.02 mV (1.15%)   \-
-1.25 times full      102.59       12.48 mV (1.78%)  11.35 mV (1.62%)  3%
+full                 83.02        11.12 mV (1.59%)  11.32 mV (1.62%)  2.4%
+partial              15.08        5.11 mV (0.73%)   7.77 mV (1.11%)   \-
+idle                 5.30         5.11 mV (0.73%)   7.77 mV (1.11%)   \-
+1.25 times full      103.78       13.89 mV (1.98%)  14.15 mV (2.02%)  3%
 ===================  ===========  ================  ================  =====
 
-The worst drop falls little with the load because it is local. The
-worst points lie in the channels of the synapse row, at clock buffers
-that draw from their clock at every load (``wire13815``, a BUFx16f of
-``core_clk_regs``, 48.2 uW; ``clkbuf_3_2_0_core_clk_regs``, 27.1 uW),
-on M1 and M2 rails between the via stacks of two M9 straps. From idle
-to full load the rest of the block's current adds 1.06 mV (VSS) at the
-same point; the worst VDD point moves to a synapse bank's logic beside
-bank 5 (9.98 mV).
+The worst VSS point is the same at every load. It lies 3.2 um east of
+bank 0, at ``wire14198``, a BUFx16f of the ``mesh_clk`` tree that draws
+35.6 uW at every load. From idle to full load the rest of the block's
+current adds 3.55 mV there. The worst VDD point at full load lies 2.9 um
+west of bank 5, at ``clkbuf_macro_10``, a BUFx12 of ``sweep_clk`` that
+draws 22.0 uW at full load and nothing at partial load or idle. At those
+two loads the worst VDD point is ``clkbuf_leaf_29_mesh_clk`` (10.6 uW),
+14.9 um east of bank 7.
 
-Sign-off's drop check on run 034 reads VDD 8.58 mV (1.23%) and VSS
-10.15 mV (1.45%) at its 110.0 mW, and ``make ir-margin`` scales these
-to 1.53% and 1.81% at 1.25 times.
+Sign-off's drop check on run 041 reads VDD 8.66 mV (1.24%) and VSS
+11.13 mV (1.59%) at its 110.7 mW, at the same two worst points as the
+full load above. ``make ir-margin`` scales these to 1.55% and 1.99% at
+1.25 times. Sign-off's VSS drop is 0.19 mV below that of the full load
+above although its power is 27.7 mW higher, so the 2.02% of this
+analysis at 1.25 times full load is the higher VSS figure.
 
-The drop session reads no standard-cell Liberty. With it loaded, the
-solver drew the timer's power for the clock tree whatever power was set
-on each instance, and read 343 mV at full load and 334 mV at idle. The
-analysis therefore checks that the solver's total power matches the
-power run within 1%, and that the drop at 1.25 times full load is 1.25
-times the full-load drop within 1% (1.2496 for VDD and 1.2491 for VSS).
+The drop session reads no standard-cell Liberty. On run 034's database,
+with it loaded, the solver drew the timer's power for the clock tree
+whatever power was set on each instance, and read 343 mV at full load
+and 334 mV at idle. The analysis therefore checks that the solver's
+total power matches the power run within 1%, and that the drop at 1.25
+times full load is 1.25 times the full-load drop within 1% (1.2497 for
+VDD and 1.2500 for VSS).
 
 
 7 Drop maps and worst points
@@ -266,31 +271,34 @@ drawn by ``scripts/drop_map.py`` (``make ir-loads``) at 800 x 500
 pixels.
 
 .. image:: images/power_drop_vdd.png
-   :alt: VDD drop at 1.25 times full load, run 034
+   :alt: VDD drop at 1.25 times full load, run 041
 
 .. image:: images/power_drop_vss.png
-   :alt: VSS drop at 1.25 times full load, run 034
+   :alt: VSS drop at 1.25 times full load, run 041
 
 The worst points are listed below with what lies there and the power of
-the largest draw within 5 um at 1.25 times full load. Every one lies in
-a channel beside a synapse bank (``u_syn_array/g_bank[N].u_syn_bank``).
+the largest draw within 5 um at 1.25 times full load. Every one lies
+beside a synapse bank (``u_syn_array/g_bank[N].u_syn_bank``), five in
+the channels between banks and VSS 3 between bank 0 and the west edge
+of the die.
 
 ====  ====  ===============  ========  ===========================================
 Rail  Rank  Location (um)    Drop      What lies there
 ====  ====  ===============  ========  ===========================================
-VDD   1     (180.6, 143.4)   12.48 mV  ``u_syn_array/g_bank[5].u_syn_bank/_240_``;
-                                       largest draw ``clkbuf_macro_10``
-                                       (BUFx12, 26.9 uW), 2.6 um west of bank 5
-VDD   2     (169.2, 115.8)   10.45 mV  fill beside ``wire13815`` (BUFx16f,
-                                       60.2 uW), 2.6 um east of bank 4
-VDD   3     (181.0, 99.6)    10.14 mV  row end; ``clkbuf_3_6_0_sweep_clk``
-                                       (BUFx12, 19.5 uW), 2.2 um west of bank 5
-VSS   1     (48.3, 131.8)    11.35 mV  ``clkbuf_3_2_0_core_clk_regs`` (BUFx12,
-                                       33.9 uW), 2.7 um west of bank 1
-VSS   2     (81.5, 131.8)    10.49 mV  fill beside ``clkbuf_3_3_0_core_clk_regs``
-                                       (BUFx12, 52.5 uW), 2.7 um west of bank 2
-VSS   3     (48.3, 84.8)     10.46 mV  ``clkload146``; ``clkbuf_1_1__f_pre_clk``
-                                       (BUFx12, 29.9 uW), 2.7 um west of bank 1
+VDD   1     (180.3, 141.2)   13.89 mV  ``clkbuf_macro_10`` (BUFx12, 27.5 uW),
+                                       2.9 um west of bank 5
+VDD   2     (180.5, 96.4)    10.84 mV  ``clkbuf_3_7_0_sweep_clk``; largest draw
+                                       ``clkbuf_3_6_0_sweep_clk`` (BUFx12,
+                                       20.9 uW), 2.7 um west of bank 5
+VDD   3     (136.5, 146.6)   8.41 mV   ``clkbuf_4_11__f_post_clk`` (BUFx12,
+                                       30.1 uW), 2.7 um east of bank 3
+VSS   1     (38.1, 95.6)     14.15 mV  ``wire14198`` (BUFx16f, 44.5 uW), 3.2 um
+                                       east of bank 0
+VSS   2     (81.5, 101.0)    8.81 mV   ``u_bist_clock_gate/delaybuf_7_core_clk``
+                                       (BUFx12, 53.0 uW), 2.7 um west of bank 2
+VSS   3     (2.1, 119.9)     8.36 mV   ``u_mesh_link/_1578_``; largest draw
+                                       ``clkbuf_leaf_10_mesh_clk`` (BUFx12,
+                                       15.7 uW), 16.1 um west of bank 0
 ====  ====  ===============  ========  ===========================================
 
 
@@ -316,16 +324,17 @@ Target                 Result
 =====================  ===================================================================
 
 The outputs go to ``POWER_DIR`` (``build/power_loads`` by default). The
-figures above were made with::
+figures above were made on run 041's final database and its SPEF
+(``POWER_THREADS=3``, ``POWER_RUN`` left empty) with::
 
-  make -k signoff-scripts
+  make -k signoff-scripts IR_RUN=build/signoff/record
 
-inside run 034's ``make signoff`` steps, on that run's final database
-and its SPEF (``POWER_THREADS=3``; ``POWER_RUN`` left empty).
+after a recorded sign-off run of that database had written its results
+to ``build/signoff/record``.
 
 Each check is shown to fail on a bad input by the targets below, and
 each of these ran on run 027's database with the result given (they
-were not run again on run 034's).
+were not run again on later databases).
 
 ===================  ============================================  ==================================
 Target               Bad input                                     Result
@@ -354,6 +363,6 @@ Target               Bad input                                     Result
   inside a macro is not resolved.
 * The flow's SPEF was used. Sign-off's extraction of the same database
   was not used for these figures.
-* Only run 034's database was analysed, with the grid of run 029 (macro
+* Only run 041's database was analysed, with the grid of run 029 (macro
   rails joined to M8 by via stacks) and the mesh link columns of run
   028.

@@ -186,13 +186,13 @@ P5     A backlog of spikes on one post word never drained under    ``backlog``
        every two cycles, with the new trace forwarded.
 =====  ==========================================================  =====================
 
-The flow changed in three places between the two releases. The
-global-route stage holds the tree's buffers in place after its balance,
-buffers every data port still joined to logic, and splits the far loads
-of nets of 16 loads or more that its estimates put over 224 ps. The Vt
-step swaps the leaf buffers of port registers from 30 ps off their
-clock's mean arrival (35 ps before), and names each port's net after its
-port before the netlist is written.
+The flow's changes between the two releases are recorded in runs 037
+to 041. Among them, the global-route stage now holds the tree's buffers
+in place after its balance, buffers every data port still joined to
+logic, and splits the far loads of nets of 16 loads or more that its
+estimates put over 224 ps. The Vt step swaps the leaf buffers of port
+registers from 30 ps off their clock's mean arrival (35 ps before), and
+names each port's net after its port before the netlist is written.
 
 
 5 Closed and open

@@ -3,15 +3,16 @@ Run 041: port buffers and far-load splits at global route
 ===============================================================
 
 Run 041 lays out the main branch's RTL (commit e661afa) with the flow of
-commit 553cb61, by ``make layout NUM_CORES=12`` followed by ``make
+commit e69fb02, by ``make layout NUM_CORES=12`` followed by ``make
 handoff NUM_CORES=12`` in a fresh clone on an empty build folder. Its
 stages up to the tree are those of run 040, and they gave run 040's
 databases again: the global-route stage's balance ended with the same
-figures to the tenth of a picosecond. Two stages ran twice. The
-global-route stage's first try (commit b2bc789) was stopped before
-detailed routing, and the Vt step ran again after the first final
-database had missed hold (commit 553cb61); the later stages ran on from
-each new result, keyed on its content.
+figures to the tenth of a picosecond. Two stages ran more than once.
+The global-route stage's first try (commit b2bc789) was stopped before
+detailed routing. The Vt step ran again after the first final database
+had missed hold (commit 553cb61), and once more after the first sign-off
+(commit e69fb02, section Sign-off); the later stages ran on from each
+new result, keyed on its content.
 
 Cause
 =====
