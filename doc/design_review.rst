@@ -145,7 +145,10 @@ the design, the test or run that covers each and its status.
      - medium
      - After a core reset the trace units clear every trace word before the
        spike, epoch and load ports become ready.
-     - reset_core step 4
+     - reset_core step 4 (traces in low words, a reset, more epochs),
+       reset_core step 7 (a trace in each of the 256 pre-trace words and
+       each of the 256 post-trace groups, read back, then a reset: every
+       word reads zero after the clear)
      - closed
    * - R11
      - A 6 um pin channel has about 218 usable M3 and M5 tracks for 267 bank
