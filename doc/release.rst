@@ -16,8 +16,10 @@ NUM_CORES=12`` in one clone on an empty build folder as the flow's last
 commits came in. Each stage ran at the last commit that changed its
 inputs, and under the release commit ``make layout NUM_CORES=12`` on
 that build folder finds every stage current. The release commit adds
-run 041's views under ``handoff/`` and the sign-off record, and the
-commits after it change only documents and run records.
+run 041's views under ``handoff/`` and the sign-off record. The commits
+after it change documents, run records and, in commit 87bad8a, the test
+inputs of the bench's ``reset_core`` run (``tests/cases/``): the RTL,
+constraints, flow and views are those of the release commit.
 
 Release 1.0 (commit 37fea4e, run 036) carries the five defects, and
 release 1.1 replaces it.

@@ -43,6 +43,15 @@ pass. `signoff/pending` is empty. Figures in this README, the release
 notes, the integration notes and the power notes are run 041's unless
 another run is named.
 
+Commit 87bad8a, after release 1.1, adds step 7 to the bench's
+`reset_core` run: a trace in each of the 256 pre-trace words and each of
+the 256 post-trace groups, read back, a core reset, and every word read
+again after the clear. It changes only test inputs in `tests/cases/`; the
+RTL, constraints, flow and views are those of release 1.1. On that
+commit `.ci/run` passed on a clean clone (bench 17 of 17 items, coverage
+3 of 3, mutants 2 of 2), and no layout or gate-level simulation with
+step 7 has run yet.
+
 The RTL carries five mends made after release 1.0, each with a test that
 fails without it (design review findings P1 to P5): load reads counted
 from their acceptance, post spikes taking turns with the scrub in a queue
@@ -211,7 +220,9 @@ C1, C3 and C8 among them).
   synapses within what the specification allows. The counts below come from
   a monitor bound into the RTL in a separate simulation of the twelve runs,
   which is not part of the bench, and from the twelve runs repeated with
-  each mutant written into the RTL.
+  each mutant written into the RTL, all with the bench as it stood before
+  `reset_core` step 7 (commit 3a685b0); they were not taken again with
+  step 7, under which the mutants check finds the same four survivors.
   * Mutant 25 counts a load write instead of a load read in stage s3 of the
     pre unit's pending flag. The flag leaves the unit only through the
     sweep start, which also waits for the load port's busy signal, and a
