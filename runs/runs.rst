@@ -47,6 +47,7 @@ Run    Netlist                        Stage reached     WNS (ps)     TNS (ns)   
 039    one-word drain, clock steps    GRT (10)          +0.1         not read    -1.5       0         none   10,866
 040    clock cells held, clean clone  sign-off (11)     +5.01        0           +0.49      0         0      10,877
 041    port buffers, far-load split   sign-off (12)     +2.30        0           +0.94      0         0      10,898
+042    run 041 flow, reset_core 7     sign-off (13)     +2.30        0           +0.94      0         0      10,898
 =====  =============================  ================  ===========  ==========  =========  ========  =====  ===========
 
 (1) The stage stopped with a timer crash after its port-register balance;
@@ -95,3 +96,7 @@ repair that mends them was still running (``040_clock_cells_held.rst``).
 named after their ports at the Vt step. SIGNOFF PASS with --record
 (runs/signoff.csv) and SIGNOFF PASS with --release: release 1.1
 (``041_port_buffers_far_loads.rst``).
+
+(13) Release 1.1's layout made again at commit ac4b130, whose bench
+adds ``reset_core`` step 7: every stage gave run 041's result, SIGNOFF
+PASS with gatesim 24 of 24 (``042_reset_core_step7.rst``).

@@ -49,8 +49,13 @@ the 256 post-trace groups, read back, a core reset, and every word read
 again after the clear. It changes only test inputs in `tests/cases/`; the
 RTL, constraints, flow and views are those of release 1.1. On that
 commit `.ci/run` passed on a clean clone (bench 17 of 17 items, coverage
-3 of 3, mutants 2 of 2), and no layout or gate-level simulation with
-step 7 has run yet.
+3 of 3, mutants 2 of 2). Run 042 (`runs/042_reset_core_step7.rst`) made
+the layout again at commit ac4b130 with `make layout NUM_CORES=12`,
+`make handoff NUM_CORES=12` and `make signoff NUM_CORES=12` on an empty
+build folder. Every stage gave run 041's result, the whole `signoff
+run` ended in `SIGNOFF PASS` (30 groups; gatesim 24 of 24, step 7
+included, on both netlists; rebuilt and record equal to the committed
+views and `runs/signoff.csv`), and the project's scripts all passed.
 
 The RTL carries five mends made after release 1.0, each with a test that
 fails without it (design review findings P1 to P5): load reads counted
